@@ -1,0 +1,134 @@
+=============================
+Bromyard-LBT design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+reading only, for faults in ordinary operation, at limits, errors and mode
+changes, and against the budgets. A second reading of the plan added cases
+C1 to C6. The table below gives each finding with its fix and the bench run
+or flow run that covers it. Bench runs are named as in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A burst of 16 NAV updates in 16 cycles needs 32 record reads on one
+       read port, and the link has no ready, so updates are lost.
+     - high
+     - 16-entry update queue, valid bits in flops, updates ahead of the
+       scan, stated rate and a sticky overflow bit (specification 5.2).
+     - nav_burst
+   * - R2
+     - SRAM contents outlive a reset, so running sums stay wrong and random
+       NAV records stay valid after power-up.
+     - high
+     - Clear sequence writes every SRAM word after ``core_rst_n`` and no port
+       accepts until it ends (specification 2.2).
+     - core_reset, gate simulation from random starts
+   * - R3
+     - An update accepted just before the scan is written after the scan
+       read its channel, and the scan clears the busy flag inside a NAV.
+     - high
+     - The flag at a scan's end is the OR of active records, pending updates
+       and writes since the scan read the channel (specification 5.3).
+     - nav_tick
+   * - R4
+     - Back-to-back updates of one channel and class read stale records and
+       move a record to an earlier expiry.
+     - high
+     - Forwarding of the in-flight write, and the scan clears a valid bit
+       only if the record was not written since it was read.
+     - nav_order
+   * - R5
+     - Expiry compares by magnitude fail across the 2\ :sup:`32` µs wrap.
+     - high
+     - Compare by the sign of the 32-bit difference; timebase loadable over
+       AXI so a test can start before the wrap.
+     - expiry_wrap
+   * - R6
+     - A channel-enable change between the SRAM write and the sum update
+       splits a bin between history and running sum.
+     - high
+     - Enable sampled once per bin at entry and carried with it; bank gate
+       open while a bin is in flight; slot starts at the first strobe.
+     - enables
+   * - R7
+     - A port accepts in the first cycle after reset while the logic behind
+       it is still in reset, and the transfer is lost.
+     - medium
+     - Accept condition from the last reset stage and the end of the clear
+       sequence, with exact cycle counts (specification 2.2).
+     - core_reset, axi_reset
+   * - R8
+     - The front end keeps running at idle and at 4 of 16 channels, so the
+       power ratios are missed.
+     - high
+     - Unit clock gate on the front end from the registered OR of the
+       enables, circular banks, held operands.
+     - idle, quarter, power estimate (runs/)
+   * - R9
+     - The lag-64 write at t + 2 puts two multiplies in front of an SRAM pin
+       and misses 1 ns.
+     - medium
+     - Product registered and written at t + 4, four banks in rotation.
+     - placed timing (runs/)
+   * - R10
+     - The outline and TAPS were sized from the netlist before scan and
+       hold buffers.
+     - medium
+     - Core sized with every flop at scan-flop area, TAPS chosen by the
+       projected placed count.
+     - floorplan check, runs/
+   * - C1
+     - A record that is unused or expired long ago holds an expiry more than
+       2\ :sup:`31` µs behind ``now``, so a new update compares as earlier
+       and is not written.
+     - high
+     - Invalid records count as earliest and are always written; only valid
+       records are compared (specification 5.1).
+     - nav_order
+   * - C2
+     - A disabled channel keeps its last idle energy decision, so its engine
+       counts down and grants without sensing.
+     - high
+     - Disabling returns the engine to idle and drops the grant; energy is
+       busy until the first whole slot after enabling (specification 3.5,
+       6.2).
+     - enables
+   * - C3
+     - Stopping the front-end clock freezes a valid bin, which the back end
+       takes twice when the front end restarts.
+     - high
+     - Bin valid forced low while the front end is stopped, and every valid
+       bit cleared at a start (specification 3.1).
+     - enables
+   * - C4
+     - A reset of one domain alone after an odd number of toggle events
+       raises a false timebase load or repeats an old one.
+     - high
+     - The core copy of each toggle follows it while either domain is in
+       reset, and no event is raised then (specification 2.3).
+     - core_reset, axi_reset
+   * - C5
+     - One LFSR step per draw lets colliding nodes share all but one bit of
+       their next draw.
+     - medium
+     - Each draw advances the LFSR by 32 steps (specification 6.3), and the
+       seed is a register so that neighbouring chips differ.
+     - draws
+   * - C6
+     - Loading the timebase while NAV records are live lengthens or
+       shortens them by the size of the jump.
+     - medium
+     - A load is refused while any record is valid or an update is pending,
+       and STATUS bit 1 reports it (specification 4.2).
+     - expiry_wrap

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# bromyard_lbt.toml : sign-off configuration of the block
+# ----------------------------------------------------------------------------
+
+include = "signoff/bromyard_lbt.limits.toml"
+design  = "design.json"
+patience = 4
+
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/synth/bromyard_lbt.v"
+odb   = "build/flow/final/bromyard_lbt.odb"
+gds   = "build/flow/final/bromyard_lbt.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bromyard_lbt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bromyard_lbt_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["mac_req[20]", "mac_req[21]", "mac_req[22]", "mac_req[23]", "mac_req[24]", "mac_req[25]", "mac_req[26]", "mac_req[27]", "mac_req[28]", "mac_req[29]", "mac_req[30]", "mac_req[31]"]
+reason = "reserved bits of the MAC request word, ignored by definition"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
