@@ -16,22 +16,45 @@
     "rtl/lbt_corr.sv",
     "rtl/lbt_classify.sv",
     "rtl/lbt_timebase.sv",
+    "rtl/lbt_nav_queue.sv",
     "rtl/lbt_nav.sv",
     "rtl/lbt_backoff.sv",
     "rtl/bromyard_lbt.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "bromyard_lbt_tb",
-    "files": ["tb/bromyard_lbt_tb.sv"],
+    "files": [
+      "tb/bromyard_lbt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",
@@ -50,9 +73,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/lbt_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bromyard_lbt_func.sdc"]},
-  "goal": {"figure": "bench_throughput_msps", "claimed": 333},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bromyard_lbt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_msps",
+    "claimed": 333
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,151 @@
+// ----------------------------------------------------------------------------
+// lbt_classify.sv : slot decisions and per-channel class persistence
+// ----------------------------------------------------------------------------
+
+module lbt_classify (
+    input  logic        clk,
+    input  logic        rst,
+
+    // slot timing and configuration
+    input  logic        slot_strobe,
+    input  logic [15:0] en_core,
+    input  logic [2:0]  persistence,
+
+    // per-channel evidence
+    input  logic [15:0] nav_busy,
+    input  logic [15:0] energy_busy,
+    input  logic [15:0] detect16,
+    input  logic [15:0] detect64,
+
+    output logic [15:0] slot_idle,
+    output logic        slot_decided,
+    output logic [31:0] class_state,
+    output logic [31:0] observation
+);
+
+    // ========================================================================
+    // Slot tracking
+    // ========================================================================
+
+    // enabled_run is 1 while the channel has been enabled after every edge
+    // since the last strobe, inclusive of the strobe edge itself.
+    logic [15:0] enabled_run;
+    logic [15:0] nav_seen;
+    logic [15:0] whole;
+    logic [15:0] nav_in_slot;
+
+    assign whole       = enabled_run & en_core;
+    assign nav_in_slot = nav_seen | nav_busy;
+
+    always_ff @(posedge clk) begin
+        if (rst || slot_strobe || (|(enabled_run & ~en_core))) begin
+            if (rst)
+                enabled_run <= 16'd0;
+            else if (slot_strobe)
+                enabled_run <= en_core;
+            else
+                enabled_run <= whole;
+        end
+        if (rst || slot_strobe || (|(nav_busy & ~nav_seen))) begin
+            if (rst || slot_strobe)
+                nav_seen <= 16'd0;
+            else
+                nav_seen <= nav_in_slot;
+        end
+    end
+
+    // ========================================================================
+    // Slot decisions (S+1)
+    // ========================================================================
+
+    logic [15:0] slot_whole;
+    logic [31:0] slot_observation;
+
+    always_ff @(posedge clk) begin
+        slot_decided <= ~rst & slot_strobe;
+    end
+
+    for (genvar c = 0; c < 16; c++) begin : g_observation
+        assign slot_observation[2*c +: 2] = !energy_busy[c] ? 2'b00
+                                          : ((detect16[c] || detect64[c]) ? 2'b01 : 2'b10);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || slot_strobe) begin
+            if (rst) begin
+                slot_whole <= 16'd0;
+                slot_idle  <= 16'd0;
+            end else begin
+                slot_whole <= whole;
+                slot_idle  <= whole & ~energy_busy & ~nav_in_slot;
+            end
+        end
+    end
+
+    logic [31:0] slot_seen;
+
+    always_ff @(posedge clk) begin
+        if (slot_strobe)
+            slot_seen <= slot_observation;
+    end
+
+    // ========================================================================
+    // Class persistence (S+2)
+    // ========================================================================
+
+    // The observation register doubles as the pending observation. The
+    // count is 0 whenever the two could differ, so the class sequence is the
+    // same as with a separate pending register.
+    for (genvar c = 0; c < 16; c++) begin : g_class
+        logic       update;
+        logic [1:0] seen;
+        logic [1:0] last_seen;
+        logic [1:0] class_now;
+        logic [1:0] class_next;
+        logic [2:0] count;
+        logic [2:0] count_next;
+
+        assign update    = slot_decided & slot_whole[c];
+        assign seen      = slot_seen[2*c +: 2];
+        assign last_seen = observation[2*c +: 2];
+        assign class_now = class_state[2*c +: 2];
+
+        always_comb begin
+            class_next = class_now;
+            if (class_now == 2'b11) begin
+                class_next = seen;
+                count_next = 3'd0;
+            end else if (seen == class_now) begin
+                count_next = 3'd0;
+            end else if (seen == last_seen) begin
+                count_next = (count == 3'd7) ? 3'd7 : count + 3'd1;
+            end else begin
+                count_next = 3'd1;
+            end
+            if (seen != class_next && count_next >= persistence) begin
+                class_next = seen;
+                count_next = 3'd0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst || update) begin
+                if (rst) begin
+                    observation[2*c +: 2] <= 2'b00;
+                    count                 <= 3'd0;
+                end else begin
+                    observation[2*c +: 2] <= seen;
+                    count                 <= count_next;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst || !en_core[c])
+                class_state[2*c +: 2] <= 2'b11;
+            else if (update)
+                class_state[2*c +: 2] <= class_next;
+        end
+    end
+
+endmodule
