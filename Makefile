@@ -16,7 +16,7 @@ all: bench
 # ----------------------------------------------------------------------------
 
 cases:
-	$(PYTHON) model/coefficients.py --write
+	$(PYTHON) model/coefficients.py --sv rtl/lbt_pfb_coefficients.sv
 	$(PYTHON) model/lbt_model.py
 
 # ----------------------------------------------------------------------------

@@ -64,7 +64,7 @@ Burst of 16 on consecutive cycles             all 16 queued and applied in order
 Update while the queue holds 16               update lost, STATUS bit 0 set, flag still set
 Back-to-back updates of one channel, class    applied in order, the second sees the first
 Update against the expiry scan                the update has the read port, the scan waits
-Update written after the scan read a record   the scan does not clear that record or flag
+Record written while a scan runs              flag kept to the end of the next scan
 Update with duration 0 or bit 15 set          dropped, no flag
 Update while a timebase load is requested     the load is refused (STATUS bit 1)
 ============================================  ==============================================
@@ -82,6 +82,7 @@ Case                                          Outcome
 ============================================  ==============================================
 Request and slot update on one edge           the request wins, the slot update is lost
 Request and NAV grant drop on one edge        the request wins
+Grant due while the NAV flag is set           defer with N = 0 held, no grant
 Request and draw on one edge                  the request wins, no LFSR step is used
 Start to an engine that is not idle           ignored
 Start to a disabled channel                   ignored
@@ -119,8 +120,8 @@ no read response outstanding. RDATA is loaded at edge G + 1 (``axi_clk``)
 with the register's value before that edge, and RVALID rises with it and
 stays high until RREADY.
 
-Write and read channels are independent. A read of a register in the same
-edge as a write to it returns the old value.
+Write and read channels are independent. A read whose address is taken at G
+returns a write completed at G or earlier.
 
 3.2 Registers
 -------------
@@ -161,9 +162,10 @@ channel is enabled. The status registers in the core domain (TIMEBASE_NOW,
 GRANT, NAV_BUSY, CLASS, OBSERVATION, the snapshots and STATUS) are read as
 levels.
 
-STATUS bits are set in the core domain. Writing a 1 clears a bit through an
-event (specification 2.3) at core edge H + 2. A bit that is set on the same
-edge stays set.
+STATUS bits are set in the core domain, so their reset value applies after
+a core reset and an AXI reset alone leaves them. Writing a 1 with byte strobe
+0 set clears a bit through an event (specification 2.3) at core edge H + 2.
+A bit that is set on the same edge stays set.
 
 3.3 Resets and the first access
 -------------------------------

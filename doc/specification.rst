@@ -81,9 +81,10 @@ samples, NAV updates, MAC requests and timebase ticks are ignored, and
 Let R0 be the first edge at which ``core_rst_n`` is sampled high after
 being low. The core logic leaves reset at edge R0 + 3, the clear sequence
 writes SRAM word *a* at edge R0 + 3 + *a* for *a* = 0 to 255, and a
-transfer sampled at edge R0 + 259 or later is accepted. Transfers sampled
-from the edge at which ``core_rst_n`` is first sampled low onwards are
-discarded.
+transfer sampled at edge R0 + 259 or later is accepted. Let L be the first
+edge at which ``core_rst_n`` is sampled low. Transfers sampled from L
+onwards are discarded, and from edge L + 3 all core state is in reset,
+``mac_grant`` is 0 and ``mac_class`` is all ones.
 
 Let A0 be the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled
 high. The AXI ready outputs are low until the logic leaves reset at
@@ -102,7 +103,8 @@ clear) inverts a toggle register in the AXI domain at the write's handshake
 edge H. The core keeps a copy of each toggle and sees an event when the two
 differ. While either domain is in reset, the core copy follows the toggle
 and no event is raised. A request written while the core domain is in reset
-or clearing therefore has no effect.
+therefore has no effect, and one written during the clear sequence acts as
+usual.
 
 The core acts on an event at edge H + 2. A level (a register value) is
 used by the core from edge H + 1. Channel enables are registered once in
@@ -400,9 +402,11 @@ Each channel has a busy flag. An accepted update with a nonzero duration and
 bit 15 clear sets its channel's flag at edge E + 1, whether or not the
 queue takes it. At the end of each scan the flag of each channel becomes
 the OR of its records found active by the scan, its updates queued or in
-flight, and any record write to the channel since the scan read it. So the
+flight, and any record write to the channel since the scan started. So the
 flag clears only when no record is active and no update can still be
-missed. A channel is busy by NAV in a slot when its flag was 1 after any
+missed. The scan starts at edge T + 2 and reads record *r* of channel *c*
+at address 4 *c* + *r* in ascending order, one read in each cycle that no
+update needs. A channel is busy by NAV in a slot when its flag was 1 after any
 edge of the slot.
 
 6 Backoff engines
@@ -454,9 +458,12 @@ channel to defer with d = m, the class p, N not held, and k clamped into
 failure sets k = min(k + 1, kmax), and cancel keeps k. All three return the
 engine to idle.
 
-When a channel's NAV busy flag rises at E + 1, its engine in grant moves to
-defer at E + 2 with d = m and N = 0 held. When a channel is disabled its
-engine returns to idle at edge H + 2.
+No grant stands while a channel's NAV busy flag is 1. At an edge where the
+flag is 1 (as loaded at the edge before) and the engine is in grant or a
+slot update or draw would put it there, it moves to defer with d = m and
+N = 0 held instead. A flag set at E + 1 therefore drops the grant at
+E + 2. While a channel is disabled its engine is idle (from edge H + 2) and
+every request to it is ignored, so its window is unchanged.
 
 Where several of these fall on one edge for one engine, the first that
 applies wins: disable, then MAC request, then the NAV flag, then the slot
@@ -478,7 +485,9 @@ draw that falls on that edge waits one cycle.
 
 Engines in the draw state are served in channel order, one per edge,
 starting at edge S + 3. At its draw an engine's N is held, and it moves to
-grant when N is 0 and to count otherwise.
+grant when N is 0 and to count otherwise. When the lowest waiting engine is
+disabled or takes a MAC request on an edge, or a seed loads, that edge draws
+nothing and the LFSR does not step.
 
 6.4 Grant
 ---------
@@ -487,7 +496,8 @@ grant when N is 0 and to count otherwise.
 as the state. It rises at S + 2 (count reaching 0, or a defer ending with N
 held at 0) or at the draw edge, and falls at edge R + 1 of a success,
 failure or cancel, at E + 2 of a NAV update, at S + 2 of a busy slot, and
-at H + 2 of a disable. The NAV update to grant drop time is 2 cycles, against
+at H + 2 of a disable. It never rises while the channel's NAV busy flag is
+1. The NAV update to grant drop time is 2 cycles, against
 a limit of 6.
 
 7 Memories

@@ -120,7 +120,6 @@ class Builder:
         self.name = name
         self.description = description
         self.stim = lbt.Stimulus(name)
-        self.stim.scan_late = tick_period - 30
         self.rng = random.Random(seed)
         self.tick_period = tick_period
         self.first_write = 0

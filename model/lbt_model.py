@@ -40,6 +40,11 @@ DRAW_FIRST = 3              # first draw at S + 3
 REQUEST_DELAY = 1           # MAC request acts at R + 1
 NAV_FLAG_DELAY = 1          # busy flag set at E + 1
 NAV_DROP_DELAY = 2          # grant drops at E + 2
+NAV_ISSUE_DELAY = 2         # an update issues its first record read at E + 2 at the earliest
+NAV_ISSUE_SPACING = 2       # and one update issues in every other cycle
+NAV_WRITE_DELAY = 4         # its record write lands at issue + 4
+NAV_SCAN_START = 1          # the scan of a tick applied at T + 1 starts at T + 2
+NAV_SCAN_TAIL = 5           # flags load five edges after the last scan read
 DISABLE_DELAY = 2           # engine idle and class 11 at H + 2
 
 # ============================================================================
@@ -139,8 +144,6 @@ CORE_STATUS = {
 # each alternative and the generator rejects a case whose checked outputs
 # depend on the choice.
 BASELINE = {
-    "scan_latency": 70,             # tick to end of the expiry scan, cycles
-    "nav_service": 2,               # cycles per queued NAV update
     "nav_drop": "level",            # grant drop on flag level or on its rise
     "start_blocks": False,          # ignored start still blocks the slot update
     "draw_preempt": "stall",        # request on a draw edge stalls the draws
@@ -149,9 +152,6 @@ BASELINE = {
 }
 
 ALTERNATIVES = [
-    ("scan_latency", "late"),
-    ("nav_service", 3),
-    ("nav_drop", "rise"),
     ("start_blocks", True),
     ("draw_preempt", "next"),
     ("observation_partial", "write"),
@@ -395,7 +395,6 @@ class Stimulus:
         self.end = None
         self.reads = []
         self.writes = []
-        self.scan_late = 970
 
     def add(self, cycle, kind, payload):
         assert cycle >= 0
@@ -535,9 +534,10 @@ class Model:
         self.flag_set_next = 0
         self.records = [[[False, 0] for _ in range(4)] for _ in range(CHANNELS)]
         self.queue = deque()
-        self.queue_timer = 0
+        self.nav_updates = []
+        self.nav_last_issue = -NAV_ISSUE_SPACING
+        self.scan = None
         self.apply_next = []
-        self.scans = []
         self.status = 0
         self.status_set_next = 0
         self.tick_next = False
@@ -754,10 +754,8 @@ class Model:
             self.phase = (self.phase + 1) % SLOT_TICKS
             if self.phase == 0:
                 strobe = True
-            latency = choices["scan_latency"]
-            if latency == "late":
-                latency = self.stimulus.scan_late
-            self.scans.append((edge + latency, self.now))
+            assert self.scan is None, "tick before the previous scan ended at %d" % edge
+            self.scan = {"start": edge + NAV_SCAN_START, "now": self.now, "reads": 0, "end": None}
             self.stats["ticks"] += 1
 
         # NAV records: updates accepted at the previous edge
@@ -765,12 +763,9 @@ class Model:
             self.apply_update(*update)
         self.apply_next = []
 
-        # NAV queue service
-        if self.queue:
-            self.queue_timer += 1
-            if self.queue_timer >= choices["nav_service"]:
-                self.queue.popleft()
-                self.queue_timer = 0
+        # NAV queue: entries leave at their issue edge
+        while self.queue and self.queue[0][2] <= edge:
+            self.queue.popleft()
 
         # NAV update sampled at this edge
         set_now = self.flag_set_next
@@ -786,19 +781,23 @@ class Model:
                     self.status_set_next |= 1
                     self.stats["nav_lost"] += 1
                 else:
-                    if not self.queue:
-                        self.queue_timer = 0
-                    self.queue.append(channel)
+                    issue = max(edge + NAV_ISSUE_DELAY, self.nav_last_issue + NAV_ISSUE_SPACING)
+                    self.nav_last_issue = issue
+                    self.queue.append((channel, edge, issue))
+                    self.nav_updates.append((channel, edge, issue, issue + NAV_WRITE_DELAY))
                     self.apply_next.append((channel, bss, expiry))
                     check_bound(len(self.queue) <= NAV_QUEUE_DEPTH, "NAV queue overflow")
 
-        # expiry scan end
-        if self.scans and self.scans[0][0] == edge:
-            _end, scan_now = self.scans.pop(0)
-            flags = self.scan_records(scan_now) | set_now
-        assert not self.scans or self.scans[0][0] > edge
-        if len(self.scans) > 1:
-            raise AssertionError("tick before the previous scan ended at %d" % edge)
+        # expiry scan: one record read in each cycle that no update needs
+        scan = self.scan
+        if scan is not None:
+            if scan["end"] is None and edge > scan["start"] and not self.nav_read_port_busy(edge):
+                scan["reads"] += 1
+                if scan["reads"] == 4 * CHANNELS:
+                    scan["end"] = edge + NAV_SCAN_TAIL
+            if scan["end"] == edge:
+                flags = self.scan_records(scan) | set_now
+                self.scan = None
         nav_previous = self.nav_flags
         self.nav_flags = flags
 
@@ -922,12 +921,23 @@ class Model:
         if signed(expiry - earlier[1], 32) > 0:
             earlier[1] = expiry
 
-    def scan_records(self, scan_now):
+    def nav_read_port_busy(self, edge):
+        # an update holds the read port from two edges after its acceptance
+        # until its second read
+        for _channel, accepted, issue, _write in reversed(self.nav_updates):
+            if accepted + NAV_ISSUE_DELAY <= edge <= issue + 1:
+                return True
+            if issue + 1 < edge - 4 * NAV_QUEUE_DEPTH:
+                break
+        return False
+
+    def scan_records(self, scan):
+        scan_now = scan["now"]
         pending = 0
-        for channel in self.queue:
-            pending |= 1 << channel
-        for channel, _bss, _expiry in self.apply_next:
-            pending |= 1 << channel
+        for channel, accepted, _issue, write in self.nav_updates:
+            if accepted < self.edge and write >= scan["start"]:
+                pending |= 1 << channel
+        self.nav_updates = [item for item in self.nav_updates if item[3] >= self.edge]
         result = 0
         for channel in range(CHANNELS):
             active = False
@@ -1081,16 +1091,15 @@ class Model:
                     applied |= bit
                     continue
             if engine.state == GRANT and nav_flag & bit:
-                engine.state = DEFER
-                engine.defer = self.access_class(engine.priority)[2]
-                engine.count = 0
-                engine.held = True
+                self.nav_defer(engine)
                 applied |= bit
                 continue
             if decision is not None and engine.state in (DEFER, COUNT, GRANT):
                 self.slot_update(engine, bool(slot_idle & bit))
+                if engine.state == GRANT and nav_flag & bit:
+                    self.nav_defer(engine)
 
-        self.draw_edge(drawing, applied, seed)
+        self.draw_edge(drawing, applied, seed, nav_flag)
         self.update_masks()
 
     def update_masks(self):
@@ -1106,7 +1115,14 @@ class Model:
         self.grant_mask = grant
         self.draw_mask = draw
 
-    def draw_edge(self, drawing, applied, seed):
+    def nav_defer(self, engine):
+        # no grant stands while the channel's NAV flag is set
+        engine.state = DEFER
+        engine.defer = self.access_class(engine.priority)[2]
+        engine.count = 0
+        engine.held = True
+
+    def draw_edge(self, drawing, applied, seed, nav_flag):
         # draws in channel order, one per edge
         if seed is not None:
             self.lfsr = seed or LFSR_DEFAULT
@@ -1127,6 +1143,8 @@ class Model:
         engine.count = state & ((1 << engine.window) - 1)
         engine.held = True
         engine.state = GRANT if engine.count == 0 else COUNT
+        if engine.state == GRANT and nav_flag >> channel & 1:
+            self.nav_defer(engine)
         self.stats["draws"] += 1
 
     def slot_update(self, engine, idle):
@@ -1167,10 +1185,11 @@ class Model:
         if self.core_in_reset[edge]:
             grant = 0
             self.mac_class = MASK32
-        if grant != self.mac_grant or not self.grant_changes:
+        shown = self.grant_changes[-1][1] if self.grant_changes else 0
+        if grant != shown or not self.grant_changes:
             self.grant_changes.append((edge, grant))
-            if grant & ~self.mac_grant:
-                self.stats["grants"] += bin(grant & ~self.mac_grant).count("1")
+            if grant & ~shown:
+                self.stats["grants"] += bin(grant & ~shown).count("1")
         self.mac_grant = grant
         if not self.class_changes or self.class_changes[-1][1] != self.mac_class:
             self.class_changes.append((edge, self.mac_class))

@@ -155,7 +155,7 @@ module bromyard_lbt #(
         .timebase_now        (now),
         .grant               (mac_grant),
         .nav_busy            (busy_flag),
-        .class_state         (class_state),
+        .class_state         (mac_class),
         .observation         (observation),
         .status              ({status_refused, status_overflow}),
         .snap_energy         (snap_energy),

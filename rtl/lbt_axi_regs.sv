@@ -118,8 +118,10 @@ module lbt_axi_regs (
     // Write channel
     // ========================================================================
 
-    // The valids seen in the cycle after a handshake are still the master's
-    // old ones, so BVALID and the pending read block a second ready.
+    // The port registers still show the valids of a finished handshake for
+    // one cycle, so the outstanding response blocks a second ready. The
+    // handshake edge follows from AWREADY alone, because the master holds
+    // both valids until it.
     always_ff @(posedge axi_clk) begin
         if (rst) begin
             s_axi_awready <= 1'b0;
@@ -149,6 +151,8 @@ module lbt_axi_regs (
     logic        read_pending;
     logic [31:0] read_value;
 
+    // Read data loads one edge after the address handshake, from the
+    // register values and core levels before that edge.
     always_ff @(posedge axi_clk) begin
         if (rst) begin
             s_axi_arready <= 1'b0;

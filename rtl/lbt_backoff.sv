@@ -127,36 +127,26 @@ module lbt_backoff (
     assign start_defer  = start_params[11:8] == 4'd0 ? 4'd1 : start_params[11:8];
 
     // ========================================================================
-    // NAV busy rising edge
-    // ========================================================================
-
-    logic [15:0] busy_flag_q;
-    logic [15:0] nav_rise;
-
-    always_ff @(posedge clk) begin
-        busy_flag_q <= busy_flag;
-    end
-
-    assign nav_rise = busy_flag & ~busy_flag_q;
-
-    // ========================================================================
     // Draw arbitration and LFSR
     // ========================================================================
 
     logic [15:0] draw_waiting;
-    logic [15:0] draw_select;
-    logic        draw_blocked;
+    logic [15:0] draw_waiting_below;
+    logic [15:0] draw_taken;
     logic        draw_fire;
-    logic        seed_load;
     logic [31:0] draw_value;
     logic [31:0] seed_value;
 
     // The draw of an edge belongs to the lowest waiting engine. A disable or
-    // request on that engine, or a seed load, takes the edge with no step.
-    assign draw_select  = draw_waiting & (~draw_waiting + 16'd1);
-    assign seed_load    = seed_event & port_ready;
-    assign draw_blocked = |(draw_select & (~en_core | request_release));
-    assign draw_fire    = |draw_waiting & ~draw_blocked & ~seed_load;
+    // release of that engine, or a seed load, takes the edge with no step.
+    assign draw_waiting_below[0] = 1'b0;
+
+    for (genvar channel = 1; channel < 16; channel++) begin : g_draw_order
+        assign draw_waiting_below[channel] = |draw_waiting[channel-1:0];
+    end
+
+    assign draw_taken = draw_waiting & ~draw_waiting_below & en_core & ~request_release & {16{~seed_event}};
+    assign draw_fire  = |draw_taken;
 
     // draw_value holds the state already advanced by 32 steps, so a draw
     // takes its count straight from the register. A seed load and a draw
@@ -164,10 +154,10 @@ module lbt_backoff (
     logic [31:0] advance_input;
 
     assign seed_value    = lfsr_seed == 32'd0 ? SEED_DEFAULT : lfsr_seed;
-    assign advance_input = seed_load ? seed_value : draw_value;
+    assign advance_input = seed_event ? seed_value : draw_value;
 
     always_ff @(posedge clk) begin
-        if (rst || seed_load || draw_fire) begin
+        if (rst || seed_event || draw_fire) begin
             draw_value <= rst ? DRAW_DEFAULT : advance(advance_input);
         end
     end
@@ -190,7 +180,7 @@ module lbt_backoff (
         logic [3:0]  window_max;
         logic [3:0]  defer_slots;
         logic [4:0]  window_raised;
-        logic [3:0]  window_floor;
+        logic [3:0]  window_ceiling;
         logic [3:0]  window_failed;
         logic [14:0] draw_mask;
         logic [14:0] draw_count;
@@ -214,13 +204,13 @@ module lbt_backoff (
         assign draw_waiting[channel] = state == STATE_DRAW;
 
         // Class parameters
-        assign params        = class_params[access];
-        assign window_min    = params[3:0];
-        assign window_max    = params[7:4];
-        assign defer_slots   = params[11:8] == 4'd0 ? 4'd1 : params[11:8];
-        assign window_raised = {1'b0, window} + 5'd1;
-        assign window_failed = window_raised > {1'b0, window_max} ? window_max : window_raised[3:0];
-        assign window_floor  = window < start_min ? start_min : window;
+        assign params         = class_params[access];
+        assign window_min     = params[3:0];
+        assign window_max     = params[7:4];
+        assign defer_slots    = params[11:8] == 4'd0 ? 4'd1 : params[11:8];
+        assign window_raised  = {1'b0, window} + 5'd1;
+        assign window_failed  = window_raised > {1'b0, window_max} ? window_max : window_raised[3:0];
+        assign window_ceiling = window > start_max ? start_max : window;
 
         // Drawn count
         assign draw_mask  = ~(15'h7FFF << window);
@@ -230,9 +220,9 @@ module lbt_backoff (
         assign enabled        = en_core[channel];
         assign start          = request_start[channel];
         assign release_engine = request_release[channel];
-        assign nav_drop       = nav_rise[channel];
+        assign nav_drop       = busy_flag[channel];
         assign idle_slot      = slot_idle[channel];
-        assign drawn          = draw_select[channel] & draw_fire;
+        assign drawn          = draw_taken[channel];
 
         // Next state, in priority order
         always_comb begin
@@ -253,7 +243,7 @@ module lbt_backoff (
                 access_next = request_class;
                 defer_next  = start_defer;
                 held_next   = 1'b0;
-                window_next = window_floor > start_max ? start_max : window_floor;
+                window_next = window_ceiling < start_min ? start_min : window_ceiling;
             end else if (release_engine) begin
                 load       = 1'b1;
                 state_next = STATE_IDLE;
@@ -302,6 +292,16 @@ module lbt_backoff (
                 load       = 1'b1;
                 state_next = draw_count == 15'd0 ? STATE_GRANT : STATE_COUNT;
                 count_next = draw_count;
+                held_next  = 1'b1;
+            end
+
+            // A slot update or a draw that would grant while the NAV flag is
+            // set defers instead, so no grant ever stands inside a NAV.
+            if (nav_drop && state_next == STATE_GRANT) begin
+                load       = 1'b1;
+                state_next = STATE_DEFER;
+                defer_next = defer_slots;
+                count_next = 15'd0;
                 held_next  = 1'b1;
             end
         end

@@ -28,7 +28,9 @@ module lbt_classify (
     // ========================================================================
 
     // enabled_run is 1 while the channel has been enabled after every edge
-    // since the last strobe, inclusive of the strobe edge itself.
+    // since the last strobe, inclusive of the strobe edge itself. nav_seen
+    // collects the NAV flag from the edge after the strobe, and the flag
+    // after the next strobe edge is taken directly at the decision.
     logic [15:0] enabled_run;
     logic [15:0] nav_seen;
     logic [15:0] whole;
@@ -82,69 +84,64 @@ module lbt_classify (
         end
     end
 
-    logic [31:0] slot_seen;
-
-    always_ff @(posedge clk) begin
-        if (slot_strobe)
-            slot_seen <= slot_observation;
-    end
-
     // ========================================================================
-    // Class persistence (S+2)
+    // Class persistence (S+1 and S+2)
     // ========================================================================
 
-    // The observation register doubles as the pending observation. The
-    // count is 0 whenever the two could differ, so the class sequence is the
-    // same as with a separate pending register.
+    // The count step is taken at S+1 with the observation, and the test
+    // against PERSISTENCE at S+2. The last observation stands in for the
+    // pending observation. The two differ only while the count is 0, when
+    // the choice between them does not change the result.
     for (genvar c = 0; c < 16; c++) begin : g_class
-        logic       update;
         logic [1:0] seen;
-        logic [1:0] last_seen;
+        logic [1:0] recorded;
         logic [1:0] class_now;
-        logic [1:0] class_next;
-        logic [2:0] count;
-        logic [2:0] count_next;
+        logic [1:0] class_step;
+        logic [2:0] count_step;
+        logic [1:0] class_held;
+        logic [2:0] count_held;
+        logic       change;
 
-        assign update    = slot_decided & slot_whole[c];
-        assign seen      = slot_seen[2*c +: 2];
-        assign last_seen = observation[2*c +: 2];
+        assign seen      = slot_observation[2*c +: 2];
+        assign recorded  = observation[2*c +: 2];
         assign class_now = class_state[2*c +: 2];
 
         always_comb begin
-            class_next = class_now;
+            class_step = class_now;
             if (class_now == 2'b11) begin
-                class_next = seen;
-                count_next = 3'd0;
+                class_step = seen;
+                count_step = 3'd0;
             end else if (seen == class_now) begin
-                count_next = 3'd0;
-            end else if (seen == last_seen) begin
-                count_next = (count == 3'd7) ? 3'd7 : count + 3'd1;
+                count_step = 3'd0;
+            end else if (seen == recorded) begin
+                count_step = (count_held == 3'd7) ? 3'd7 : count_held + 3'd1;
             end else begin
-                count_next = 3'd1;
-            end
-            if (seen != class_next && count_next >= persistence) begin
-                class_next = seen;
-                count_next = 3'd0;
+                count_step = 3'd1;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (rst || update) begin
+            if (rst || (slot_strobe && whole[c])) begin
                 if (rst) begin
                     observation[2*c +: 2] <= 2'b00;
-                    count                 <= 3'd0;
+                    class_held            <= 2'b11;
+                    count_held            <= 3'd0;
                 end else begin
                     observation[2*c +: 2] <= seen;
-                    count                 <= count_next;
+                    class_held            <= class_step;
+                    count_held            <= count_step;
                 end
             end
         end
 
+        // recorded holds the observation of this slot from S+1 on
+        assign change = (recorded != class_held) && (count_held >= persistence);
+
         always_ff @(posedge clk) begin
             if (rst || !en_core[c])
                 class_state[2*c +: 2] <= 2'b11;
-            else if (update)
-                class_state[2*c +: 2] <= class_next;
+            else if (slot_decided && slot_whole[c])
+                class_state[2*c +: 2] <= change ? recorded : class_held;
         end
     end
 

@@ -382,7 +382,6 @@ module lbt_corr #(
         logic                    channel_clk;
         logic                    entry_hit;
         logic                    update_hit;
-        logic                    restart;
         logic [POINTER_BITS-1:0] pointer;
         logic [2*SUM_BITS-1:0]   product_sum;
         logic [POWER_BITS-1:0]   power_sum;
@@ -403,15 +402,14 @@ module lbt_corr #(
 
         assign entry_hit  = valid_0 & (bin_channel == c);
         assign update_hit = valid_7 & (channel_7 == c);
-        assign restart    = slot_strobe & en_core[c];
 
         always_ff @(posedge channel_clk) begin
             if (clearing || entry_hit)
                 pointer <= pointer_next;
             if (clearing || update_hit)
                 {product_sum, power_sum, magnitude} <= update_next;
-            if (clearing || restart || update_hit)
-                detect_flag <= ~clearing & ((update_hit & detect_now) | (~restart & detect_flag));
+            if (clearing || slot_strobe || update_hit)
+                detect_flag <= ~clearing & ((update_hit & detect_now) | (~slot_strobe & detect_flag));
         end
 
         assign pointer_value[c]     = pointer;

@@ -111,7 +111,7 @@ module lbt_energy (
         if (valid_1) begin
             channel_2 <= channel_1;
             power_2   <= power;
-            if (slot_strobe && en_core[channel_1])
+            if (slot_strobe)
                 accumulator_operand <= '0;
             else
                 accumulator_operand <= accumulator_value[channel_1];
@@ -122,33 +122,41 @@ module lbt_energy (
     // Accumulate (B+3)
     // ========================================================================
 
-    // A restart on this edge drops the operand. The select follows the
-    // adder, because the enable lookup would otherwise sit in front of it.
-    logic        restart_2;
+    // A restart on this edge drops the operand
     logic [39:0] accumulator_total;
     logic [39:0] accumulator_sum;
 
-    assign restart_2         = slot_strobe & en_core[channel_2];
     assign accumulator_total = accumulator_operand + {8'd0, power_2};
-    assign accumulator_sum   = restart_2 ? {8'd0, power_2} : accumulator_total;
+    assign accumulator_sum   = slot_strobe ? {8'd0, power_2} : accumulator_total;
 
     // ========================================================================
     // Channel banks
     // ========================================================================
 
-    // The bank clock runs while the channel is enabled, for one edge after
-    // its enable falls, and at the accumulate edge of a bin in flight. The
-    // early copy of channel_enable opens the gate in time for the restart at
-    // the first strobe after the channel is enabled.
+    // Every accumulator restarts at each strobe. A channel stays armed from
+    // its enable or a bin addition until a strobe finds it disabled, and an
+    // armed bank keeps its clock, so that the restart also reaches a channel
+    // that was disabled during the slot. An accumulator that is not armed
+    // is already zero.
+    logic [15:0] add_hit;
+    logic [15:0] armed;
+
+    always_ff @(posedge clk) begin
+        if (rst || slot_strobe || (|(~armed & (en_core | add_hit)))) begin
+            if (rst)
+                armed <= 16'd0;
+            else
+                armed <= (slot_strobe ? 16'd0 : armed) | en_core | add_hit;
+        end
+    end
+
     for (genvar c = 0; c < 16; c++) begin : g_channel
         logic        gate_enable;
         logic        channel_clk;
-        logic        hit;
-        logic        restart;
         logic [39:0] accumulator;
 
         always_ff @(posedge clk) begin
-            gate_enable <= rst | clearing | en_core[c] | channel_enable[c]
+            gate_enable <= rst | clearing | en_core[c] | channel_enable[c] | armed[c]
                          | (valid_1 & (channel_1 == c));
         end
 
@@ -159,12 +167,11 @@ module lbt_energy (
             .gated_clk   (channel_clk)
         );
 
-        assign hit     = valid_2 & (channel_2 == c);
-        assign restart = slot_strobe & en_core[c];
+        assign add_hit[c] = valid_2 & (channel_2 == c);
 
         always_ff @(posedge channel_clk) begin
-            if (clearing || restart || hit) begin
-                if (clearing || !hit)
+            if (clearing || slot_strobe || add_hit[c]) begin
+                if (clearing || !add_hit[c])
                     accumulator <= '0;
                 else
                     accumulator <= accumulator_sum;

@@ -37,35 +37,32 @@ module lbt_fft16 (
     //   edge   register
     //   S      stage 1 (filter_valid in the cycle before S)
     //   S+1    stage 1 read-ahead
-    //   S+3    stage 2
-    //   S+4    stage 2 read-ahead, twiddle operands, factors of the real part
-    //   S+5    partial products of the real part, factors of the imaginary part
-    //   S+6    partial products of the imaginary part, real result
-    //   S+7    imaginary result
-    //   S+9    stage 3
-    //   S+10   stage 3 read-ahead
-    //   S+12   stage 4 and bin registers
-    logic [11:0] item;
+    //   S+2    stage 2
+    //   S+3    twiddle operands, factors of the real part
+    //   S+4    partial products of the real part, factors of the imaginary part
+    //   S+5    partial products of the imaginary part, real result
+    //   S+6    imaginary result
+    //   S+7    stage 3
+    //   S+10   stage 4 and bin registers
+    logic [9:0] item;
 
     always_ff @(posedge fe_clk) begin
         if (clear) begin
             item <= '0;
         end else begin
-            item <= {item[10:0], filter_valid};
+            item <= {item[8:0], filter_valid};
         end
     end
 
     wire stage1_load  = filter_valid;
     wire stage1_ahead = item[0];
-    wire stage2_load  = item[2];
-    wire stage2_ahead = item[3];
-    wire twiddle_load = item[3];
-    wire real_parts   = item[4];
-    wire imag_parts   = item[5];
-    wire imag_result  = item[6];
-    wire stage3_load  = item[8];
-    wire stage3_ahead = item[9];
-    wire stage4_load  = item[11];
+    wire stage2_load  = item[1];
+    wire twiddle_load = item[2];
+    wire real_parts   = item[3];
+    wire imag_parts   = item[4];
+    wire imag_result  = item[5];
+    wire stage3_load  = item[6];
+    wire stage4_load  = item[9];
 
     // ========================================================================
     // Stage 1, span 8
@@ -109,13 +106,13 @@ module lbt_fft16 (
     always_ff @(posedge fe_clk) begin
         if (stage1_load) begin
             if (!position1[3]) begin
-                stage1_re                  <= delayed1_re;
-                stage1_im                  <= delayed1_im;
+                stage1_re                <= delayed1_re;
+                stage1_im                <= delayed1_im;
                 bank1_re[position1[2:0]] <= filter_i;
                 bank1_im[position1[2:0]] <= filter_q;
             end else begin
-                stage1_re                  <= halve(sum1_re);
-                stage1_im                  <= halve(sum1_im);
+                stage1_re                <= halve(sum1_re);
+                stage1_im                <= halve(sum1_im);
                 bank1_re[position1[2:0]] <= halve(difference1_re);
                 bank1_im[position1[2:0]] <= halve(difference1_im);
             end
@@ -142,7 +139,10 @@ module lbt_fft16 (
     logic signed [16:0] difference2_re;
     logic signed [16:0] difference2_im;
 
-    // -j on the second quarter of the upper half
+    assign delayed2_re    = bank2_re[position2[1:0]];
+    assign delayed2_im    = bank2_im[position2[1:0]];
+
+    // -j on positions 12 to 15
     assign rotate2        = position2[3] & position2[2];
     assign input2_re      = rotate2 ? 17'(stage1_im) : 17'(stage1_re);
     assign input2_im      = rotate2 ? -17'(stage1_re) : 17'(stage1_im);
@@ -150,14 +150,6 @@ module lbt_fft16 (
     assign sum2_im        = delayed2_im + input2_im;
     assign difference2_re = delayed2_re - input2_re;
     assign difference2_im = delayed2_im - input2_im;
-
-    // read-ahead
-    always_ff @(posedge fe_clk) begin
-        if (stage2_ahead) begin
-            delayed2_re <= bank2_re[position2[1:0]];
-            delayed2_im <= bank2_im[position2[1:0]];
-        end
-    end
 
     always_ff @(posedge fe_clk) begin
         if (clear) begin
@@ -170,13 +162,13 @@ module lbt_fft16 (
     always_ff @(posedge fe_clk) begin
         if (stage2_load) begin
             if (!position2[2]) begin
-                stage2_re                  <= delayed2_re;
-                stage2_im                  <= delayed2_im;
+                stage2_re                <= delayed2_re;
+                stage2_im                <= delayed2_im;
                 bank2_re[position2[1:0]] <= stage1_re;
                 bank2_im[position2[1:0]] <= stage1_im;
             end else begin
-                stage2_re                  <= halve(sum2_re);
-                stage2_im                  <= halve(sum2_im);
+                stage2_re                <= halve(sum2_re);
+                stage2_im                <= halve(sum2_im);
                 bank2_re[position2[1:0]] <= halve(difference2_re);
                 bank2_im[position2[1:0]] <= halve(difference2_im);
             end
@@ -328,18 +320,12 @@ module lbt_fft16 (
     logic signed [16:0] difference3_re;
     logic signed [16:0] difference3_im;
 
+    assign delayed3_re    = bank3_re[position3[0]];
+    assign delayed3_im    = bank3_im[position3[0]];
     assign sum3_re        = delayed3_re + twiddle_re;
     assign sum3_im        = delayed3_im + twiddle_im;
     assign difference3_re = delayed3_re - twiddle_re;
     assign difference3_im = delayed3_im - twiddle_im;
-
-    // read-ahead
-    always_ff @(posedge fe_clk) begin
-        if (stage3_ahead) begin
-            delayed3_re <= bank3_re[position3[0]];
-            delayed3_im <= bank3_im[position3[0]];
-        end
-    end
 
     always_ff @(posedge fe_clk) begin
         if (clear) begin
@@ -352,13 +338,13 @@ module lbt_fft16 (
     always_ff @(posedge fe_clk) begin
         if (stage3_load) begin
             if (!position3[1]) begin
-                stage3_re               <= delayed3_re;
-                stage3_im               <= delayed3_im;
+                stage3_re              <= delayed3_re;
+                stage3_im              <= delayed3_im;
                 bank3_re[position3[0]] <= twiddle_re;
                 bank3_im[position3[0]] <= twiddle_im;
             end else begin
-                stage3_re               <= halve(sum3_re);
-                stage3_im               <= halve(sum3_im);
+                stage3_re              <= halve(sum3_re);
+                stage3_im              <= halve(sum3_im);
                 bank3_re[position3[0]] <= halve(difference3_re);
                 bank3_im[position3[0]] <= halve(difference3_im);
             end
@@ -384,7 +370,7 @@ module lbt_fft16 (
     logic signed [15:0] result_re;
     logic signed [15:0] result_im;
 
-    // -j on the second item of positions 2 and 3
+    // -j on the second item of the pair at positions 2 and 3
     assign rotate4        = position4[1] & position4[0];
     assign input4_re      = rotate4 ? 17'(stage3_im) : 17'(stage3_re);
     assign input4_im      = rotate4 ? -17'(stage3_re) : 17'(stage3_im);

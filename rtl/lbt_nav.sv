@@ -96,24 +96,24 @@ module lbt_nav (
 
     // An update reads its two records on consecutive cycles. The scan takes
     // the port only when no update is waiting.
-    logic       stage_a;
-    logic       stage_b;
-    logic       stage_c;
-    logic       stage_d;
-    logic       scan_active;
-    logic [5:0] scan_address;
-    logic       issue_scan;
-    logic [3:0] issue_channel;
-    logic       issue_bss;
+    logic        stage_a;
+    logic        stage_b;
+    logic        stage_c;
+    logic        stage_d;
+    logic        scan_active;
+    logic [5:0]  scan_address;
+    logic        issue_scan;
+    logic [3:0]  issue_channel;
+    logic        issue_bss;
     logic [31:0] issue_expiry;
 
     assign issue_update = ~stage_a & ~queue_empty;
     assign issue_scan   = ~stage_a & queue_empty & scan_active & ~tick_pulse;
 
-    logic       read_enable_q;
-    logic [5:0] read_address_q;
-    logic [5:0] read_address_next;
-    logic       read_load;
+    logic        read_enable_q;
+    logic [5:0]  read_address_q;
+    logic [5:0]  read_address_next;
+    logic        read_load;
 
     assign read_load = stage_a | issue_update | issue_scan;
 

@@ -61,9 +61,9 @@ module lbt_pfb
     // Sample counters
     // ------------------------------------------------------------------------
 
-    logic [3:0] branch;
+    logic [3:0]           branch;
     logic [SLOT_BITS-1:0] slot;
-    logic [2:0] frames;
+    logic [2:0]           frames;
 
     always_ff @(posedge clk) begin
         if (clear) begin
@@ -132,21 +132,21 @@ module lbt_pfb
     // ------------------------------------------------------------------------
 
     // stage[0] is high in the first cycle after the taps load. Phase p of
-    // each step below loads at the edge after stage[p + step].
+    // each step below loads at the end of the cycle in which stage[p + step]
+    // is high.
     //
     //   step   register
     //   0      operands
     //   1      partial products
-    //   2      products
-    //   3      rail sums
-    //   4      accumulators
-    logic [7:0] stage;
+    //   2      rail sums
+    //   3      accumulators
+    logic [6:0] stage;
 
     always_ff @(posedge clk) begin
         if (clear) begin
             stage <= '0;
         end else begin
-            stage <= {stage[6:0], sample_valid};
+            stage <= {stage[5:0], sample_valid};
         end
     end
 
@@ -165,7 +165,6 @@ module lbt_pfb
         logic signed [8:0]  h_low;
         logic signed [7:0]  h_high;
         logic               part_load;
-        logic               product_load;
         logic signed [19:0] part_low;
         logic signed [19:0] part_high;
 
@@ -175,7 +174,6 @@ module lbt_pfb
             operand_x_next = '0;
             operand_h_next = '0;
             part_load      = 1'b0;
-            product_load   = 1'b0;
             for (int phase = 0; phase < PHASES; phase++) begin
                 if (unit_tap(phase, unit) >= 0) begin
                     if (stage[phase]) begin
@@ -183,8 +181,7 @@ module lbt_pfb
                         operand_x_next = unit_rail(phase, unit) == 1 ? tap_q[unit_tap(phase, unit)] : tap_i[unit_tap(phase, unit)];
                         operand_h_next = coefficient(TAPS, 16 * unit_tap(phase, unit) + int'(tap_branch));
                     end
-                    part_load    = part_load | stage[phase + 1];
-                    product_load = product_load | stage[phase + 2];
+                    part_load = part_load | stage[phase + 1];
                 end
             end
         end
@@ -207,12 +204,8 @@ module lbt_pfb
             end
         end
 
-        // second stage: combine
-        always_ff @(posedge clk) begin
-            if (product_load) begin
-                product[unit] <= (28'(part_high) <<< 8) + 28'(part_low);
-            end
-        end
+        // second stage, in the rail sums
+        assign product[unit] = (28'(part_high) <<< 8) + 28'(part_low);
     end
 
     // ------------------------------------------------------------------------
@@ -238,9 +231,9 @@ module lbt_pfb
             end else begin : g_masked
                 logic active;
 
-                assign active = (unit_feeds(0, unit, rail) && stage[3])
-                             || (unit_feeds(1, unit, rail) && stage[4])
-                             || (unit_feeds(2, unit, rail) && stage[5]);
+                assign active = (unit_feeds(0, unit, rail) && stage[2])
+                             || (unit_feeds(1, unit, rail) && stage[3])
+                             || (unit_feeds(2, unit, rail) && stage[4]);
                 assign addend[unit] = active ? product[unit] : '0;
             end
         end
@@ -253,15 +246,15 @@ module lbt_pfb
         end
 
         always_ff @(posedge clk) begin
-            if (stage[3] || stage[4] || stage[5]) begin
+            if (stage[2] || stage[3] || stage[4]) begin
                 rail_sum[rail] <= addend_sum;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (stage[4]) begin
+            if (stage[3]) begin
                 accumulator[rail] <= 28'sd2048 + rail_sum[rail];
-            end else if (stage[5] || stage[6]) begin
+            end else if (stage[4] || stage[5]) begin
                 accumulator[rail] <= accumulator[rail] + rail_sum[rail];
             end
         end
@@ -271,7 +264,7 @@ module lbt_pfb
     // Output
     // ------------------------------------------------------------------------
 
-    assign filter_valid = stage[7];
+    assign filter_valid = stage[6];
     assign filter_i     = accumulator[0][27:12];
     assign filter_q     = accumulator[1][27:12];
 

@@ -31,7 +31,9 @@ module lbt_sample_in (
     logic signed [11:0] dfe_i_q;
     logic signed [11:0] dfe_q_q;
     logic               accept;
-    logic [2:0]         accept_delay;
+    logic [5:0]         accept_delay;
+    logic signed [11:0] hold_i;
+    logic signed [11:0] hold_q;
 
     // ------------------------------------------------------------------------
     // Run control and unit clock gate
@@ -71,27 +73,34 @@ module lbt_sample_in (
     assign accept = dfe_valid_q & port_ready & run_delayed & primed;
 
     // ------------------------------------------------------------------------
-    // Sample register
+    // Hold registers
     // ------------------------------------------------------------------------
 
-    // The filter reads the sample three cycles after it loads, which is safe
-    // because samples are at least three cycles apart. Those cycles set the
-    // bin entry edge to t + 24.
+    // An accepted sample waits six cycles in two hold registers, which sets
+    // the bin entry edge to t + 24. Each register is read three cycles after
+    // it loads, which is safe because samples are at least three cycles apart.
     always_ff @(posedge fe_clk) begin
         if (fe_clear) begin
             accept_delay <= '0;
         end else begin
-            accept_delay <= {accept_delay[1:0], accept};
+            accept_delay <= {accept_delay[4:0], accept};
         end
     end
 
     always_ff @(posedge fe_clk) begin
         if (accept) begin
-            sample_i <= dfe_i_q;
-            sample_q <= dfe_q_q;
+            hold_i <= dfe_i_q;
+            hold_q <= dfe_q_q;
         end
     end
 
-    assign sample_valid = accept_delay[2];
+    always_ff @(posedge fe_clk) begin
+        if (accept_delay[2]) begin
+            sample_i <= hold_i;
+            sample_q <= hold_q;
+        end
+    end
+
+    assign sample_valid = accept_delay[5];
 
 endmodule
