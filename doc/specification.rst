@@ -80,8 +80,9 @@ samples, NAV updates, MAC requests and timebase ticks are ignored, and
 
 Let R0 be the first edge at which ``core_rst_n`` is sampled high after
 being low. The core logic leaves reset at edge R0 + 3, the clear sequence
-writes SRAM word *a* at edge R0 + 3 + *a* for *a* = 0 to 255, and a
-transfer sampled at edge R0 + 259 or later is accepted. Let L be the first
+writes SRAM word *a* at edge R0 + 4 + *a* for *a* = 0 to 255 (the 128-word
+and 64-word banks take the first of these), and a transfer sampled at edge
+R0 + 259 or later is accepted. Let L be the first
 edge at which ``core_rst_n`` is sampled low. Transfers sampled from L
 onwards are discarded, and from edge L + 3 all core state is in reset,
 ``mac_grant`` is 0 and ``mac_class`` is all ones.
@@ -283,7 +284,7 @@ unsigned). For a bin with rails (r, i) of channel *c*:
 
 All history entries, sums and pointers start at zero after a core reset.
 The sums and the detection flag of a bin are updated at edge B + 8 for both
-lags. A channel's detection flag for the slot is set by any bin that
+lags, with the ratio as it is after edge B + 4. A channel's detection flag for the slot is set by any bin that
 detects with its update at an edge up to S, and restarts at S + 1 (it takes
 a detection that falls on S + 1).
 
@@ -346,8 +347,10 @@ high in the cycle after edge S = T + 1.
 A write to TIMEBASE_LOAD requests a load (2.3). At edge H + 2 the counter
 loads the register value, unless a NAV record is valid or an update is
 queued or in flight, in which case the load is refused and STATUS bit 1 is
-set. A load never changes the slot phase. A tick and a load on the same
-edge: the load wins and the tick is lost.
+set. A load never changes the slot phase. When a tick and a load fall on
+the same edge, the counter takes the loaded value and the tick still
+advances the slot phase. A load requested during the clear sequence has no
+effect, because the timebase does not run until the clear has ended.
 
 5 NAV records
 =============
@@ -406,7 +409,12 @@ flight, and any record write to the channel since the scan started. So the
 flag clears only when no record is active and no update can still be
 missed. The scan starts at edge T + 2 and reads record *r* of channel *c*
 at address 4 *c* + *r* in ascending order, one read in each cycle that no
-update needs. A channel is busy by NAV in a slot when its flag was 1 after any
+update needs. An update holds the read port from edge E + 2 to its second
+read, which is two edges long when the queue is empty, and its record write
+lands four edges after its first read. Without updates the flags load at
+edge T + 70, and two edges later for each update that starts during the
+scan. A tick that arrives before a scan has ended restarts it from record
+0 and leaves the flags as they are. A channel is busy by NAV in a slot when its flag was 1 after any
 edge of the slot.
 
 6 Backoff engines

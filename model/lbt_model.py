@@ -31,6 +31,7 @@ FE_RUN_HISTORY = 2          # fe_run 1 after t - 2 and t - 1 to accept at t
 BIN_LATENCY = 24            # bin enters the back end at B = t(n) + 24
 ENERGY_DELAY = 3            # accumulator adds at B + 3
 CORR_DELAY = 8              # correlator sums update at B + 8
+CORR_RATIO_LEAD = 4         # with the ratio as it is after edge B + 4
 TICK_DELAY = 1              # now increments at T + 1
 SLOT_TICKS = 9              # strobe S = T + 1 of every ninth tick
 DECISION_DELAY = 1          # slot decisions and snapshots at S + 1
@@ -44,7 +45,7 @@ NAV_ISSUE_DELAY = 2         # an update issues its first record read at E + 2 at
 NAV_ISSUE_SPACING = 2       # and one update issues in every other cycle
 NAV_WRITE_DELAY = 4         # its record write lands at issue + 4
 NAV_SCAN_START = 1          # the scan of a tick applied at T + 1 starts at T + 2
-NAV_SCAN_TAIL = 5           # flags load five edges after the last scan read
+NAV_SCAN_TAIL = 4           # flags load four edges after the last scan read
 DISABLE_DELAY = 2           # engine idle and class 11 at H + 2
 
 # ============================================================================
@@ -849,7 +850,7 @@ class Model:
         if strobe_previous:
             self.detect16 = 0
             self.detect64 = 0
-        ratio = registers[ADDR_CORR_RATIO]
+        ratio = self.register_history[ADDR_CORR_RATIO].at(edge - CORR_RATIO_LEAD)
         for _tag, _core, channel, rail_re, rail_im in corr_updates:
             if self.lag16.update(channel, rail_re, rail_im, ratio & 0xFF):
                 self.detect16 |= 1 << channel

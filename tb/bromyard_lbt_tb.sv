@@ -395,15 +395,6 @@ module bromyard_lbt_tb;
     int         nav_grant_max = 0;
     int         nav_measured  = 0;
 
-    initial begin
-        for (int parity = 0; parity < 2; parity++) begin
-            nav_candidate[parity]         = 1'b0;
-            nav_candidate_channel[parity] = '0;
-        end
-        for (int channel = 0; channel < 16; channel++)
-            nav_track_start[channel] = -1;
-    end
-
     task automatic track_nav(input int edge_index);
         int channel;
 
@@ -445,18 +436,6 @@ module bromyard_lbt_tb;
 
     logic [8:0]  last_axi_outputs = '0;
     logic [31:0] last_rdata       = '0;
-
-    initial begin
-        for (int direction = 0; direction < 2; direction++) begin
-            queue_head[direction]  = 0;
-            queue_count[direction] = 0;
-            op_index[direction]    = 0;
-            op_active[direction]   = 1'b0;
-            op_waiting[direction]  = 1'b0;
-            for (int slot = 0; slot < QUEUE_DEPTH; slot++)
-                queue_entry[direction][slot] = 0;
-        end
-    end
 
     function automatic string direction_name(input int direction);
         return direction == WRITE ? "write" : "read";
@@ -825,6 +804,22 @@ module bromyard_lbt_tb;
         s_axi_rready  = 1'b1;
         scan_en       = 1'b0;
         scan_in       = '0;
+
+        for (int parity = 0; parity < 2; parity++) begin
+            nav_candidate[parity]         = 1'b0;
+            nav_candidate_channel[parity] = '0;
+        end
+        for (int channel = 0; channel < 16; channel++)
+            nav_track_start[channel] = -1;
+        for (int direction = 0; direction < 2; direction++) begin
+            queue_head[direction]  = 0;
+            queue_count[direction] = 0;
+            op_index[direction]    = 0;
+            op_active[direction]   = 1'b0;
+            op_waiting[direction]  = 1'b0;
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++)
+                queue_entry[direction][slot] = 0;
+        end
 
         if (!$value$plusargs("test=%s", test_name))
             abort_run("no +test=NAME given");
