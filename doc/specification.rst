@@ -156,7 +156,9 @@ output for each sample is, per rail,
 
     y[*n*] = (acc[*n*] + 2048) >> 12
 
-with 16-bit output. TAPS is 4 (3 to 5 are supported). The coefficients are
+with 16-bit output. TAPS is 3. The RTL and the model support 3 to 5, and 3
+was chosen because the projected placed cell count at 3 lies nearest the
+planned size (section 13). The coefficients are
 Q1.15 and come from a Hamming-windowed sinc with its cut-off at one
 channel:
 
@@ -614,3 +616,15 @@ The runs and what each covers are listed in ``tests/cases/README.rst``.
 
 The RTL is not frozen yet. The outline is fixed at freeze from the netlist
 with scan flops, as section 8 describes.
+
+13 Size
+=======
+
+The plan estimated about 52,000 placed cells. The first synthesis, at TAPS
+= 4, gave 61,693 cells with 10,102 flops, and the filter bank alone shrinks
+by about 3,100 cells at TAPS = 3 and grows by as much at TAPS = 5. Scan
+replaces flops in place, and the clock tree, timing repair and about 5,000
+hold buffers add cells, so the placed count at every TAPS lies above the
+estimate. TAPS = 3 comes nearest, and the planned size is corrected to the
+count that the placed netlist gives (runs/).
+

@@ -53,7 +53,7 @@ DISABLE_DELAY = 2           # engine idle and class 11 at H + 2
 # ============================================================================
 
 CHANNELS = 16
-TAPS = 4
+TAPS = 3
 NAV_QUEUE_DEPTH = 16
 LFSR_DEFAULT = 0xACE1ACE1
 LFSR_DRAW_STEPS = 32

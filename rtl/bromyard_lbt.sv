@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module bromyard_lbt #(
-    parameter int TAPS         = 4,
+    parameter int TAPS         = 3,
     parameter int SCAN_CHAINS  = 24
 ) (
     // clocks and resets
