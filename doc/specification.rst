@@ -427,7 +427,7 @@ edge of the slot.
 
 A MAC request is sampled at edge R when ``mac_req_valid`` is high and the
 core is ready, and acts on the engines of every channel set in
-``mac_req[15:0]`` at edge R + 1.
+``mac_req[15:0]`` at edge R + 2.
 
 =========  ============  ====================================================
 Bits       Field         Meaning
@@ -462,7 +462,7 @@ draw       no change                             no change
 grant      no change                             defer with d = m, N = 0 held
 =========  ====================================  =====================================
 
-Requests act at edge R + 1: a start moves an idle engine of an enabled
+Requests act at edge R + 2: a start moves an idle engine of an enabled
 channel to defer with d = m, the class p, N not held, and k clamped into
 [kmin, kmax]; it is ignored in any other state. Success sets k = kmin,
 failure sets k = min(k + 1, kmax), and cancel keeps k. All three return the
@@ -504,7 +504,7 @@ nothing and the LFSR does not step.
 
 ``mac_grant[c]`` is the grant state of engine *c*, loaded in the same edge
 as the state. It rises at S + 2 (count reaching 0, or a defer ending with N
-held at 0) or at the draw edge, and falls at edge R + 1 of a success,
+held at 0) or at the draw edge, and falls at edge R + 2 of a success,
 failure or cancel, at E + 2 of a NAV update, at S + 2 of a busy slot, and
 at H + 2 of a disable. It never rises while the channel's NAV busy flag is
 1. The NAV update to grant drop time is 2 cycles, against

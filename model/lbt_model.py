@@ -38,7 +38,7 @@ DECISION_DELAY = 1          # slot decisions and snapshots at S + 1
 CLASS_DELAY = 2             # class C and engine slot update at S + 2
 MAC_CLASS_DELAY = 1         # mac_class follows class C one edge later
 DRAW_FIRST = 3              # first draw at S + 3
-REQUEST_DELAY = 1           # MAC request acts at R + 1
+REQUEST_DELAY = 2           # MAC request acts at R + 2
 NAV_FLAG_DELAY = 1          # busy flag set at E + 1
 NAV_DROP_DELAY = 2          # grant drops at E + 2
 NAV_ISSUE_DELAY = 2         # an update issues its first record read at E + 2 at the earliest
@@ -542,7 +542,7 @@ class Model:
         self.status = 0
         self.status_set_next = 0
         self.tick_next = False
-        self.request_next = None
+        self.request_pipe = [None] * REQUEST_DELAY
         self.nav_before = 0
         self.engines = [Engine() for _ in range(CHANNELS)]
         self.grant_mask = 0
@@ -871,9 +871,9 @@ class Model:
 
         # backoff engines
         self.en_pending = en_new
-        self.engines_edge(edge, disabled, self.request_next, decision_previous,
+        self.engines_edge(edge, disabled, self.request_pipe[-1], decision_previous,
                           nav_previous, seed)
-        self.request_next = request if ready else None
+        self.request_pipe = [request if ready else None] + self.request_pipe[:-1]
 
         # en_core and slot windows
         if en_new != self.en_core:

@@ -96,15 +96,35 @@ module lbt_backoff (
     // Request decode
     // ========================================================================
 
+    // The accepted request is registered once more before it reaches the
+    // engines, because the reset pin register that qualifies it sits at the
+    // north edge and the engines along the east edge.
+    logic        request_valid_q;
+    logic [19:0] request_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            request_valid_q <= 1'b0;
+        end else begin
+            request_valid_q <= mac_req_valid_q & port_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (mac_req_valid_q) begin
+            request_q <= mac_req_q;
+        end
+    end
+
     logic [15:0] request_hit;
     logic [1:0]  request_op;
     logic [1:0]  request_class;
     logic [15:0] request_start;
     logic [15:0] request_release;
 
-    assign request_hit     = {16{mac_req_valid_q & port_ready}} & mac_req_q[15:0];
-    assign request_op      = mac_req_q[17:16];
-    assign request_class   = mac_req_q[19:18];
+    assign request_hit     = {16{request_valid_q}} & request_q[15:0];
+    assign request_op      = request_q[17:16];
+    assign request_class   = request_q[19:18];
     assign request_start   = request_op == OP_START ? request_hit : 16'd0;
     assign request_release = request_op != OP_START ? request_hit : 16'd0;
 
