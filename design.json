@@ -12,6 +12,7 @@
     "rtl/lbt_sample_in.sv",
     "rtl/lbt_pfb.sv",
     "rtl/lbt_fft16.sv",
+    "rtl/lbt_prefix_adder.sv",
     "rtl/lbt_energy.sv",
     "rtl/lbt_corr.sv",
     "rtl/lbt_classify.sv",

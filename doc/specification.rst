@@ -494,7 +494,8 @@ LFSR_SEED loads it at H + 2 (a value of 0 loads the default instead). A
 draw that falls on that edge waits one cycle.
 
 Engines in the draw state are served in channel order, one per edge,
-starting at edge S + 3. At its draw an engine's N is held, and it moves to
+starting at edge S + 4. At each edge the lowest engine that was in the draw
+state both before that edge and before the previous one draws. At its draw an engine's N is held, and it moves to
 grant when N is 0 and to count otherwise. When the lowest waiting engine is
 disabled or takes a MAC request on an edge, or a seed loads, that edge draws
 nothing and the LFSR does not step.

@@ -37,7 +37,7 @@ SLOT_TICKS = 9              # strobe S = T + 1 of every ninth tick
 DECISION_DELAY = 1          # slot decisions and snapshots at S + 1
 CLASS_DELAY = 2             # class C and engine slot update at S + 2
 MAC_CLASS_DELAY = 1         # mac_class follows class C one edge later
-DRAW_FIRST = 3              # first draw at S + 3
+DRAW_FIRST = 4              # first draw at S + 4
 REQUEST_DELAY = 2           # MAC request acts at R + 2
 NAV_FLAG_DELAY = 1          # busy flag set at E + 1
 NAV_DROP_DELAY = 2          # grant drops at E + 2
@@ -548,6 +548,7 @@ class Model:
         self.grant_mask = 0
         self.active_mask = 0
         self.draw_mask = 0
+        self.draw_previous = 0
         self.lfsr = LFSR_DEFAULT
         self.class_state = [3] * CHANNELS
         self.class_dirty = True
@@ -1039,6 +1040,8 @@ class Model:
         engines = self.engines
         choices = self.choices
         nav_flag = nav_previous
+        draw_previous = self.draw_previous
+        self.draw_previous = self.draw_mask
         if choices["nav_drop"] == "rise":
             nav_flag = nav_previous & ~self.nav_before
         self.nav_before = nav_previous
@@ -1046,7 +1049,7 @@ class Model:
                 and not disabled & self.active_mask and not self.grant_mask & nav_flag):
             return
         applied = 0
-        drawing = self.draw_mask
+        drawing = self.draw_mask & draw_previous
         slot_whole = slot_idle = 0
         if decision is not None:
             slot_whole, slot_idle, _obs = decision

@@ -151,22 +151,29 @@ module lbt_backoff (
     // ========================================================================
 
     logic [15:0] draw_waiting;
-    logic [15:0] draw_waiting_below;
+    logic [15:0] draw_select;
     logic [15:0] draw_taken;
+    logic [15:0] draw_candidates;
     logic        draw_fire;
     logic [31:0] draw_value;
     logic [31:0] seed_value;
 
-    // The draw of an edge belongs to the lowest waiting engine. A disable or
-    // release of that engine, or a seed load, takes the edge with no step.
-    assign draw_waiting_below[0] = 1'b0;
+    // The draw of an edge belongs to the lowest engine that was waiting at
+    // the edge before and still is. draw_select holds that engine one cycle
+    // ahead, so the priority search stays out of the engines' next-state
+    // logic. A disable or release of that engine, or a seed load, takes the
+    // edge with no step.
+    assign draw_taken      = draw_select & draw_waiting & en_core & ~request_release & {16{~seed_event}};
+    assign draw_fire       = |draw_taken;
+    assign draw_candidates = draw_waiting & ~draw_taken & ~request_release & en_core;
 
-    for (genvar channel = 1; channel < 16; channel++) begin : g_draw_order
-        assign draw_waiting_below[channel] = |draw_waiting[channel-1:0];
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            draw_select <= 16'd0;
+        end else begin
+            draw_select <= draw_candidates & (~draw_candidates + 16'd1);
+        end
     end
-
-    assign draw_taken = draw_waiting & ~draw_waiting_below & en_core & ~request_release & {16{~seed_event}};
-    assign draw_fire  = |draw_taken;
 
     // draw_value holds the state already advanced by 32 steps, so a draw
     // takes its count straight from the register. A seed load and a draw

@@ -126,7 +126,13 @@ module lbt_energy (
     logic [39:0] accumulator_total;
     logic [39:0] accumulator_sum;
 
-    assign accumulator_total = accumulator_operand + {8'd0, power_2};
+    lbt_prefix_adder #(
+        .WIDTH (40)
+    ) u_accumulator_adder (
+        .a   (accumulator_operand),
+        .b   ({8'd0, power_2}),
+        .sum (accumulator_total)
+    );
     assign accumulator_sum   = slot_strobe ? {8'd0, power_2} : accumulator_total;
 
     // ========================================================================
