@@ -48,6 +48,22 @@ ci: ci-function ci-flow
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bromyard_lbt
 
+# ----------------------------------------------------------------------------
+# Model check of the NAV record protocol (outside CI)
+# ----------------------------------------------------------------------------
+
+MURPHI_MODELS := nav_protocol nav_pipeline
+
+model:
+	command -v rumur >/dev/null || apt-get install -y rumur
+	mkdir -p build/murphi
+	for name in $(MURPHI_MODELS); do \
+	    rumur --quiet --threads 4 --output build/murphi/$$name.c model/$$name.m || exit 1; \
+	    cc -O2 -mcx16 -o build/murphi/$$name build/murphi/$$name.c -lpthread || exit 1; \
+	    build/murphi/$$name > build/murphi/$$name.log || { tail -n 60 build/murphi/$$name.log; exit 1; }; \
+	    echo "$$name: $$(grep 'states, ' build/murphi/$$name.log)"; \
+	done
+
 clean:
 	rm -rf build/*
 

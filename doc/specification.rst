@@ -349,7 +349,8 @@ high in the cycle after edge S = T + 1.
 A write to TIMEBASE_LOAD requests a load (2.3). At edge H + 2 the counter
 loads the register value, unless a NAV record is valid or an update is
 queued or in flight, in which case the load is refused and STATUS bit 1 is
-set. A load never changes the slot phase. When a tick and a load fall on
+set. An update sampled at H + 1, still in its port register, counts as
+queued. A load never changes the slot phase. When a tick and a load fall on
 the same edge, the counter takes the loaded value and the tick still
 advances the slot phase. A load requested during the clear sequence has no
 effect, because the timebase does not run until the clear has ended.
@@ -381,8 +382,10 @@ is positive. This is exact for valid records, whose expiries lie within
 records are never compared. No record ever moves to an earlier expiry.
 
 Updates take effect in acceptance order, each as if the ones before it had
-been completed. A record is active when it is valid and its expiry is later
-than ``now``.
+been completed. An update issues its two record reads before the writes of
+the two updates ahead of it have reached the SRAM, so those two writes are
+forwarded to it, the newer first. A record is active when it is valid and
+its expiry is later than ``now``.
 
 5.2 Queue and rate
 ------------------
@@ -400,8 +403,9 @@ ahead of the expiry scan.
 After each accepted tick the expiry scan reads all 64 records once, in the
 cycles that updates leave free, with the value of ``now`` after the tick. It
 clears the valid bit of every record that is valid and not active, unless an
-update has written that record since the scan read it. The scan ends within
-the microsecond.
+update has written that record from the edge before the scan's read to the
+edge of the clear, two edges after the read. The scan ends within the
+microsecond.
 
 Each channel has a busy flag. An accepted update with a nonzero duration and
 bit 15 clear sets its channel's flag at edge E + 1, whether or not the
@@ -409,7 +413,8 @@ queue takes it. At the end of each scan the flag of each channel becomes
 the OR of its records found active by the scan, its updates queued or in
 flight, and any record write to the channel since the scan started. So the
 flag clears only when no record is active and no update can still be
-missed. The scan starts at edge T + 2 and reads record *r* of channel *c*
+missed. An update accepted at the edge where the flags load still sets its
+flag. The scan starts at edge T + 2 and reads record *r* of channel *c*
 at address 4 *c* + *r* in ascending order, one read in each cycle that no
 update needs. An update holds the read port from edge E + 2 to its second
 read, which is two edges long when the queue is empty, and its record write
