@@ -424,6 +424,27 @@ scan. A tick that arrives before a scan has ended restarts it from record
 0 and leaves the flags as they are. A channel is busy by NAV in a slot when its flag was 1 after any
 edge of the slot.
 
+5.4 Model check
+---------------
+
+The record protocol is model-checked with Rumur (``make model``) in two
+models: ``model/nav_protocol.m`` of the messages between the update unit,
+the record store and the scan, in which a message that a state does not
+expect is an error, and ``model/nav_pipeline.m`` of the update pipeline and
+scan cycle by cycle, with the stage timing above. Both check that no record
+moves to an earlier expiry, that no accepted update is lost unless the
+queue overflowed, that the busy flag is set whenever a record is active or
+an update is pending, that invalid records are never compared, and that
+nothing deadlocks. The pipeline model also checks that the active expiries
+equal those of the updates applied one at a time in acceptance order.
+
+Both models hold one class of one channel, with every time kept as an
+offset from ``now`` modulo 8, and fold all other traffic into one kind of
+competing read. They leave out the 16-entry queue (the pipeline model holds
+one queued update), the rate of one update per three cycles, the length of
+the scan, dropped updates, STATUS, reset and the clear sequence, and the
+path from the busy flag to the grant.
+
 6 Backoff engines
 =================
 
