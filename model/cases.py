@@ -15,7 +15,7 @@ from lbt_model import (ADDR_ACCESS_CLASS, ADDR_CHANNEL_ENABLE, ADDR_CLASS, ADDR_
                        ADDR_OBSERVATION, ADDR_PERSISTENCE, ADDR_SNAP_ENERGY, ADDR_SNAP_MAG16,
                        ADDR_SNAP_MAG64, ADDR_SNAP_POWER16, ADDR_SNAP_POWER64, ADDR_SNAP_SELECT,
                        ADDR_STATUS, ADDR_TIMEBASE_LOAD, ADDR_TIMEBASE_NOW, CHANNELS, MASK16,
-                       OP_CANCEL, OP_FAILURE, OP_START, OP_SUCCESS)
+                       NAV_QUEUE_DEPTH, OP_CANCEL, OP_FAILURE, OP_START, OP_SUCCESS)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
@@ -611,15 +611,54 @@ def idle_spectrum(seed, frames, active=()):
     return spectrum
 
 
-def short_run(builder, end, enable=MASK16, active=(), thresholds=2000, first_tick=400):
+def frame_clock(first_sample):
+    def frame(cycle):
+        return max(0, (cycle - first_sample) // (16 * SAMPLE_SPACING))
+    return frame
+
+
+def slot_pattern(spectrum, frame, strobes, channel, pattern, kind="noise", level=12.0):
+    # One mark per slot after the first strobe, "#" for a signal in that slot.
+    # The signal overlaps both strobes by a few bins, because bins of the
+    # noise floor detect often and would turn a busy slot into Wi-Fi.
+    for slot, mark in enumerate(pattern, start=1):
+        if mark != "#":
+            continue
+        first = frame(strobes[slot - 1] - 150)
+        last = frame(strobes[slot] + 150)
+        if kind == "noise":
+            spectrum.noise(channel, level, first, last)
+        else:
+            spectrum.periodic(channel, level, kind, first, last)
+
+
+def short_run(builder, end, enable=MASK16, active=(), thresholds=2000, first_tick=400,
+              shape=None):
     ready = builder.bring_up()
     configure(builder, {channel: thresholds for channel in range(CHANNELS)}, ratio=0x90D0)
     builder.write(ADDR_CHANNEL_ENABLE, enable)
     frames = (end - ready) // (16 * SAMPLE_SPACING) + 1
-    builder.sample_train(ready + 1, end - 60, idle_spectrum(builder.rng.random(), frames,
-                                                            active).samples())
+    spectrum = idle_spectrum(builder.rng.random(), frames, active)
     builder.tick_train(first_tick, end, builder.tick_period)
+    if shape is not None:
+        shape(spectrum, frame_clock(ready + 1), builder.strobes())
+    builder.sample_train(ready + 1, end - 60, spectrum.samples())
     return ready
+
+
+def disable_over_strobe(builder, strobes, slot, channel, enable=MASK16):
+    # Off in the middle of the slot and on in the middle of the next, so that
+    # the strobe between them must restart the accumulator of a disabled
+    # channel. The snapshot after the next strobe shows a missed restart.
+    builder.write(ADDR_CHANNEL_ENABLE, enable & ~(1 << channel), at=strobes[slot - 1] + 1000)
+    builder.write(ADDR_CHANNEL_ENABLE, enable, at=strobes[slot] + 1000)
+
+
+def snapshot_rotation(builder, strobes, channels):
+    # each channel is selected in one slot and its snapshot read after the next strobe
+    for channel, previous, strobe in zip(channels, strobes, strobes[1:]):
+        builder.write(ADDR_SNAP_SELECT, channel, at=previous + 200)
+        builder.read_snapshot(strobe + 300)
 
 
 def case_nav_burst():
@@ -655,6 +694,21 @@ def case_nav_burst():
     builder.write(ADDR_STATUS, 0x1, at=flood + 600)
     builder.read(ADDR_STATUS, flood + 700)
     builder.read(ADDR_NAV_BUSY, flood + 800)
+
+    # Three updates at T + 66 to T + 68, of which the last two still wait in
+    # the queue when the scan loads the flags at T + 70. Over the first eight
+    # scans channel 4 takes every queue entry, and other channels with bit 2
+    # set follow. Their records expire at the next tick, so only the queue
+    # keeps the flag up to the next scan.
+    waiting = [(4, 4)] * 8 + [(12, 13), (5, 14), (6, 15), (7, 12)]
+    late = [tick for tick in builder.ticks if tick > flood + 1600][::2]
+    plans = []
+    for index, (tick, (second, third)) in enumerate(zip(late, waiting)):
+        first = (13, 14, 15, 12, 5, 6, 7, 4)[index % 8]
+        plans.append((tick, 2 * index % NAV_QUEUE_DEPTH, ((first, 66), (second, 67), (third, 68))))
+        builder.read(ADDR_NAV_BUSY, tick + 170)
+        builder.read(ADDR_GRANT, tick + 170)
+    builder.agents.append(QueueAgent(builder, plans, pad_channel=9))
     for strobe in strobes[1:]:
         if strobe + 600 < end:
             builder.read_status(strobe + 300)
@@ -666,7 +720,33 @@ def case_nav_order():
     builder = Builder("nav_order", "back-to-back NAV updates of one class, expiries past 2^31",
                       seed=505, tick_period=400)
     end = 30000
-    ready = short_run(builder, end)
+
+    # classes on the channels without engines, PERSISTENCE 2
+    def shape(spectrum, frame, strobes):
+        spectrum.periodic(0, 12.0, 16)
+        spectrum.periodic(1, 8.0, 64)
+        # Noise before every strobe ends the lag-64 detections on channel 2,
+        # so its flag must hold from the last detection to the strobe.
+        spectrum.periodic(2, 12.0, 64)
+        for strobe in strobes[1:]:
+            spectrum.noise(2, 12.0, frame(strobe - 1400), frame(strobe))
+        slot_pattern(spectrum, frame, strobes, 3, ".#.##..")
+        slot_pattern(spectrum, frame, strobes, 4, "#..#.#.")
+        slot_pattern(spectrum, frame, strobes, 9, "..#..##")
+        slot_pattern(spectrum, frame, strobes, 10, ".##.#..", kind=16)
+        spectrum.periodic(11, 12.0, 64)
+        spectrum.periodic(12, 8.0, 64)
+        slot_pattern(spectrum, frame, strobes, 13, "#.##.#.")
+        slot_pattern(spectrum, frame, strobes, 14, "...#.##", kind=64)
+        spectrum.noise(15, 12.0)
+
+    ready = short_run(builder, end, shape=shape)
+    builder.write(ADDR_ED_THRESHOLD + 4 * 1, 1000)
+    builder.write(ADDR_ED_THRESHOLD + 4 * 12, 1000)
+    strobes = builder.strobes()
+    disable_over_strobe(builder, strobes, 4, 13)
+    disable_over_strobe(builder, strobes, 6, 15)
+    snapshot_rotation(builder, strobes, (12, 1, 2, 3, 13, 11, 15))
     builder.write(ADDR_TIMEBASE_LOAD, 0x80000100, at=ready + 1)
     builder.mac(420, 0x01E0, OP_START, 0)
 
@@ -702,6 +782,28 @@ def case_nav_order():
     return builder
 
 
+class QueueAgent:
+    """Pads the NAV queue before a tick, so that the updates that wait at the
+    scan end fall into planned queue entries (counted from the core reset)."""
+
+    def __init__(self, builder, plans, pad_channel, lead=300):
+        self.builder = builder
+        self.plans = {tick - lead: (tick, entry, updates) for tick, entry, updates in plans}
+        self.pad_channel = pad_channel
+
+    def __call__(self, model, edge):
+        plan = self.plans.get(edge)
+        if plan is None:
+            return
+        tick, entry, updates = plan
+        pushed = model.stats["nav_applied"] + len(model.apply_next)
+        pad = (entry - 1 - pushed) % NAV_QUEUE_DEPTH
+        for index in range(pad):
+            self.builder.nav(edge + 10 + SAMPLE_SPACING * index, self.pad_channel, 1, 0)
+        for channel, offset in updates:
+            self.builder.nav(tick + offset, channel, 1, channel & 1)
+
+
 class TickNavAgent:
     """At a tick where every target channel is granted, sends one update per offset."""
 
@@ -735,7 +837,22 @@ def case_nav_tick():
     builder = Builder("nav_tick", "NAV updates at every offset from -4 to +4 around a tick",
                       seed=606, tick_period=400)
     end = 36000
-    short_run(builder, end)
+
+    # classes on the channels without engines, PERSISTENCE 1
+    def shape(spectrum, frame, strobes):
+        slot_pattern(spectrum, frame, strobes, 10, "#.#..##.")
+        slot_pattern(spectrum, frame, strobes, 11, ".##.#..#", kind=16)
+        slot_pattern(spectrum, frame, strobes, 12, "##.#.#..", kind=64)
+        spectrum.periodic(13, 12.0, 16)
+        slot_pattern(spectrum, frame, strobes, 14, "..#.###.")
+        slot_pattern(spectrum, frame, strobes, 15, "#.#.#.#.", kind=64)
+
+    short_run(builder, end, shape=shape)
+    builder.write(ADDR_PERSISTENCE, 1)
+    strobes = builder.strobes()
+    disable_over_strobe(builder, strobes, 2, 11)
+    disable_over_strobe(builder, strobes, 4, 12)
+    snapshot_rotation(builder, strobes, (9, 10, 11, 13, 12, 14, 15, 4))
     builder.mac(420, 0x01FF, OP_START, 0)
     builder.agents.append(TickNavAgent(builder, list(range(9)), list(range(-4, 5)), 2))
 
@@ -759,7 +876,29 @@ def case_expiry_wrap():
     builder = Builder("expiry_wrap", "timebase wrap at 2^32 with NAV records across it",
                       seed=707, tick_period=400)
     end = 24000
-    ready = short_run(builder, end)
+
+    # classes on the channels without engines, PERSISTENCE 3
+    def shape(spectrum, frame, strobes):
+        spectrum.periodic(0, 8.0, 64)
+        spectrum.periodic(1, 10.0, 16)
+        slot_pattern(spectrum, frame, strobes, 7, ".###.")
+        spectrum.noise(8, 12.0)
+        slot_pattern(spectrum, frame, strobes, 9, ".##..")
+        slot_pattern(spectrum, frame, strobes, 10, "###..", kind=16)
+        spectrum.periodic(11, 12.0, 16)
+        slot_pattern(spectrum, frame, strobes, 12, "#.###", kind=64)
+        spectrum.periodic(13, 9.0, 64)
+        slot_pattern(spectrum, frame, strobes, 14, "..###")
+        spectrum.periodic(15, 12.0, 64, 0, frame(strobes[2]))
+
+    ready = short_run(builder, end, shape=shape)
+    builder.write(ADDR_PERSISTENCE, 3)
+    builder.write(ADDR_ED_THRESHOLD + 4 * 0, 1000)
+    builder.write(ADDR_ED_THRESHOLD + 4 * 13, 1000)
+    strobes = builder.strobes()
+    disable_over_strobe(builder, strobes, 2, 1)
+    disable_over_strobe(builder, strobes, 4, 14)
+    snapshot_rotation(builder, strobes, (6, 10, 1, 13, 14))
     builder.write(ADDR_TIMEBASE_LOAD, 0xFFFFFFF0, at=ready + 1)
     builder.mac(420, 0x003C, OP_START, 0)
     builder.agents.append(NavAgent(builder, 1.0, delay=(10, 200), duration=(2, 6)))
@@ -772,6 +911,21 @@ def case_expiry_wrap():
     builder.nav(at_now(0xFFFFFFF5) + 40, 4, 8, 0)
     builder.nav(at_now(0xFFFFFFFA), 4, 12, 0)
     builder.nav(at_now(0xFFFFFFFB), 4, 3, 0)
+
+    # channel 10: the earlier record is replaced by an expiry past the wrap
+    builder.nav(at_now(0xFFFFFFF2), 10, 8, 1)
+    builder.nav(at_now(0xFFFFFFF2) + 10, 10, 9, 1)
+    builder.nav(at_now(0xFFFFFFF4), 10, 20, 1)
+    # channel 11: record 3 is the earlier one, compared across the wrap both ways
+    builder.nav(at_now(0xFFFFFFF3), 11, 14, 0)
+    builder.nav(at_now(0xFFFFFFF3) + 10, 11, 6, 0)
+    builder.nav(at_now(0xFFFFFFF5) + 60, 11, 10, 0)
+    builder.nav(at_now(0xFFFFFFF6) + 60, 11, 3, 0)
+    # channel 12: an expiry before the wrap against records after it
+    builder.nav(at_now(0xFFFFFFF4) + 30, 12, 14, 1)
+    builder.nav(at_now(0xFFFFFFF4) + 40, 12, 17, 1)
+    builder.nav(at_now(0xFFFFFFF8), 12, 4, 1)
+    builder.nav(at_now(0xFFFFFFF9), 12, 7, 1)
     for value in (0xFFFFFFFE, 0xFFFFFFFF, 0, 1, 3, 5, 7, 10):
         builder.read(ADDR_TIMEBASE_NOW, at_now(value) + 100)
         builder.read(ADDR_NAV_BUSY, at_now(value) + 100)
@@ -842,7 +996,8 @@ def case_enables():
     builder = Builder("enables", "channel enables changed in mid-frame and mid-slot",
                       seed=808, tick_period=400)
     end = 60000
-    ready = short_run(builder, end, enable=0x00FF, active=((6, "noise"), (7, 16), (9, "noise")))
+    ready = short_run(builder, end, enable=0x00FF,
+                      active=((6, "noise"), (7, 16), (8, "noise"), (9, "noise")))
     builder.write(ADDR_SNAP_SELECT, 5)
     builder.mac(420, 0x000F, OP_START, 0)
     strobes = builder.strobes()
@@ -852,8 +1007,10 @@ def case_enables():
 
     # mid-slot and mid-frame changes of single channels
     builder.write(ADDR_CHANNEL_ENABLE, 0x03FF, at=strobes[1] + 1000 + 17)
+    # Channel 8 is disabled for one strobe while it is snapped, so its
+    # accumulator must restart although its enable is low.
     builder.write(ADDR_CHANNEL_ENABLE, 0x02FF, at=strobes[2] + 1400 + 31)
-    builder.write(ADDR_SNAP_SELECT, 9, at=strobes[2] + 1600)
+    builder.write(ADDR_SNAP_SELECT, 8, at=strobes[2] + 1600)
     builder.read_snapshot(strobes[3] + 300)
     builder.write(ADDR_CHANNEL_ENABLE, 0x03FF, at=strobes[3] + 1800 + 5)
     builder.read_snapshot(strobes[4] + 300)
@@ -892,6 +1049,26 @@ def case_enables():
     return builder
 
 
+class DrawCancelAgent:
+    """Cancels an engine on its own draw edge, counted from the engines that
+    wait below it after the strobe."""
+
+    def __init__(self, builder, strobe, channel):
+        self.builder = builder
+        self.strobe = strobe
+        self.channel = channel
+
+    def __call__(self, model, edge):
+        if edge != self.strobe + lbt.CLASS_DELAY:
+            return
+        below = bin(model.draw_mask & ((1 << self.channel) - 1)).count("1")
+        draw_edge = self.strobe + lbt.DRAW_FIRST + below
+        request = draw_edge - lbt.REQUEST_DELAY
+        assert request > edge, "draw of channel %d too early to cancel" % self.channel
+        placed = self.builder.mac(request, 1 << self.channel, OP_CANCEL)
+        assert placed == request, "cancel of channel %d moved to %d" % (self.channel, placed)
+
+
 def case_draws():
     builder = Builder("draws", "draws in channel order, requests on slot and draw edges, seeds",
                       seed=909, tick_period=400)
@@ -901,6 +1078,12 @@ def case_draws():
     engines = 0x9224      # channels 2, 5, 9, 12, 15
     builder.mac(420, engines, OP_START, 0)
     builder.mac(430, 1 << 7, OP_START, 3)
+
+    # Priority class 3 defers seven slots, restarted once by a NAV busy slot on
+    # channel 11. Its kmin of 0 grants at the draw, so the end of the defer shows.
+    builder.write(ADDR_ACCESS_CLASS + 12, 0x7A0, at=200)
+    builder.mac(440, 1 << 3 | 1 << 11, OP_START, 3)
+    builder.nav(strobes[1] + 900, 11, 4, 0)
 
     # a start to an engine that is counting is ignored
     builder.mac(strobes[3] + 500, 1 << 2, OP_START, 3)
@@ -919,7 +1102,7 @@ def case_draws():
     # the last engine of a draw sequence cancelled on its draw edge
     builder.mac(strobes[9] - 1600, engines, OP_FAILURE)
     builder.mac(strobes[9] - 1500, engines, OP_START, 0)
-    builder.mac(strobes[9] + lbt.CLASS_DELAY + 5 - lbt.REQUEST_DELAY, 1 << 15, OP_CANCEL)
+    builder.agents.append(DrawCancelAgent(builder, strobes[9], 15))
     builder.mac(strobes[9] + 400, 1 << 15, OP_START, 0)
     builder.agents.append(MacAgent(builder, (0, 1), (0, 1), report=(200, 900),
                                    until=end - 3000))
@@ -976,6 +1159,17 @@ def case_core_reset():
     return builder
 
 
+def seed_for_draw(mask, value, seed=0x5EED0001):
+    """First seed from the given one whose first draw, masked, equals value."""
+    while True:
+        state = seed
+        for _step in range(lbt.LFSR_DRAW_STEPS):
+            state = lbt.lfsr_step(state)
+        if state & mask == value:
+            return seed
+        seed += 1
+
+
 def case_axi_reset():
     builder = Builder("axi_reset", "AXI reset alone in mid-traffic, first access after it",
                       seed=1111, tick_period=400)
@@ -990,21 +1184,42 @@ def case_axi_reset():
     reset_length = 20
     builder.mac(420, 0x0F0F, OP_START, 0)
 
-    # grants raised at the third strobe are still up when the reset comes
-    builder.agents.append(MacAgent(builder, range(16), (0, 1), until=strobes[1] + 100))
+    # Grants raised at the third strobe are still up when the reset comes.
+    # Engine 11 keeps its even window of 2 into the reset.
+    builder.agents.append(MacAgent(builder, [c for c in range(16) if c != 11], (0, 1),
+                                   until=strobes[1] + 100))
     builder.agents.append(NavAgent(builder, 0.5, until=strobes[1] + 100))
     builder.read_status(reset_edge - 120)
     first_access = builder.axi_reset(reset_edge, reset_length)
     builder.write(ADDR_CHANNEL_ENABLE, MASK16, at=first_access, exact=True)
     builder.read(ADDR_PERSISTENCE, first_access)
-    builder.mac(first_access + 100, 0x0F0F, OP_START, 0)
+
+    # Engine 11 draws alone from a known seed after the reset. Its window of 2
+    # gives N = 0 and a grant at the draw, where a window of 3 would give 4.
+    builder.mac(first_access + 100, 1 << 11, OP_START, 0)
+    builder.write(ADDR_LFSR_SEED, seed_for_draw(7, 4), at=strobes[3] + 1000)
+    builder.mac(strobes[4] + 100, 0x070F, OP_START, 0)
+
+    def allowed(channel, first, last):
+        return enabled_throughout(builder, channel, first, last)
+
     builder.agents.append(MacAgent(builder, range(16), (0, 1), start=first_access + 100,
-                                   until=end - 3000))
+                                   until=end - 3000, allowed=allowed))
     builder.agents.append(NavAgent(builder, 0.3, until=end - 3000))
     builder.read(ADDR_CORR_RATIO, first_access + 20)
     builder.read(ADDR_TIMEBASE_NOW, first_access + 40)
     builder.read(ADDR_CLASS, first_access + 60)
     builder.read(ADDR_LFSR_SEED, first_access + 80)
+
+    # After one seed write, an AXI reset of one axi_clk cycle returns the seed
+    # toggle to 0 in the cycle that the reset ends. The draws after it show
+    # whether the core took that as a seed load.
+    short_reset = strobes[5] + 151
+    short_reset += short_reset % 2
+    second_access = builder.axi_reset(short_reset, 2)
+    builder.write(ADDR_CHANNEL_ENABLE, MASK16, at=second_access, exact=True)
+    builder.read(ADDR_LFSR_SEED, second_access)
+    builder.mac(second_access + 100, 0x0F0F, OP_START, 0)
     for strobe in builder.strobes():
         if strobe > first_access and strobe + 600 < end:
             builder.read_status(strobe + 300)
