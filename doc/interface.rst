@@ -143,9 +143,9 @@ Offset   Name                 Type  Reset        Fields
 0x024    ACCESS_CLASS[1]      RW    0x00000143   as above
 0x028    ACCESS_CLASS[2]      RW    0x00000364   as above
 0x02C    ACCESS_CLASS[3]      RW    0x000007A4   as above
-0x030    GRANT                RO    0x00000000   15:0 mac_grant
+0x030    GRANT                RO    0x00000000   15:0 grant state, one edge before mac_grant
 0x034    NAV_BUSY             RO    0x00000000   15:0 NAV busy flag per channel
-0x038    CLASS                RO    0xFFFFFFFF   mac_class
+0x038    CLASS                RO    0xFFFFFFFF   class C, one edge before mac_class
 0x03C    OBSERVATION          RO    0x00000000   two bits per channel, last whole slot
 0x040    ED_THRESHOLD[0..15]  RW    0x00004000   energy threshold, one word per channel
 0x080    SNAP_SELECT          RW    0x00000000   3:0 channel snapped at each strobe

@@ -529,13 +529,15 @@ nothing and the LFSR does not step.
 6.4 Grant
 ---------
 
-``mac_grant[c]`` is the grant state of engine *c*, loaded in the same edge
-as the state. It rises at S + 2 (count reaching 0, or a defer ending with N
-held at 0) or at the draw edge, and falls at edge R + 2 of a success,
-failure or cancel, at E + 2 of a NAV update, at S + 2 of a busy slot, and
-at H + 2 of a disable. It never rises while the channel's NAV busy flag is
-1. The NAV update to grant drop time is 2 cycles, against
-a limit of 6.
+The grant state of engine *c* is set at S + 2 (count reaching 0, or a
+defer ending with N held at 0) or at the draw edge, and cleared at edge
+R + 2 of a success, failure or cancel, at E + 2 of a NAV update, at S + 2
+of a busy slot, and at H + 2 of a disable. It is never set while the
+channel's NAV busy flag is 1. ``mac_grant[c]`` is a port register that
+loads the grant state at every edge, one edge later, and has no other load.
+The time from a NAV update to the grant drop at the port is therefore 3
+cycles, against a limit of 6. After a core reset ``mac_grant`` is 0 from
+edge L + 3.
 
 7 Memories
 ==========

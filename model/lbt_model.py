@@ -40,7 +40,7 @@ MAC_CLASS_DELAY = 1         # mac_class follows class C one edge later
 DRAW_FIRST = 4              # first draw at S + 4
 REQUEST_DELAY = 2           # MAC request acts at R + 2
 NAV_FLAG_DELAY = 1          # busy flag set at E + 1
-NAV_DROP_DELAY = 2          # grant drops at E + 2
+NAV_DROP_DELAY = 3          # mac_grant drops at E + 3
 NAV_ISSUE_DELAY = 2         # an update issues its first record read at E + 2 at the earliest
 NAV_ISSUE_SPACING = 2       # and one update issues in every other cycle
 NAV_WRITE_DELAY = 4         # its record write lands at issue + 4
@@ -560,6 +560,7 @@ class Model:
         self.snap = (0, 0, 0, 0, 0)
         self.mac_grant = 0
         self.mac_class = MASK32
+        self.grant_port = 0
 
     def initial_state(self):
         self.edge = -1
@@ -1185,7 +1186,9 @@ class Model:
     # ------------------------------------------------------------------
 
     def record(self, edge):
-        grant = self.grant_mask
+        # mac_grant is a port register loading the engines' grant state
+        grant = self.grant_port
+        self.grant_port = self.grant_mask
         if self.core_in_reset[edge]:
             grant = 0
             self.mac_class = MASK32
@@ -1199,7 +1202,7 @@ class Model:
             self.class_changes.append((edge, self.mac_class))
         histories = self.histories
         histories["now"].set(edge, self.now)
-        histories["grant"].set(edge, grant)
+        histories["grant"].set(edge, self.grant_mask)
         histories["nav_busy"].set(edge, self.nav_flags)
         histories["class"].set(edge, self.pack_class())
         histories["mac_class"].set(edge, self.mac_class)

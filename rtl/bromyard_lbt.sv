@@ -110,6 +110,7 @@ module bromyard_lbt #(
     logic [31:0]  now;
     logic [15:0]  busy_flag;
     logic [31:0]  class_state;
+    logic [15:0]  grant_state;
     logic [31:0]  observation;
     logic         status_overflow;
     logic         status_refused;
@@ -153,9 +154,9 @@ module bromyard_lbt #(
         .status_clear_mask   (status_clear_mask),
         .status_clear_toggle (status_clear_toggle),
         .timebase_now        (now),
-        .grant               (mac_grant),
+        .grant               (grant_state),
         .nav_busy            (busy_flag),
-        .class_state         (mac_class),
+        .class_state         (class_state),
         .observation         (observation),
         .status              ({status_refused, status_overflow}),
         .snap_energy         (snap_energy),
@@ -415,6 +416,7 @@ module bromyard_lbt #(
         .mac_req_valid (mac_req_valid),
         .mac_req       (mac_req),
         .mac_grant     (mac_grant),
+        .grant_state   (grant_state),
         .mac_class     (mac_class),
         .en_core       (en_core),
         .slot_idle     (slot_idle),

@@ -13,6 +13,7 @@ module lbt_backoff (
     input  logic [31:0] mac_req,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [15:0] mac_grant,
+    output logic [15:0] grant_state,
     output logic [31:0] mac_class,
 
     // core inputs
@@ -84,11 +85,16 @@ module lbt_backoff (
         mac_req_q       <= mac_req[19:0];
     end
 
+    // The east outputs come from registers of their own, with no other load,
+    // so that they can sit at the pins without lengthening the engines'
+    // paths.
     always_ff @(posedge clk) begin
         if (rst) begin
             mac_class <= '1;
+            mac_grant <= '0;
         end else begin
             mac_class <= class_state;
+            mac_grant <= grant_state;
         end
     end
 
@@ -227,7 +233,7 @@ module lbt_backoff (
         logic [14:0] count_next;
         logic        held_next;
 
-        assign state                 = {mac_grant[channel], phase};
+        assign state                 = {grant_state[channel], phase};
         assign draw_waiting[channel] = state == STATE_DRAW;
 
         // Class parameters
@@ -336,7 +342,7 @@ module lbt_backoff (
         // Engine registers
         always_ff @(posedge clk) begin
             if (rst || load) begin
-                mac_grant[channel] <= rst ? 1'b0 : state_next[2];
+                grant_state[channel] <= rst ? 1'b0 : state_next[2];
                 phase              <= rst ? STATE_IDLE[1:0] : state_next[1:0];
                 access             <= rst ? 2'd0 : access_next;
                 window             <= rst ? 4'd0 : window_next;
