@@ -8,6 +8,7 @@ import math
 import os
 import random
 import time
+from collections import defaultdict
 
 import lbt_model as lbt
 from lbt_model import (ADDR_ACCESS_CLASS, ADDR_CHANNEL_ENABLE, ADDR_CLASS, ADDR_CORR_RATIO,
@@ -32,6 +33,8 @@ READ_WINDOW = 4             # a read value must hold this long either side
 READ_SEARCH = 800           # cycles a read may move to find a stable value
 SAMPLE_SPACING = 3
 NAV_GRANT_LIMIT = 6
+SCAN_FIRST_READ = lbt.TICK_DELAY + lbt.NAV_SCAN_START + 1      # after the tick, no updates
+SCAN_FLAGS = SCAN_FIRST_READ + 4 * CHANNELS - 1 + lbt.NAV_SCAN_TAIL
 SNAP_REGISTERS = (ADDR_SNAP_ENERGY, ADDR_SNAP_MAG16, ADDR_SNAP_POWER16, ADDR_SNAP_MAG64,
                   ADDR_SNAP_POWER64)
 STATUS_REGISTERS = (ADDR_OBSERVATION, ADDR_CLASS, ADDR_GRANT, ADDR_NAV_BUSY, ADDR_TIMEBASE_NOW)
@@ -128,6 +131,7 @@ class Builder:
         self.nav_cycles = set()
         self.ticks = []
         self.agents = []
+        self.checks = []
         self.ready = None
 
     # resets
@@ -196,7 +200,8 @@ class Builder:
             count += 1
         return count
 
-    def nav(self, cycle, channel, duration, bss=0):
+    def nav(self, cycle, channel, duration, bss=0, exact=False):
+        assert not exact or cycle not in self.nav_cycles, (self.name, cycle)
         while cycle in self.nav_cycles:
             cycle += 1
         self.nav_cycles.add(cycle)
@@ -411,6 +416,7 @@ def generate(builder, alternatives=True):
                     raise CaseError("%s: %s depends on %s=%s, first difference %s"
                                     % (builder.name, label, name, value, difference))
             models.append(other)
+    notes = [check(model) for check in builder.checks]
     placed, masked_bits = place_reads(builder, models)
     count, worst = nav_grant_cycles(stim, model.grant_changes)
     if worst is not None and worst > NAV_GRANT_LIMIT:
@@ -434,6 +440,7 @@ def generate(builder, alternatives=True):
         "classes": class_summary(model),
         "seconds": time.time() - started,
         "placed": placed,
+        "notes": notes,
     }
 
 
@@ -716,6 +723,102 @@ def case_nav_burst():
     return builder
 
 
+class NavTiming:
+    """Keeps the edges of scan reads, flag loads and NAV record reads and
+    writes from the model run, so that a case can prove where it landed."""
+
+    def __init__(self, builder):
+        self.builder = builder
+        self.reads = defaultdict(list)
+        self.flag_loads = {}
+        self.updates = {}
+        self.scan = None
+
+    def __call__(self, model, edge):
+        scan = model.scan
+        if self.scan is not None and scan is not self.scan and self.scan["end"] == edge:
+            self.flag_loads[self.scan["start"]] = edge
+        if scan is not None and scan["reads"] > len(self.reads[scan["start"]]):
+            self.reads[scan["start"]].append(edge)
+        self.scan = scan
+        if model.nav_updates and model.nav_updates[-1][1] == edge:
+            channel, _accepted, issue, write = model.nav_updates[-1]
+            self.updates[edge] = (channel, issue, write)
+
+    @staticmethod
+    def scan_key(tick):
+        return tick + lbt.TICK_DELAY + lbt.NAV_SCAN_START
+
+    def scan_read(self, tick, address):
+        return self.reads[self.scan_key(tick)][address]
+
+    def flag_load(self, tick):
+        return self.flag_loads[self.scan_key(tick)]
+
+    def update(self, accepted):
+        if accepted not in self.updates:
+            raise CaseError("%s: no NAV update queued at edge %d" % (self.builder.name, accepted))
+        return self.updates[accepted]
+
+    def require(self, condition, text):
+        if not condition:
+            raise CaseError("%s: %s" % (self.builder.name, text))
+        return text
+
+
+def scan_write_check(timing, tick, address, accepted, lag):
+    # The scan issues the read at n and the SRAM returns the word at n + 1.
+    # The update loads the write register at w and the SRAM takes it at w + 1.
+    def check(_model):
+        read = timing.scan_read(tick, address)
+        _channel, _issue, write = timing.update(accepted)
+        return timing.require(write - read == lag,
+                              "scan of tick %d reads record %d at %d (SRAM %d), update of %d "
+                              "writes it at %d (SRAM %d), lag %d"
+                              % (tick, address, read, read + 1, accepted, write, write + 1, lag))
+    return check
+
+
+def flag_load_check(timing, tick, accepted, issue_offset=None, accept_offset=None):
+    def check(_model):
+        flags = timing.flag_load(tick)
+        channel, issue, _write = timing.update(accepted)
+        text = ("scan of tick %d loads the flags at %d, update of channel %d sampled at %d "
+                "issues at %d" % (tick, flags, channel, accepted, issue))
+        if issue_offset is not None:
+            timing.require(issue - flags == issue_offset, text)
+        if accept_offset is not None:
+            timing.require(accepted - flags == accept_offset, text)
+        return text
+    return check
+
+
+def history_forward_check(timing, first):
+    def check(_model):
+        (_first, issue_1, write_1), (_second, issue_2, write_2), (channel, issue_3, _third) = (
+            timing.update(first + offset) for offset in (0, 2, 4))
+        text = ("updates of channel %d sampled at %d, %d, %d issue at %d, %d, %d; the first "
+                "writes at %d (SRAM %d, the third's first read), the second at %d"
+                % (channel, first, first + 2, first + 4, issue_1, issue_2, issue_3, write_1,
+                   write_1 + 1, write_2))
+        return timing.require(issue_2 == issue_1 + 2 and issue_3 == issue_1 + 4
+                              and write_1 == issue_3 and write_2 == issue_3 + 2, text)
+    return check
+
+
+def refused_load_check(timing, handshake, update_edge):
+    def check(model):
+        load = handshake + lbt.EVENT_DELAY
+        now = model.histories["now"]
+        status = model.histories["status"]
+        text = ("timebase load at %d, update sampled at %d; STATUS bit 1 set at %d, "
+                "TIMEBASE_NOW stays 0x%08x" % (load, update_edge, load, now.at(load)))
+        timing.update(update_edge)
+        return timing.require(update_edge == load - 1 and now.at(load) == now.at(load - 1)
+                              and status.at(load) & 2 and not status.at(load - 1) & 2, text)
+    return check
+
+
 def case_nav_order():
     builder = Builder("nav_order", "back-to-back NAV updates of one class, expiries past 2^31",
                       seed=505, tick_period=400)
@@ -757,6 +860,20 @@ def case_nav_order():
     builder.nav(700, 3, 9, 0)
     for microseconds in (4, 7, 10, 13, 16, 19):
         builder.read(ADDR_NAV_BUSY, 400 * microseconds + 200)
+    timing = NavTiming(builder)
+    builder.agents.append(timing)
+
+    # A timebase load that acts on the edge after an update is sampled, with
+    # every record invalid. The update in its port register refuses the load.
+    load_handshake = 7004
+    builder.write_at_handshake(load_handshake, ADDR_TIMEBASE_LOAD, 0x00ABCDEF)
+    update_edge = load_handshake + lbt.EVENT_DELAY - 1
+    builder.nav(update_edge, 11, 2, 0, exact=True)
+    builder.checks.append(refused_load_check(timing, load_handshake, update_edge))
+    builder.read(ADDR_STATUS, load_handshake + 100)
+    builder.read(ADDR_TIMEBASE_NOW, load_handshake + 100)
+    builder.write(ADDR_STATUS, 0x2, at=load_handshake + 300)
+    builder.read(ADDR_STATUS, load_handshake + 400)
 
     # back to now = 990 once every record has gone
     builder.write(ADDR_TIMEBASE_LOAD, 990, at=9000)
@@ -775,6 +892,15 @@ def case_nav_order():
     builder.nav(base + 70, 8, 10, 1)
     builder.nav(base + 80, 8, 30, 1)
     builder.nav(base + 81, 8, 25, 1)
+    # Expiries 1030, 1005 and 1010 two edges apart into an empty class of the
+    # granted channel 6. The third reads record 2 on the edge the first's
+    # write reaches the SRAM, and the second's write to record 3 is newer, so
+    # only the older forwarded write gives it 1030. Without it the third
+    # replaces 1030 and the NAV ends at 1010.
+    first = base + 200
+    for offset, duration in ((0, 30), (2, 5), (4, 10)):
+        builder.nav(first + offset, 6, duration, 0, exact=True)
+    builder.checks.append(history_forward_check(timing, first))
     for microseconds in (9, 19, 22, 24, 26, 28, 31):
         builder.read(ADDR_NAV_BUSY, now_1000 + 400 * microseconds + 200)
         builder.read(ADDR_TIMEBASE_NOW, now_1000 + 400 * microseconds + 200)
@@ -865,6 +991,49 @@ def case_nav_tick():
         builder.nav(expiry_tick + offset, channel, 1 + (offset & 1), 0)
     for delay in (150, 350, 550, 750, 950):
         builder.read(ADDR_NAV_BUSY, expiry_tick + delay)
+
+    # Scan hazards, one per tick on a granted channel with no other NAV
+    # traffic. The edges are taken from the model run and checked.
+    timing = NavTiming(builder)
+    builder.agents.append(timing)
+
+    # Both records of the class expire at the tick, and an update during its
+    # scan puts a 12 us expiry into record 0. The write reaches the SRAM on
+    # the edge of the scan's read of record 0, one edge later, or on the
+    # clear edge. The scan reads the old expiry, so only its skip keeps
+    # record 0 valid, and the flag then holds over the next slot.
+    for lag, channel, index in ((0, 4, 64), (1, 5, 66), (2, 6, 68)):
+        tick = ticks[index]
+        address = 4 * channel
+        builder.nav(tick - 200, channel, 1, 1, exact=True)
+        builder.nav(tick - 199, channel, 1, 1, exact=True)
+        # the update's two record reads push the scan's read back by two edges
+        read = tick + SCAN_FIRST_READ + address + 2
+        accepted = read + lag - lbt.NAV_ISSUE_DELAY - lbt.NAV_WRITE_DELAY
+        builder.nav(accepted, channel, 12, 1, exact=True)
+        builder.read(ADDR_NAV_BUSY, tick + 600)
+        builder.checks.append(scan_write_check(timing, tick, address, accepted, lag))
+
+    # Flag set by an update sampled on the edge before the flags load, so the
+    # set falls on the load edge, and by one sampled on the load edge.
+    for offset, channel, index in ((-1, 7, 70), (0, 8, 72)):
+        tick = ticks[index]
+        accepted = tick + SCAN_FLAGS + offset
+        builder.nav(accepted, channel, 12, 1, exact=True)
+        builder.read(ADDR_NAV_BUSY, tick + 200)
+        builder.read(ADDR_GRANT, tick + 200)
+        builder.checks.append(flag_load_check(timing, tick, accepted, accept_offset=offset))
+
+    # A lone one-microsecond update that is in stage a or stage c when the
+    # flags load. Its record is written after the load, so only the pending
+    # term keeps the flag to the next scan.
+    for stage_offset, channel, index in ((-1, 3, 74), (-3, 2, 76)):
+        tick = ticks[index]
+        accepted = tick + SCAN_FLAGS + stage_offset - lbt.NAV_ISSUE_DELAY
+        builder.nav(accepted, channel, 1, 1, exact=True)
+        builder.read(ADDR_NAV_BUSY, tick + 200)
+        builder.checks.append(flag_load_check(timing, tick, accepted, issue_offset=stage_offset))
+
     for strobe in builder.strobes()[1:]:
         if strobe + 600 < end:
             builder.read_status(strobe + 300)
@@ -1330,6 +1499,8 @@ def main(arguments):
                  summary["nav_lost"], summary["nav_granted"], summary["nav_worst"],
                  summary["reads"], summary["masked"], summary["expects"], summary["classes"],
                  summary["seconds"]), flush=True)
+        for note in summary["notes"]:
+            print("    %s" % note, flush=True)
     total = sum(summary["cycles"] for summary in results)
     print("%d runs, %d cycles" % (len(results), total))
     return 0

@@ -434,12 +434,67 @@ module bromyard_lbt_tb;
     logic w_pending    = 1'b0;
     logic ar_pending   = 1'b0;
 
+    // Every third response of each direction is held off for 1 to 3 axi_clk
+    // cycles. The hold is cut short where the next transfer of the direction
+    // or an AXI reset follows too closely, because the model starts every
+    // transfer on its own cycle.
+    localparam int STALL_PERIOD    = 3;
+    localparam int STALL_LENGTHS   = 3;
+    localparam int HANDSHAKE_EDGES = 4;
+
+    int          op_number     [0:1];
+    int          op_start      [0:1];
+    logic        op_retimed    [0:1];
+    int          stall_left    [0:1];
+    logic        response_held [0:1];
+    logic [1:0]  held_response [0:1];
+    logic [31:0] held_rdata    = '0;
+    int          stalls        [0:1];
+    int          stall_cycles  [0:1];
+
     logic [8:0]  last_axi_outputs = '0;
     logic [31:0] last_rdata       = '0;
 
     function automatic string direction_name(input int direction);
         return direction == WRITE ? "write" : "read";
     endfunction
+
+    // response handshake after the start edge when it is not held off
+    function automatic int response_edges(input int direction);
+        return direction == WRITE ? 6 : 8;
+    endfunction
+
+    function automatic int stall_length(input int direction, input int index, input int edge_index);
+        logic [7:0] kind;
+        int         length;
+        int         next;
+        int         room;
+
+        if (op_number[direction] % STALL_PERIOD != STALL_PERIOD - 1)
+            return 0;
+        length = 1 + (op_number[direction] / STALL_PERIOD) % STALL_LENGTHS;
+
+        // the response must complete before the next start is driven
+        kind = direction == WRITE ? KIND_WRITE : KIND_READ;
+        next = end_cycle + 2;
+        for (int later = index + 1; later < stim_count; later++) begin
+            if (word_kind(stim_words[later]) == kind || word_kind(stim_words[later]) == KIND_AXI_RESET) begin
+                next = word_cycle(stim_words[later]);
+                break;
+            end
+        end
+        room = (next - 2 - edge_index - response_edges(direction)) / 2;
+        if (room < length)
+            length = room;
+        return length > 0 ? length : 0;
+    endfunction
+
+    task automatic check_timing(input int direction, input string what, input int axi_edge, input int expected);
+        if (!op_retimed[direction] && axi_edge != expected)
+            report_error($sformatf("cycle %0d: AXI %s of cycle %0d: %s at cycle %0d, expected %0d",
+                                   axi_edge, direction_name(direction), word_cycle(stim_words[op_index[direction]]),
+                                   what, axi_edge, expected));
+    endtask
 
     task automatic queue_operation(input int direction, input int index);
         if (queue_count[direction] == QUEUE_DEPTH) begin
@@ -462,8 +517,12 @@ module bromyard_lbt_tb;
         if (word_cycle(stim_words[index]) != edge_index)
             report_error($sformatf("cycle %0d: AXI %s started late at cycle %0d",
                                    word_cycle(stim_words[index]), direction_name(direction), edge_index));
-        op_index[direction]  = index;
-        op_active[direction] = 1'b1;
+        op_index[direction]   = index;
+        op_active[direction]  = 1'b1;
+        op_start[direction]   = edge_index;
+        op_retimed[direction] = 1'b0;
+        stall_left[direction] = stall_length(direction, index, edge_index);
+        op_number[direction]++;
         if (direction == WRITE) begin
             aw_pending = 1'b1;
             w_pending  = 1'b1;
@@ -475,8 +534,10 @@ module bromyard_lbt_tb;
     task automatic drop_operation(input int direction, input int edge_index, input string reason);
         $display("NOTE cycle %0d: AXI %s of cycle %0d dropped by %s", edge_index, direction_name(direction),
                  word_cycle(stim_words[op_index[direction]]), reason);
-        op_active[direction]  = 1'b0;
-        op_waiting[direction] = 1'b0;
+        op_active[direction]     = 1'b0;
+        op_waiting[direction]    = 1'b0;
+        response_held[direction] = 1'b0;
+        stall_left[direction]    = 0;
         if (direction == WRITE) begin
             aw_pending = 1'b0;
             w_pending  = 1'b0;
@@ -501,9 +562,13 @@ module bromyard_lbt_tb;
         s_axi_wstrb   = w_pending ? write_word[35:32] : '0;
         s_axi_arvalid = ar_pending;
         s_axi_araddr  = ar_pending ? read_word[75:64] : '0;
+        s_axi_bready  = !(op_active[WRITE] && stall_left[WRITE] > 0);
+        s_axi_rready  = !(op_active[READ] && stall_left[READ] > 0);
     endtask
 
-    // Checks at the axi_clk edge that follows the sample
+    // Checks at the axi_clk edge that follows the sample. A response counts
+    // at the edge where its valid and ready are both high, and until then its
+    // valid, response and data must hold.
     task automatic check_axi_edge(input int axi_edge);
         logic [127:0] read_word;
         logic [31:0]  mask;
@@ -511,44 +576,89 @@ module bromyard_lbt_tb;
 
         // write response
         if (s_axi_bvalid === 1'b1) begin
-            response_checks++;
             if (s_axi_bresp !== 2'b00)
                 report_error($sformatf("cycle %0d: BRESP expected 0 seen %0d", axi_edge, s_axi_bresp));
-            if (op_waiting[WRITE]) begin
-                op_waiting[WRITE] = 1'b0;
-                op_active[WRITE]  = 1'b0;
-                writes_done++;
-            end
-            else
+            if (response_held[WRITE] && s_axi_bresp !== held_response[WRITE])
+                report_error($sformatf("cycle %0d: BRESP changed from %0d to %0d while BVALID waited",
+                                       axi_edge, held_response[WRITE], s_axi_bresp));
+            if (!op_waiting[WRITE])
                 report_error($sformatf("cycle %0d: BVALID without a write waiting for it", axi_edge));
+            else begin
+                if (!response_held[WRITE])
+                    check_timing(WRITE, "BVALID first high", axi_edge, op_start[WRITE] + response_edges(WRITE));
+                if (s_axi_bready) begin
+                    response_checks++;
+                    response_held[WRITE] = 1'b0;
+                    op_waiting[WRITE]    = 1'b0;
+                    op_active[WRITE]     = 1'b0;
+                    writes_done++;
+                end
+                else begin
+                    if (!response_held[WRITE])
+                        stalls[WRITE]++;
+                    stall_cycles[WRITE]++;
+                    stall_left[WRITE]--;
+                    response_held[WRITE] = 1'b1;
+                    held_response[WRITE] = s_axi_bresp;
+                end
+            end
         end
-        else if (s_axi_bvalid !== 1'b0)
+        else if (s_axi_bvalid === 1'b0) begin
+            if (response_held[WRITE]) begin
+                report_error($sformatf("cycle %0d: BVALID fell before the handshake", axi_edge));
+                response_held[WRITE] = 1'b0;
+            end
+        end
+        else
             report_error($sformatf("cycle %0d: BVALID unknown", axi_edge));
 
         // read response and data
         if (s_axi_rvalid === 1'b1) begin
-            response_checks++;
             if (s_axi_rresp !== 2'b00)
                 report_error($sformatf("cycle %0d: RRESP expected 0 seen %0d", axi_edge, s_axi_rresp));
-            if (op_waiting[READ]) begin
-                read_word = stim_words[op_index[READ]];
-                mask      = read_word[63:32];
-                expected  = read_word[31:0];
-                if (mask != '0) begin
-                    read_checks++;
-                    if ((s_axi_rdata & mask) !== (expected & mask))
-                        report_error($sformatf("cycle %0d: read of 0x%03h (cycle %0d) expected 0x%08h mask 0x%08h seen 0x%08h",
-                                               axi_edge, read_word[75:64], word_cycle(read_word),
-                                               expected, mask, s_axi_rdata));
-                end
-                op_waiting[READ] = 1'b0;
-                op_active[READ]  = 1'b0;
-                reads_done++;
-            end
-            else
+            if (response_held[READ] && (s_axi_rresp !== held_response[READ] || s_axi_rdata !== held_rdata))
+                report_error($sformatf("cycle %0d: RDATA or RRESP changed from 0x%08h %0d to 0x%08h %0d while RVALID waited",
+                                       axi_edge, held_rdata, held_response[READ], s_axi_rdata, s_axi_rresp));
+            if (!op_waiting[READ])
                 report_error($sformatf("cycle %0d: RVALID without a read waiting for it", axi_edge));
+            else begin
+                if (!response_held[READ])
+                    check_timing(READ, "RVALID first high", axi_edge, op_start[READ] + response_edges(READ));
+                if (s_axi_rready) begin
+                    response_checks++;
+                    read_word = stim_words[op_index[READ]];
+                    mask      = read_word[63:32];
+                    expected  = read_word[31:0];
+                    if (mask != '0) begin
+                        read_checks++;
+                        if ((s_axi_rdata & mask) !== (expected & mask))
+                            report_error($sformatf("cycle %0d: read of 0x%03h (cycle %0d) expected 0x%08h mask 0x%08h seen 0x%08h",
+                                                   axi_edge, read_word[75:64], word_cycle(read_word),
+                                                   expected, mask, s_axi_rdata));
+                    end
+                    response_held[READ] = 1'b0;
+                    op_waiting[READ]    = 1'b0;
+                    op_active[READ]     = 1'b0;
+                    reads_done++;
+                end
+                else begin
+                    if (!response_held[READ])
+                        stalls[READ]++;
+                    stall_cycles[READ]++;
+                    stall_left[READ]--;
+                    response_held[READ] = 1'b1;
+                    held_response[READ] = s_axi_rresp;
+                    held_rdata          = s_axi_rdata;
+                end
+            end
         end
-        else if (s_axi_rvalid !== 1'b0)
+        else if (s_axi_rvalid === 1'b0) begin
+            if (response_held[READ]) begin
+                report_error($sformatf("cycle %0d: RVALID fell before the handshake", axi_edge));
+                response_held[READ] = 1'b0;
+            end
+        end
+        else
             report_error($sformatf("cycle %0d: RVALID unknown", axi_edge));
 
         // request handshakes
@@ -556,9 +666,12 @@ module bromyard_lbt_tb;
             aw_pending = 1'b0;
         if (w_pending && s_axi_wready === 1'b1)
             w_pending = 1'b0;
-        if (op_active[WRITE] && !op_waiting[WRITE] && !aw_pending && !w_pending)
+        if (op_active[WRITE] && !op_waiting[WRITE] && !aw_pending && !w_pending) begin
+            check_timing(WRITE, "handshake", axi_edge, op_start[WRITE] + HANDSHAKE_EDGES);
             op_waiting[WRITE] = 1'b1;
+        end
         if (ar_pending && s_axi_arready === 1'b1) begin
+            check_timing(READ, "address handshake", axi_edge, op_start[READ] + HANDSHAKE_EDGES);
             ar_pending       = 1'b0;
             op_waiting[READ] = 1'b1;
         end
@@ -593,6 +706,8 @@ module bromyard_lbt_tb;
                 aw_pending = 1'b1;
                 w_pending  = 1'b1;
             end
+            for (int direction = 0; direction < 2; direction++)
+                op_retimed[direction] = op_active[direction];
         end
 
         // AXI outputs change only on axi_clk edges
@@ -782,6 +897,8 @@ module bromyard_lbt_tb;
         $display("SUMMARY %s: %0d cycles, %0d samples (%0d accepted), %0d NAV updates, %0d MAC requests, %0d AXI writes, %0d AXI reads, checks %0d grant %0d class %0d read %0d response, %0d errors",
                  test_name, end_cycle + 1, samples_offered, samples_accepted, nav_updates, mac_requests,
                  writes_done, reads_done, grant_checks, class_checks, read_checks, response_checks, errors);
+        $display("NOTE responses held off: %0d writes over %0d axi_clk cycles, %0d reads over %0d axi_clk cycles",
+                 stalls[WRITE], stall_cycles[WRITE], stalls[READ], stall_cycles[READ]);
         if (workload) begin
             $display("FIGURE throughput_msps %.1f", throughput_msps);
             $display("FIGURE nav_grant_cycles %0d", nav_grant_max);
@@ -812,11 +929,19 @@ module bromyard_lbt_tb;
         for (int channel = 0; channel < 16; channel++)
             nav_track_start[channel] = -1;
         for (int direction = 0; direction < 2; direction++) begin
-            queue_head[direction]  = 0;
-            queue_count[direction] = 0;
-            op_index[direction]    = 0;
-            op_active[direction]   = 1'b0;
-            op_waiting[direction]  = 1'b0;
+            queue_head[direction]    = 0;
+            queue_count[direction]   = 0;
+            op_index[direction]      = 0;
+            op_active[direction]     = 1'b0;
+            op_waiting[direction]    = 1'b0;
+            op_number[direction]     = 0;
+            op_start[direction]      = 0;
+            op_retimed[direction]    = 1'b0;
+            stall_left[direction]    = 0;
+            response_held[direction] = 1'b0;
+            held_response[direction] = '0;
+            stalls[direction]        = 0;
+            stall_cycles[direction]  = 0;
             for (int slot = 0; slot < QUEUE_DEPTH; slot++)
                 queue_entry[direction][slot] = 0;
         end
