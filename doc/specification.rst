@@ -636,8 +636,11 @@ The reference model ``model/lbt_model.py`` gives, for every bench run, the
 stimulus and the expected port behaviour cycle by cycle, and writes them to
 ``tests/cases/``. The self-checking testbench ``tb/bromyard_lbt_tb.sv``
 drives the stimulus, compares ``mac_grant`` and ``mac_class`` in every
-cycle and AXI read data on every read, checks the AXI protocol, and prints
-the throughput and the longest NAV-to-grant-drop time in the workload run.
+cycle and AXI read data on every read, and prints the throughput and the
+longest NAV-to-grant-drop time in the workload run. It also checks the AXI
+protocol at the ports, with BREADY or RREADY held low for one to three
+cycles on every third response, and the handshake edges of interface
+section 3.1.
 The runs and what each covers are listed in ``tests/cases/README.rst``.
 
 12 RTL freeze
