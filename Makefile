@@ -7,7 +7,7 @@ SIGNOFF := signoff
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all cases bench mutants coverage ci ci-function signoff model clean
+.PHONY: all cases bench mutants coverage ci ci-function checks power picture signoff model clean
 
 all: bench
 
@@ -40,6 +40,27 @@ ci-function:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/ci/function
 
 ci: ci-function ci-flow
+
+# ----------------------------------------------------------------------------
+# Project checks of the targets that signoff does not measure
+# ----------------------------------------------------------------------------
+
+CHECK_ODB ?= build/flow/place/bromyard_lbt.odb
+
+checks: $(CHECK_ODB)
+	$(PYTHON) scripts/check_vt_share.py $(CHECK_ODB)
+	$(PYTHON) scripts/check_clock_gating.py $(CHECK_ODB)
+	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_ODB)
+	$(PYTHON) scripts/four_state_sim.py
+
+power: $(CHECK_ODB)
+	$(PYTHON) scripts/power_estimate.py --odb $(CHECK_ODB) --case-dir tests/cases --out build/power/make --threads 4
+
+picture: build/flow/place/bromyard_lbt.odb
+	mkdir -p build/picture
+	echo 'read_db build/flow/place/bromyard_lbt.odb; write_def build/picture/placed.def' > build/picture/def.tcl
+	openroad -no_init -no_splash -exit build/picture/def.tcl
+	$$PYTHON_EXE scripts/layout_picture.py build/picture/placed.def doc/images/bromyard_lbt_placed.png
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout

@@ -1,0 +1,108 @@
+==================
+Bromyard-LBT runs
+==================
+
+1 Table of runs
+===============
+
+Each row is one run of the flow, with the commit of the RTL and scripts it
+used. Timing is setup at SS with the specification's uncertainty and 5%
+derates (10% on the SRAMs), read with ideal clocks before the clock tree.
+Every figure rests on the typical-only SRAM views and is an estimate. Hold,
+overflow and DRC are not measured before routing. The records named in the
+last column give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 9 9 8 8 7 8 6 9 9 13
+
+   * - Run
+     - RTL
+     - Stage
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Util.
+     - Record
+   * - 1
+     - 0459578, TAPS 4
+     - placement
+     - 61,686 synthesized
+     - -158.8
+     - -20.2
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 53.9%
+     - flow-placement
+   * - 2
+     - 30a01ae, TAPS 3
+     - placement
+     - 57,350
+     - -174.2
+     - -43.9
+     - not run
+     - not run
+     - not run
+     - 8,324.5
+     - 53.9%
+     - flow-placement
+   * - 3
+     - 30a01ae, TAPS 3
+     - placement
+     - 57,350
+     - -39.3
+     - -1.8
+     - not run
+     - not run
+     - not run
+     - 8,324.5
+     - 53.9%
+     - flow-placement
+   * - 4
+     - 8f3c8e2
+     - placement
+     - not recorded
+     - -51.7
+     - -0.11
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 53.9%
+     - flow-placement
+   * - 5
+     - 74706ef
+     - placement
+     - 57,520
+     - -23.9
+     - -0.19
+     - not run
+     - not run
+     - not run
+     - 8,348.6
+     - 53.9%
+     - flow-placement, power-trial
+
+Run 4 connected each scan output straight to the last flop of its chain,
+which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
+the last flop. The cell counts leave out taps, end caps and the seven
+SRAMs. Synthesis alone gave 61,686 cells at TAPS = 4 (run 1) and 59,066 at
+TAPS = 3 (run 5).
+
+2 Records
+=========
+
+The following records are kept.
+
+================  ============================================================
+Record            Subject
+================  ============================================================
+flow-placement    port registers at placement, runs 1 to 5
+power-trial       standard-cell power at TT from the placed netlist of run 5
+================  ============================================================
