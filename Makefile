@@ -37,7 +37,7 @@ coverage:
 # ----------------------------------------------------------------------------
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/ci/function
 
 ci: ci-function ci-flow
 

@@ -1238,12 +1238,45 @@ class DrawCancelAgent:
         assert placed == request, "cancel of channel %d moved to %d" % (self.channel, placed)
 
 
+class BlockedGrantAgent:
+    """Sends a NAV update on the strobe edge at which an engine's defer ends
+    with a held count of zero, so that its flag is set when the slot update
+    would grant."""
+
+    def __init__(self, builder, channel, after):
+        self.builder = builder
+        self.channel = channel
+        self.after = after
+        self.done = False
+
+    def __call__(self, model, edge):
+        if self.done or edge < self.after:
+            return
+        strobe = edge + 1
+        if strobe not in self.builder.strobes():
+            return
+        engine = model.engines[self.channel]
+        if engine.state != lbt.DEFER or engine.defer != 1 or not engine.held or engine.count:
+            return
+        placed = self.builder.nav(strobe, self.channel, 2, 0)
+        assert placed == strobe, "NAV update of channel %d moved to %d" % (self.channel, placed)
+        self.done = True
+
+
 def case_draws():
     builder = Builder("draws", "draws in channel order, requests on slot and draw edges, seeds",
                       seed=909, tick_period=400)
     end = 50000
-    short_run(builder, end)
+
+    # A granted channel turns busy by energy for one slot: its grant drops at
+    # the slot update, and the grant due after the next idle slot is blocked
+    # by a NAV update that arrives on that slot's strobe.
+    def shape(spectrum, frame, strobes):
+        slot_pattern(spectrum, frame, strobes, 9, "...#")
+
+    short_run(builder, end, shape=shape)
     strobes = builder.strobes()
+    builder.agents.append(BlockedGrantAgent(builder, 9, strobes[4]))
     engines = 0x9224      # channels 2, 5, 9, 12, 15
     builder.mac(420, engines, OP_START, 0)
     builder.mac(430, 1 << 7, OP_START, 3)

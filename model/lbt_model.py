@@ -1103,6 +1103,7 @@ class Model:
                 self.slot_update(engine, bool(slot_idle & bit))
                 if engine.state == GRANT and nav_flag & bit:
                     self.nav_defer(engine)
+                    self.stats["grants_blocked"] += 1
 
         self.draw_edge(drawing, applied, seed, nav_flag)
         self.update_masks()
@@ -1150,6 +1151,7 @@ class Model:
         engine.state = GRANT if engine.count == 0 else COUNT
         if engine.state == GRANT and nav_flag >> channel & 1:
             self.nav_defer(engine)
+            self.stats["grants_blocked"] += 1
         self.stats["draws"] += 1
 
     def slot_update(self, engine, idle):
