@@ -54,7 +54,13 @@ module lbt_nav (
     logic [15:0] update_set;
 
     assign update_taken  = nav_valid_q & port_ready & ~nav_duration_q[15] & (|nav_duration_q[14:0]);
-    assign update_expiry = now + {17'd0, nav_duration_q[14:0]};
+    lbt_prefix_adder #(
+        .WIDTH (32)
+    ) u_expiry_adder (
+        .a   (now),
+        .b   ({17'd0, nav_duration_q[14:0]}),
+        .sum (update_expiry)
+    );
     assign update_set    = update_taken ? (16'd1 << nav_channel_q) : 16'd0;
 
     // ------------------------------------------------------------------------

@@ -89,6 +89,19 @@ last column give the cause and the fix.
      - 53.9%
      - flow-placement, power-trial
 
+   * - 6
+     - 8eb7c03
+     - placement, LVT only
+     - 58,747
+     - -78.2
+     - -9.37
+     - not run
+     - not run
+     - not run
+     - 8,439.7
+     - 54.1%
+     - vt-mix
+
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
 the last flop. The cell counts leave out taps, end caps and the seven
@@ -105,4 +118,5 @@ Record            Subject
 ================  ============================================================
 flow-placement    port registers at placement, runs 1 to 5
 power-trial       standard-cell power at TT from the placed netlist of run 5
+vt-mix            LVT-only synthesis against the mixed mapping (run 6)
 ================  ============================================================
