@@ -16,7 +16,7 @@ all: bench
 # ----------------------------------------------------------------------------
 
 cases:
-	$(PYTHON) model/coefficients.py --sv rtl/lbt_pfb_coefficients.sv
+	$(PYTHON) model/coefficients.py --sv rtl/lbt_pfb_coefficients.sv --rst doc/pfb_coefficients.inc
 	$(PYTHON) model/lbt_model.py
 
 # ----------------------------------------------------------------------------

@@ -167,9 +167,13 @@ channel:
     h[i] = min(32767, floor(32768 * sinc((i - c) / 16) * (0.54 - 0.46 cos(2 pi i / (L - 1))) + 0.5))
 
 where sinc(t) = sin(pi t) / (pi t). ``model/coefficients.py`` prints the
-tables and generates ``rtl/lbt_pfb_coefficients.sv``. The largest output
-magnitude is the largest branch sum of \|h\| times 2048 / 4096, which is
-16,977, 19,371 and 21,827 for TAPS = 3, 4 and 5. All are below
+tables and generates ``rtl/lbt_pfb_coefficients.sv`` and the tables below.
+
+.. include:: pfb_coefficients.inc
+
+The largest output magnitude is the largest branch sum of \|h\| times
+2048 / 4096, which is 16,977, 19,371 and 21,827 for TAPS = 3, 4 and 5. All
+are below
 23,170 (32,767 / sqrt 2), which keeps the FFT free of overflow.
 
 3.3 FFT
