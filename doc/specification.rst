@@ -570,13 +570,13 @@ scan flop SDFHx1_ASAP7_75t_L, plus the seven macros fills 54% of it. The
 outline is recomputed from the trial netlist and fixed at RTL freeze
 (section 12).
 
-For the trial netlist of run 5 (``runs/README.rst``) the cells with every
-flop at scan-flop area take 8,470.9 um2 and the seven SRAMs 3,604.8 um2, so
-54% needs a core of 22,362 um2. The die keeps a margin of 2.16 um on every
+For the trial netlist of run 7 (``runs/README.rst``) the cells with every
+flop at scan-flop area take 8,431.9 um2 and the seven SRAMs 3,604.8 um2, so
+54% needs a core of 22,290 um2. The die keeps a margin of 2.16 um on every
 side, a multiple of the 0.27 um row height, and the core holds a whole
-number of rows. That gives a die of 188.730 x 125.820 um (3:2) and a core
-of 184.410 x 121.500 um, at 53.90%. The SRAMs are 92 um wide in all, which
-leaves a pin-access channel of 12.9 um on the west side of each.
+number of rows. That gives a die of 188.325 x 125.550 um (3:2) and a core
+of 183.978 x 121.230 um, at 53.97%. The SRAMs are 92 um wide in all, which
+leaves a pin-access channel of 12.84 um on the west side of each.
 
 The SRAMs sit in one row along the south edge, from west to east
 ``u_lag16_mem[0]``, ``u_lag16_mem[1]``, ``u_lag64_mem[0]`` to

@@ -102,11 +102,27 @@ last column give the cause and the fix.
      - 54.1%
      - vt-mix
 
+   * - 7
+     - 16ec400
+     - placement
+     - 57,408
+     - -11.0
+     - -0.12
+     - not run
+     - not run
+     - not run
+     - 8,329.3
+     - 53.97%
+     - vt-mix
+
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
 the last flop. The cell counts leave out taps, end caps and the seven
 SRAMs. Synthesis alone gave 61,686 cells at TAPS = 4 (run 1) and 59,066 at
-TAPS = 3 (run 5).
+TAPS = 3 (run 5). Run 7 is the RTL with the NAV expiry sum on the prefix
+adder; its worst path is the energy accumulator sum (-11.0 ps), and its
+port slacks are +166 ps (MAC outputs), +268 ps (MAC inputs), +468 ps (DFE),
++416 ps (NAV) and +834 ps (AXI outputs).
 
 2 Records
 =========

@@ -32,40 +32,42 @@ Closed:
 - First power estimate at TT from the placed netlist: both ratios met.
 
 Open:
-- Setup at placement is 23.9 ps short (run 5), within the 50 ps allowed
+- Setup at placement is 11.0 ps short (run 7), within the 50 ps allowed
   before the clock tree; timing repair is not run yet.
+- Synthesis maps to LVT, RVT and SLVT (69% RVT), not the plan's LVT
+  default; an LVT-only trial missed by 78 ps (`runs/vt-mix.rst`).
 - Clock tree, routing, GDS, the scripted ECO, hand-off views, the full
   `signoff run`, hold at FF, IR drop, DRC and LVS.
 - Coverage and gate simulation in sign-off, and RTL freeze.
-- Size: 57,520 placed cells and 9,668 flops against a plan of about 52,000
-  cells and 7,700 flops, so the outline is 188.7 x 125.8 um rather than the
+- Size: 57,408 placed cells and 9,668 flops against a plan of about 52,000
+  cells and 7,700 flops, so the outline is 188.3 x 125.6 um rather than the
   planned 172 x 115 um.
 
 ## Targets and measured results
 
 Every figure names its run. Bench figures come from the CI run of commit
-0ba3eea; layout figures from run 5 in `runs/README.rst` (commit 74706ef),
+0ba3eea; layout figures from run 7 in `runs/README.rst` (commit 16ec400),
 placed with ideal clocks, and rest on the typical-only SRAM views, so they
-are estimates.
+are estimates. The power figures come from run 5 (74706ef).
 
 | Target | Limit | Measured | Source |
 |--------|-------|----------|--------|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | WNS -23.9 ps, TNS -0.19 ns at placement | run 5 |
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | WNS -11.0 ps, TNS -0.12 ns at placement | run 7 |
 | Hold at SS and FF | 8 ps uncertainty | not measured (no clock tree) | |
-| East ports | 650 ps in and out | slack +268 ps in, +157 ps out at placement | run 5 |
-| West and north ports | 450, 500, 900 ps | slack +468 (DFE), +416 (NAV), +866 (AXI) ps | run 5 |
+| East ports | 650 ps in and out | slack +268 ps in, +166 ps out at placement | run 7 |
+| West and north ports | 450, 500, 900 ps | slack +468 (DFE), +416 (NAV), +834 (AXI out), +1013 (AXI in) ps | run 7 |
 | NAV update to grant drop | at most 6 cycles | 3 cycles | bench, 0ba3eea |
 | Throughput | at least 320 Msps | 333.3 Msps | bench, 0ba3eea |
-| Outline | 3:2 at 54% | 188.730 x 125.820 um die, 53.90% | run 5 |
-| SRAMs | south edge | one row, data-flow order, checked | run 5, `scripts/check_floorplan.py` |
+| Outline | 3:2 at 54% | 188.325 x 125.550 um die, 53.97% | run 7 |
+| SRAMs | south edge | one row, data-flow order, checked | run 7, `scripts/check_floorplan.py` |
 | Routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed | |
 | Static IR drop | at most 3% per rail | not measured | |
-| SLVT share | at most 25% of cells | 10.3% | run 5 |
-| Clock gating | at least 90% of flops | 94.0% | run 5 |
+| SLVT share | at most 25% of cells | 7.75% | run 7 |
+| Clock gating | at least 90% of flops | 94.0% (9,088 of 9,668 flops) | run 7 |
 | Idle power, TT | at most 15% of full load | 8.7% (13.6% with the root clock nets) | `runs/power-trial.rst`, run 5 |
 | 4 of 16 channels, TT | at most 70% of full load | 62.8% (64.8% with the root clock nets) | `runs/power-trial.rst`, run 5 |
-| Scan chains | at most 500 flops | 24 chains, at most 405 flops | run 5 |
-| Cells | 104,000 ceiling (plan 52,000) | 57,520 placed | run 5 |
+| Scan chains | at most 500 flops | 24 chains, at most 405 flops | run 7 |
+| Cells | 104,000 ceiling (plan 52,000) | 57,408 placed | run 7 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | CI, 0ba3eea |
 
 ## Repository
