@@ -10,7 +10,7 @@ MAC slot scheduler. It is hardened flat on ASAP7 at 1.0 GHz (SS, 0.63 V,
 
 ![Placed layout: SRAM row along the south edge, logic above, power grid to M9](doc/images/bromyard_lbt_placed.png)
 
-The picture shows the placed trial design of run 5 (commit 74706ef), drawn
+The picture shows the placed trial design of run 7 (commit 16ec400), drawn
 from its DEF by `scripts/layout_picture.py`: the seven SRAMs in one row
 along the south edge, the standard-cell area above, and the power grid up
 to M9. It is not routed yet.
