@@ -66,7 +66,8 @@ are estimates. The power figures come from run 5 (74706ef).
 | Clock gating | at least 90% of flops | 94.0% (9,088 of 9,668 flops) | run 7 |
 | Idle power, TT | at most 15% of full load | 8.7% (13.6% with the root clock nets) | `runs/power-trial.rst`, run 5 |
 | 4 of 16 channels, TT | at most 70% of full load | 62.8% (64.8% with the root clock nets) | `runs/power-trial.rst`, run 5 |
-| Scan chains | at most 500 flops | 24 chains, at most 405 flops | run 7 |
+| Scan chains | at most 500 flops | 24 chains, at most 405 flops, each shifts without error | run 7, `make checks` |
+| Control outputs after reset | never unknown | none unknown in 40,317 core and 20,157 AXI cycles (Icarus) | `make checks`, a12adc2 |
 | Cells | 104,000 ceiling (plan 52,000) | 57,408 placed | run 7 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | CI, 0ba3eea |
 
