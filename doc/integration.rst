@@ -65,7 +65,7 @@ routing and will be restated with the hand-off views.
 Scan uses 24 chains of at most 405 flops (limit 500). Chains 0 to 21 are
 clocked by ``core_clk`` and chains 22 and 23 by ``axi_clk``, and no chain
 mixes clocks. Every flop is SDFHx1_ASAP7_75t_L, which has only an inverting
-output, so a chain inverts the data on every second flop; the shift
+output, so the data is inverted at every flop of a chain; the shift
 simulation (``scripts/scan_shift_sim.py``) allows for this. ``scan_en`` is
 the test enable of every clock gate. ``scan_out`` is tied low in the RTL
 and is driven by the chains only after layout.
