@@ -135,4 +135,5 @@ Record            Subject
 flow-placement    port registers at placement, runs 1 to 5
 power-trial       standard-cell power at TT from the placed netlist of run 5
 vt-mix            LVT-only synthesis against the mixed mapping (run 6)
+rtl-timing        RTL changes for placed timing, runs 1 to 7
 ================  ============================================================
