@@ -89,3 +89,4 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include flow/layout.mk

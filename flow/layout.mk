@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# layout.mk : clock tree, routing, ECO, GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+LAYOUT_SDC := constraints/bromyard_lbt_func.sdc constraints/bromyard_lbt_shift.sdc
+ROUTE_THREADS ?= 8
+
+.PHONY: cts route finish eco final views
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+$(eval $(call stamp,cts,flow/cts.tcl $(FUNC_SDC)))
+$(eval $(call stamp,route,flow/route.tcl $(FUNC_SDC)))
+$(eval $(call stamp,finish,flow/finish.tcl))
+$(eval $(call stamp,eco,flow/eco.tcl $(FUNC_SDC)))
+$(eval $(call stamp,final,flow/finish.tcl))
+$(eval $(call stamp,views,flow/views.tcl $(LAYOUT_SDC)))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+cts:    $(FLOW_BUILD)/cts/bromyard_lbt.odb
+route:  $(FLOW_BUILD)/route/bromyard_lbt.odb
+finish: $(FLOW_BUILD)/finish/bromyard_lbt.gds
+eco:    $(FLOW_BUILD)/eco/eco.rpt
+final:  $(FLOW_BUILD)/final/bromyard_lbt.gds
+views:  $(FLOW_BUILD)/views/bromyard_lbt.lef
+
+$(FLOW_BUILD)/cts/bromyard_lbt.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/place/bromyard_lbt.odb
+	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/cts.log flow/cts.tcl
+
+# Detailed routing runs on its own thread count, since it alone scales
+$(FLOW_BUILD)/route/bromyard_lbt.odb: $(FLOW_BUILD)/route/inputs.sha256 $(FLOW_BUILD)/cts/bromyard_lbt.odb
+	$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(@D)/route.log flow/route.tcl
+
+$(FLOW_BUILD)/finish/bromyard_lbt.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW_BUILD)/route/bromyard_lbt.odb
+	LAYOUT_FROM=route LAYOUT_TO=finish \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/finish.log flow/finish.tcl
+
+# The ECO writes its database only when violations remain after routing
+$(FLOW_BUILD)/eco/eco.rpt: $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/route/bromyard_lbt.odb
+	rm -f $(@D)/bromyard_lbt.odb
+	$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(@D)/eco.log flow/eco.tcl
+
+# The final layout is the ECO's when it ran, else the finished one
+$(FLOW_BUILD)/final/bromyard_lbt.gds: $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/eco/eco.rpt $(FLOW_BUILD)/finish/bromyard_lbt.gds
+	if [ -f $(FLOW_BUILD)/eco/bromyard_lbt.odb ]; then \
+	  LAYOUT_FROM=eco LAYOUT_TO=final \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/final.log flow/finish.tcl; \
+	else \
+	  cp $(addprefix $(FLOW_BUILD)/finish/bromyard_lbt.,odb def v gds png) $(@D)/; \
+	fi
+
+# Each timing view is written in a session with its corner alone
+$(FLOW_BUILD)/views/bromyard_lbt.lef: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/final/bromyard_lbt.gds
+	VIEW_CORNER=ff $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/views_ff.log flow/views.tcl
+	VIEW_CORNER=ss $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/views_ss.log flow/views.tcl

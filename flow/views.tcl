@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# views.tcl : abstract, timing models, netlist, SPEF and SDC
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_build   $::env(FLOW_BUILD)
+set stage_dir    $flow_build/views
+set corner       $::env(VIEW_CORNER)
+
+# ============================================================================
+# Libraries of one corner
+# ============================================================================
+
+# With several corners in one session the fast model takes the slow
+# clock-to-output, so each corner is written in a session of its own.
+source $platform_dir/liberty_suppressions.tcl
+set suffix [string toupper $corner]
+foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+                         SEQ 220123.lib SIMPLE 211120.lib.gz} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$release
+  }
+}
+foreach sram {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64} {
+  read_liberty $platform_dir/lib/NLDM/$sram.lib
+}
+
+read_db $flow_build/final/bromyard_lbt.odb
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# ASAP7 has one set of extraction rules, so both corners get the same SPEF
+foreach {layer ohms} {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401
+                      M8 0.401 M9 0.401 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8
+                      V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/bromyard_lbt_$corner.spef
+read_spef $stage_dir/bromyard_lbt_$corner.spef
+
+# ============================================================================
+# Timing model
+# ============================================================================
+
+# The model counts the port driver into every arc, so it is written from a
+# copy of the functional SDC without set_driving_cell. The top level applies
+# its own drivers.
+set source [open constraints/bromyard_lbt_func.sdc]
+set lines [split [read $source] \n]
+close $source
+set target [open $stage_dir/bromyard_lbt_func_model.sdc w]
+puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+close $target
+
+set ::clock_tree_built 1
+read_sdc $stage_dir/bromyard_lbt_func_model.sdc
+write_timing_model -library_name bromyard_lbt_$corner -cell_name bromyard_lbt \
+  $stage_dir/bromyard_lbt_$corner.lib
+
+# ============================================================================
+# Abstract, netlist and constraints
+# ============================================================================
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $stage_dir/bromyard_lbt.v
+write_abstract_lef -bloat_occupied_layers $stage_dir/bromyard_lbt.lef
+foreach mode {func shift} {
+  file copy -force constraints/bromyard_lbt_$mode.sdc $stage_dir/
+}
