@@ -18,8 +18,9 @@ to M9. It is not routed yet.
 ## Status
 
 The block is **not signed off**. The RTL is complete at full size and passes
-its bench, the flow runs through placement, and the clock tree, routing,
-GDS and the full sign-off run are still open. The RTL is not frozen.
+its bench, the flow runs through placement and the clock tree, global
+routing has no overflow, and detailed routing, GDS and the full sign-off run
+are still open. The RTL is not frozen.
 
 Closed:
 - Specification, interface and design review (`doc/`), with the Python
@@ -27,8 +28,10 @@ Closed:
 - RTL of every unit, with all seven SRAMs, TAPS = 3.
 - Self-checking bench: 12 runs pass on the RTL; signoff `bench` 16 of 16,
   `mutants` 28 of 30 and 18 of 20 (CI run of commit 0ba3eea).
-- Constraints for `func` and `shift`, synthesis, floorplan, power grid and
-  placement, `signoff run --early` passing on the placed database.
+- Constraints for `func` and `shift`, synthesis, floorplan, power grid,
+  placement and clock tree, `signoff run --early` passing on the placed
+  database.
+- Coverage in CI: 98.95% of lines and 99.17% of branches.
 - First power estimate at TT from the placed netlist: both ratios met.
 
 Open:
@@ -36,9 +39,12 @@ Open:
   before the clock tree; timing repair is not run yet.
 - Synthesis maps to LVT, RVT and SLVT (69% RVT), not the plan's LVT
   default; an LVT-only trial missed by 78 ps (`runs/vt-mix.rst`).
-- Clock tree, routing, GDS, the scripted ECO, hand-off views, the full
-  `signoff run`, hold at FF, IR drop, DRC and LVS.
-- Coverage and gate simulation in sign-off, and RTL freeze.
+- Detailed routing (the first pass on run 7 left 21,753 violations, and
+  the run had not converged at this commit), GDS, the scripted ECO,
+  hand-off views, the full `signoff run`, IR drop, DRC and LVS. The stages
+  are in `flow/layout.mk`; the clock tree stage has run, with SS setup
+  -13.7 ps left to the repair after global routing.
+- Gate simulation in sign-off and RTL freeze.
 - Size: 57,408 placed cells and 9,668 flops against a plan of about 52,000
   cells and 7,700 flops, so the outline is 188.3 x 125.6 um rather than the
   planned 172 x 115 um.
@@ -53,7 +59,8 @@ are estimates. The power figures come from run 5 (74706ef).
 | Target | Limit | Measured | Source |
 |--------|-------|----------|--------|
 | Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | WNS -11.0 ps, TNS -0.12 ns at placement | run 7 |
-| Hold at SS and FF | 8 ps uncertainty | not measured (no clock tree) | |
+| Hold at SS and FF | 8 ps uncertainty | +12.1 ps at SS, +9.1 ps at FF after the clock tree, placement parasitics | clock tree of run 7, `runs/layout-cts.rst` |
+| Port-register clock arrivals | within 30 ps of the mean | 17.8 ps at SS, 14.3 ps at FF | clock tree of run 7 |
 | East ports | 650 ps in and out | slack +268 ps in, +166 ps out at placement | run 7 |
 | West and north ports | 450, 500, 900 ps | slack +468 (DFE), +416 (NAV), +834 (AXI out), +1013 (AXI in) ps | run 7 |
 | NAV update to grant drop | at most 6 cycles | 3 cycles | bench, 0ba3eea |
