@@ -55,8 +55,8 @@ BUFx2_ASAP7_75t_L and the load 10 fF.
 
 The block's trees end at about 445 ps of insertion delay at SS and 261 ps at
 FF for ``core_clk``, and about 447 ps and 270 ps for ``axi_clk``, with the
-port registers within 18 ps of their clock's mean (the first clock tree
-trial on the placed database of run 7). These figures are from before
+port registers within 18 ps of their clock's mean (the clock-tree trial of
+``runs/layout-cts.rst``). These figures are from before
 routing and will be restated with the hand-off views.
 
 5 Scan

@@ -39,10 +39,10 @@ Open:
   before the clock tree; timing repair is not run yet.
 - Synthesis maps to LVT, RVT and SLVT (69% RVT), not the plan's LVT
   default; an LVT-only trial missed by 78 ps (`runs/vt-mix.rst`).
-- Detailed routing (the first pass on run 7 left 21,753 violations, and
-  the run had not converged at this commit), GDS, the scripted ECO,
+- Detailed routing (the first pass after the clock-tree trial left 21,753
+  violations, and the run had not converged at this commit), GDS, the scripted ECO,
   hand-off views, the full `signoff run`, IR drop, DRC and LVS. The stages
-  are in `flow/layout.mk`; the clock tree stage has run, with SS setup
+  are in `flow/layout.mk`; the clock-tree stage has run, with SS setup
   -13.7 ps left to the repair after global routing.
 - Gate simulation in sign-off and RTL freeze.
 - Size: 57,408 placed cells and 9,668 flops against a plan of about 52,000
@@ -59,8 +59,8 @@ are estimates. The power figures come from run 5 (74706ef).
 | Target | Limit | Measured | Source |
 |--------|-------|----------|--------|
 | Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | WNS -11.0 ps, TNS -0.12 ns at placement | run 7 |
-| Hold at SS and FF | 8 ps uncertainty | +12.1 ps at SS, +9.1 ps at FF after the clock tree, placement parasitics | clock tree of run 7, `runs/layout-cts.rst` |
-| Port-register clock arrivals | within 30 ps of the mean | 17.8 ps at SS, 14.3 ps at FF | clock tree of run 7 |
+| Hold at SS and FF | 8 ps uncertainty | +12.1 ps at SS, +9.1 ps at FF after the clock tree, placement parasitics | clock-tree trial, `runs/layout-cts.rst` |
+| Port-register clock arrivals | within 30 ps of the mean | 17.8 ps at SS, 14.3 ps at FF | clock-tree trial, `runs/layout-cts.rst` |
 | East ports | 650 ps in and out | slack +268 ps in, +166 ps out at placement | run 7 |
 | West and north ports | 450, 500, 900 ps | slack +468 (DFE), +416 (NAV), +834 (AXI out), +1013 (AXI in) ps | run 7 |
 | NAV update to grant drop | at most 6 cycles | 3 cycles | bench, 0ba3eea |
