@@ -60,6 +60,16 @@ what   = "unread_input"
 names  = ["mac_req[20]", "mac_req[21]", "mac_req[22]", "mac_req[23]", "mac_req[24]", "mac_req[25]", "mac_req[26]", "mac_req[27]", "mac_req[28]", "mac_req[29]", "mac_req[30]", "mac_req[31]"]
 reason = "reserved bits of the MAC request word, ignored by definition"
 
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
