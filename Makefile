@@ -7,7 +7,7 @@ SIGNOFF := signoff
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all cases bench mutants coverage ci ci-function checks power picture signoff model clean
+.PHONY: all cases bench mutants coverage ci ci-function checks checks-bad arrivals power picture signoff model clean
 
 all: bench
 
@@ -53,6 +53,36 @@ checks: $(CHECK_ODB)
 	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_ODB)
 	$(PYTHON) scripts/four_state_sim.py
 
+# The port-register arrivals are read on the ECO's database and extraction
+ARRIVAL_ODB  ?= build/flow/eco/bromyard_lbt.odb
+ARRIVAL_SPEF ?= build/flow/eco/bromyard_lbt.spef
+
+arrivals: $(ARRIVAL_ODB)
+	mkdir -p build/arrivals
+	$(PYTHON) scripts/check_port_arrivals.py --odb $(ARRIVAL_ODB) --spef-ss $(ARRIVAL_SPEF) \
+	  --spef-ff $(ARRIVAL_SPEF) build/arrivals/arrivals.txt
+
+# Each check is run on a bad input of its own and must fail on it: exit 1
+# for a missed target, 2 for an input that cannot be judged.
+BAD_INPUTS := \
+  1:scripts/check_vt_share.py:tests/cases/checks/vt_share_slvt.v \
+  2:scripts/check_vt_share.py:tests/cases/checks/vt_share_unknown_cell.v \
+  1:scripts/check_clock_gating.py:tests/cases/checks/clock_gating_ungated.v \
+  1:scripts/scan_shift_sim.py:tests/cases/checks/scan_unstitched.v \
+  1:scripts/scan_shift_sim.py:tests/cases/checks/scan_shift_stuck.v \
+  1:scripts/four_state_sim.py:tests/cases/checks/four_state_x_grant.sv \
+  1:scripts/check_port_arrivals.py:tests/cases/checks/port_arrivals_skewed.txt
+
+checks-bad:
+	@for entry in $(BAD_INPUTS); do \
+	    expected=$${entry%%:*}; rest=$${entry#*:}; script=$${rest%%:*}; input=$${rest#*:}; \
+	    $(PYTHON) $$script $$input > /dev/null 2>&1; status=$$?; \
+	    if [ $$status -ne $$expected ]; then \
+	        echo "FAIL  $$script on $$input exited $$status, expected $$expected"; exit 1; \
+	    fi; \
+	    echo "PASS  $$script fails on $$input (exit $$status)"; \
+	done
+
 power: $(CHECK_ODB)
 	$(PYTHON) scripts/power_estimate.py --odb $(CHECK_ODB) --case-dir tests/cases --out build/power/make --threads 4
 
@@ -66,8 +96,18 @@ picture: build/flow/place/bromyard_lbt.odb
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
+# The sign-off run goes first; the project's own checks then run on the final
+# database whatever its outcome, and the command fails if any of them does.
+FINAL_ODB := build/flow/final/bromyard_lbt.odb
+
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bromyard_lbt
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bromyard_lbt || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory arrivals || status=1; \
+	$(MAKE) --no-print-directory power CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory checks-bad || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Model check of the NAV record protocol (outside CI)
