@@ -567,7 +567,7 @@ that rests on them is an estimate.
 The outline is a 3:2 rectangle, wider than tall. Its core area is set so
 that the synthesized cell area, with every flop counted at the area of the
 scan flop SDFHx1_ASAP7_75t_L, plus the seven macros fills 54% of it. The
-outline is recomputed from the trial netlist and fixed at RTL freeze
+outline was computed from the trial netlist of run 7 and is fixed at RTL freeze
 (section 12).
 
 For the trial netlist of run 7 (``runs/README.rst``) the cells with every
@@ -658,8 +658,24 @@ The runs and what each covers are listed in ``tests/cases/README.rst``.
 12 RTL freeze
 =============
 
-The RTL is not frozen yet. The outline is fixed at freeze from the netlist
-with scan flops, as section 8 describes.
+The RTL is frozen at the RTL of commit 16ec400 (``rtl/`` and the file list
+in ``design.json``), the netlist of run 7. From here on an RTL change needs
+a reason from a report, a review finding or a failing test, and the change
+and its reason go into the run records.
+
+The outline that section 8 derives from the netlist of run 7, with every
+flop at scan-flop area, is fixed from here on:
+
+=====  ==================  ==================  ===============
+Area   Width (um)          Height (um)         Area (um2)
+=====  ==================  ==================  ===============
+Die    188.325             125.550             23,644.2
+Core   183.978             121.230             22,303.7
+=====  ==================  ==================  ===============
+
+The core is 2.16 um inside the die on every side and holds 449 rows of
+0.27 um; the cells with every flop at scan-flop area and the seven SRAMs
+fill 53.97% of it.
 
 13 Size
 =======
