@@ -78,45 +78,83 @@ proc write_slack {file title} {
 }
 
 set report [open $stage_dir/eco.rpt w]
+fconfigure $report -buffering line
 write_slack $report "routed, extracted"
 
-set violations 0
-foreach row [slack_table] {
-  if {[lindex $row 2] < 0.0} {
-    incr violations
+# ============================================================================
+# Connections before repair
+# ============================================================================
+
+# Each net's pins and each cell's master and place, to find afterwards
+# every net whose wiring no longer matches its connections
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_state {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [net_pins $net]
   }
 }
-if {!$violations} {
-  puts $report "no violations, no ECO"
-  close $report
-  exit
-}
-
-# ============================================================================
-# Repair
-# ============================================================================
-
-# Cells as they stand, to find what the repair adds or resizes
-set before {}
+set cells_before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [cell_state $inst]
 }
+
+# ============================================================================
+# Timing repair on the routed parasitics
+# ============================================================================
 
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+
+# Pin swaps change connections without changing the cell, so they are left
+# out. Buffering and cloning build trees from global routes, which a routed
+# database read from disk does not hold (RSZ-0074), so only sizing and Vt
+# swaps remain.
+repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0 -skip_pin_swap -verbose
+
+# ============================================================================
+# Electrical repair
+# ============================================================================
+
+# scan_en is held by case analysis in both modes, so the repairs after
+# placement leave its tree alone; the hold is lifted in this session only,
+# so that this repair judges that tree too. It runs on placement estimates,
+# which may be built for any net, since the routed parasitics of a net no
+# longer apply once a buffer splits it.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set cells_count [llength [$block getInsts]]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+puts $report "repair_design added [expr {[llength [$block getInsts]] - $cells_count}] cells"
+
+# ============================================================================
+# Legalization of the new and changed cells
+# ============================================================================
 
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
     dict set changed $name $inst
   }
 }
 puts $report "cells added or resized: [dict size $changed]"
 
-# Only the new and resized cells are legalized, so that the rest of the
-# routing stays as it is.
+# Only the new and resized cells move, so that the rest of the routing stays
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
@@ -129,13 +167,31 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net on a changed cell are removed and routed again
+# ============================================================================
+# Incremental routing
+# ============================================================================
+
+# A net is routed again when its pins changed or a cell on it moved or was
+# resized. Removed buffers leave merged nets whose pins changed.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set moved $name 1
+  }
+}
 set touched {}
-foreach inst [dict values $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      dict set touched $name $net
+      break
     }
   }
 }
@@ -144,16 +200,11 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts $report "nets routed again: [dict size $touched]"
+puts $report "cells moved or new: [dict size $moved], nets routed again: [dict size $touched]"
 
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -verbose 1
 
-# ============================================================================
-# Fill, supplies and database
-# ============================================================================
-
-filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 write_db $stage_dir/bromyard_lbt.odb
@@ -173,8 +224,9 @@ write_spef $stage_dir/bromyard_lbt.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $stage_dir/bromyard_lbt.spef
 }
-
 write_slack $report "after ECO, extracted"
+
+report_check_types -max_slew -max_capacitance -violators -scenes ss > $stage_dir/electrical_ss.rpt
 close $report
 
 report_checks -path_delay max -scenes ss -group_path_count 20 -digits 1 > $stage_dir/setup_ss.rpt

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 LAYOUT_SDC := constraints/bromyard_lbt_func.sdc constraints/bromyard_lbt_shift.sdc
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 
 .PHONY: cts route finish eco final views
 
@@ -40,7 +40,7 @@ $(FLOW_BUILD)/finish/bromyard_lbt.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW
 	LAYOUT_FROM=route LAYOUT_TO=finish \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/finish.log flow/finish.tcl
 
-# The ECO writes its database only when violations remain after routing
+# The ECO always writes its database; the final layout is built from it
 $(FLOW_BUILD)/eco/eco.rpt: $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/route/bromyard_lbt.odb
 	rm -f $(@D)/bromyard_lbt.odb
 	$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(@D)/eco.log flow/eco.tcl

@@ -236,8 +236,14 @@ foreach bterm [$block getBTerms] {
 # Electrical repair and detailed placement
 # ============================================================================
 
+# The func constraints hold scan_en at 0, and repair_design leaves a net
+# under case analysis alone, so its fan-out of about 10,000 SE pins would
+# stay one unbuffered net with a slew of hundreds of nanoseconds. The case
+# is lifted for the electrical repair alone and set again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose
