@@ -5,13 +5,14 @@
 LAYOUT_SDC := constraints/bromyard_lbt_func.sdc constraints/bromyard_lbt_shift.sdc
 ROUTE_THREADS ?= 12
 
-.PHONY: cts route finish eco final views
+.PHONY: cts groute route finish eco final views
 
 # ============================================================================
 # Content stamps
 # ============================================================================
 
 $(eval $(call stamp,cts,flow/cts.tcl $(FUNC_SDC)))
+$(eval $(call stamp,groute,flow/groute.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,flow/route.tcl $(FUNC_SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl))
 $(eval $(call stamp,eco,flow/eco.tcl $(FUNC_SDC)))
@@ -23,6 +24,7 @@ $(eval $(call stamp,views,flow/views.tcl $(LAYOUT_SDC)))
 # ============================================================================
 
 cts:    $(FLOW_BUILD)/cts/bromyard_lbt.odb
+groute: $(FLOW_BUILD)/groute/bromyard_lbt.odb
 route:  $(FLOW_BUILD)/route/bromyard_lbt.odb
 finish: $(FLOW_BUILD)/finish/bromyard_lbt.gds
 eco:    $(FLOW_BUILD)/eco/eco.rpt
@@ -32,8 +34,11 @@ views:  $(FLOW_BUILD)/views/bromyard_lbt.lef
 $(FLOW_BUILD)/cts/bromyard_lbt.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/place/bromyard_lbt.odb
 	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/cts.log flow/cts.tcl
 
+$(FLOW_BUILD)/groute/bromyard_lbt.odb: $(FLOW_BUILD)/groute/inputs.sha256 $(FLOW_BUILD)/cts/bromyard_lbt.odb
+	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/groute.log flow/groute.tcl
+
 # Detailed routing runs on its own thread count, since it alone scales
-$(FLOW_BUILD)/route/bromyard_lbt.odb: $(FLOW_BUILD)/route/inputs.sha256 $(FLOW_BUILD)/cts/bromyard_lbt.odb
+$(FLOW_BUILD)/route/bromyard_lbt.odb: $(FLOW_BUILD)/route/inputs.sha256 $(FLOW_BUILD)/groute/bromyard_lbt.odb
 	$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(@D)/route.log flow/route.tcl
 
 $(FLOW_BUILD)/finish/bromyard_lbt.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW_BUILD)/route/bromyard_lbt.odb

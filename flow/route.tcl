@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl : global and detailed routing, extracted timing
+# route.tcl : detailed routing on the global route, extracted timing
 # ----------------------------------------------------------------------------
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -33,7 +33,7 @@ foreach corner {ss ff} {
 # Database and constraints
 # ============================================================================
 
-read_db $flow_build/cts/bromyard_lbt.odb
+read_db $flow_build/groute/bromyard_lbt.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -75,46 +75,6 @@ proc write_slack {file title} {
 
 set report [open $stage_dir/route.rpt w]
 fconfigure $report -buffering line
-
-# ============================================================================
-# Global route
-# ============================================================================
-
-# With the platform's 0.25 on every layer, the first global route used 41%
-# of M2, 34% of M3 and 25% of M4 against 11% of M5 and under 8% above.
-# M2 and M3 carry the pin access, so they are derated harder and the upper
-# layers less, which moves the long nets up.
-foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.30 M5 0.15 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-write_slack $report "global route"
-
-# Repair on global-route parasitics, then legalize and reroute what changed
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
-
-estimate_parasitics -global_routing
-write_slack $report "global route, repaired"
-write_db $stage_dir/global.odb
-
-# Detailed routing takes about an hour, so a layout that is far from closing
-# stops here.
-foreach row [slack_table] {
-  lassign $row corner check worst total
-  if {$worst < -50.0} {
-    close $report
-    error "$corner $check slack of [format %.1f $worst] ps after global route"
-  }
-}
 
 # ============================================================================
 # Antennas
