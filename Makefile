@@ -39,7 +39,7 @@ coverage:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/ci/function
 
-ci: ci-function ci-flow
+ci: ci-function checks-bad ci-flow
 
 # ----------------------------------------------------------------------------
 # Project checks of the targets that signoff does not measure
@@ -47,7 +47,8 @@ ci: ci-function ci-flow
 
 CHECK_ODB ?= build/flow/place/bromyard_lbt.odb
 
-checks: $(CHECK_ODB)
+checks: $(CHECK_ODB) build/flow/floorplan/bromyard_lbt.odb
+	$(PYTHON) scripts/check_floorplan.py build/flow/floorplan/bromyard_lbt.odb $(CHECK_ODB)
 	$(PYTHON) scripts/check_vt_share.py $(CHECK_ODB)
 	$(PYTHON) scripts/check_clock_gating.py $(CHECK_ODB)
 	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_ODB)
@@ -63,7 +64,8 @@ arrivals: $(ARRIVAL_ODB)
 	  --spef-ff $(ARRIVAL_SPEF) build/arrivals/arrivals.txt
 
 # Each check is run on a bad input of its own and must fail on it: exit 1
-# for a missed target, 2 for an input that cannot be judged.
+# for a missed target, 2 for an input that cannot be judged. A check that
+# reads two inputs has them joined by a comma.
 BAD_INPUTS := \
   1:scripts/check_vt_share.py:tests/cases/checks/vt_share_slvt.v \
   2:scripts/check_vt_share.py:tests/cases/checks/vt_share_unknown_cell.v \
@@ -71,12 +73,13 @@ BAD_INPUTS := \
   1:scripts/scan_shift_sim.py:tests/cases/checks/scan_unstitched.v \
   1:scripts/scan_shift_sim.py:tests/cases/checks/scan_shift_stuck.v \
   1:scripts/four_state_sim.py:tests/cases/checks/four_state_x_grant.sv \
-  1:scripts/check_port_arrivals.py:tests/cases/checks/port_arrivals_skewed.txt
+  1:scripts/check_port_arrivals.py:tests/cases/checks/port_arrivals_skewed.txt \
+  1:scripts/check_floorplan.py:tests/cases/checks/floorplan_square.def,tests/cases/checks/floorplan_square.def
 
 checks-bad:
 	@for entry in $(BAD_INPUTS); do \
 	    expected=$${entry%%:*}; rest=$${entry#*:}; script=$${rest%%:*}; input=$${rest#*:}; \
-	    $(PYTHON) $$script $$input > /dev/null 2>&1; status=$$?; \
+	    $(PYTHON) $$script $$(echo $$input | tr , ' ') > /dev/null 2>&1; status=$$?; \
 	    if [ $$status -ne $$expected ]; then \
 	        echo "FAIL  $$script on $$input exited $$status, expected $$expected"; exit 1; \
 	    fi; \

@@ -115,6 +115,32 @@ last column give the cause and the fix.
      - 53.97%
      - vt-mix
 
+   * - 8
+     - 16ec400
+     - detailed route, extracted
+     - 65,699 with fillers left out
+     - -7.8
+     - -0.03
+     - +3.4 SS, +1.7 FF
+     - none
+     - 0
+     - not recorded
+     - not recorded
+     - layout-route
+
+   * - 9
+     - 16ec400
+     - global route, repaired
+     - 66,292
+     - -28.1
+     - -0.52
+     - +13.1 SS, +9.9 FF
+     - none
+     - not run
+     - not recorded
+     - not recorded
+     - this table
+
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
 the last flop. The cell counts leave out taps, end caps and the seven
@@ -123,6 +149,18 @@ TAPS = 3 (run 5). Run 7 is the RTL with the NAV expiry sum on the prefix
 adder; its worst path is the energy accumulator sum (-11.0 ps), and its
 port slacks are +166 ps (MAC outputs), +268 ps (MAC inputs), +468 ps (DFE),
 +416 ps (NAV) and +834 ps (AXI outputs).
+
+From run 8 on, the timing columns are read after the clock tree with
+propagated clocks: run 8 on the extracted routed layout, run 9 on
+global-route parasitics after repair. Run 8 ran the clock tree and routing
+scripts as they stood before they were committed; run 9 rebuilt the
+committed scripts of commit f6ba93d from a clean build folder, and its
+machine was replaced during its first detailed routing pass (18,958
+violations after it), so its databases are gone and its figures were read
+off its reports at the time. Its clock tree gave SS setup -13.6 ps (TNS
+-0.22 ns), hold +10.8 ps at SS and +9.3 ps at FF, and a port-register
+spread of 17.8 ps (core_clk) and 11.3 ps (axi_clk) at SS; its global route
+was 494,578 um long without overflow, at -43.6 ps before repair.
 
 2 Records
 =========
@@ -136,4 +174,6 @@ flow-placement    port registers at placement, runs 1 to 5
 power-trial       standard-cell power at TT from the placed netlist of run 5
 vt-mix            LVT-only synthesis against the mixed mapping (run 6)
 rtl-timing        RTL changes for placed timing, runs 1 to 7
+layout-cts        clock-tree trials on a placed database of commit 74706ef
+layout-route      routing, finishing and the first sign-off run, run 8
 ================  ============================================================

@@ -20,6 +20,9 @@ UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
+# Outline fixed at the RTL freeze (specification, section 12), in um
+FROZEN_DIE = (188.325, 125.550)
+FROZEN_CORE = (183.978, 121.230)
 SRAM_ROW = [
     ("fakeregfile_128x64", "u_lag16_mem"),
     ("fakeregfile_128x64", "u_lag16_mem"),
@@ -94,6 +97,11 @@ def check_outline(floorplan):
     width, height = microns(floorplan, die.dx()), microns(floorplan, die.dy())
     check(width > height and abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
           f"outline {width:.3f} x {height:.3f} um is 3:2, wider than tall (ratio {width / height:.4f})")
+
+    for label, rect, frozen in (("die", die, FROZEN_DIE), ("core", core, FROZEN_CORE)):
+        size = (microns(floorplan, rect.dx()), microns(floorplan, rect.dy()))
+        check(all(abs(a - b) < 0.0005 for a, b in zip(size, frozen)),
+              f"{label} {size[0]:.3f} x {size[1]:.3f} um equals the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
 
     insts = [inst for inst in floorplan.getInsts() if not is_tap(inst)]
     plain = [inst.getName() for inst in insts if inst.getMaster().getName().startswith("DFFHQN")]

@@ -17,65 +17,67 @@ to M9. It is not routed yet.
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size and passes
-its bench, the flow runs through placement and the clock tree, global
-routing has no overflow, and detailed routing, GDS and the full sign-off run
-are still open. The RTL is not frozen.
+The block is **not signed off**. The RTL is frozen (specification, section
+12) and the outline fixed. The flow runs from a clean checkout through
+synthesis, placement, the clock tree, global and detailed routing, fill,
+GDS and a scripted ECO stage (`flow/layout.mk`). The whole design is this
+one flat block, so its timing is flat timing: no other level exists.
 
 Closed:
 - Specification, interface and design review (`doc/`), with the Python
   reference model and Murphi models of the NAV record protocol.
-- RTL of every unit, with all seven SRAMs, TAPS = 3.
-- Self-checking bench: 12 runs pass on the RTL; signoff `bench` 16 of 16,
-  `mutants` 28 of 30 and 18 of 20 (CI run of commit 0ba3eea).
-- Constraints for `func` and `shift`, synthesis, floorplan, power grid,
-  placement and clock tree, `signoff run --early` passing on the placed
-  database.
-- Coverage in CI: 98.95% of lines and 99.17% of branches.
-- First power estimate at TT from the placed netlist: both ratios met.
+- RTL of every unit, with all seven SRAMs, TAPS = 3; frozen at the RTL of
+  commit 16ec400.
+- Outline: die 188.325 x 125.550 um (23,644.2 um2), core 183.978 x 121.230
+  um (22,303.7 um2), fixed at the freeze.
+- Self-checking bench: signoff `bench` 16 of 16; `mutants` and `coverage`
+  in CI.
+- Constraints for `func` and `shift`; synthesis, floorplan, power grid,
+  placement with a buffered `scan_en`, clock tree with balanced `axi_clk`
+  and SRAM clocks on the register tree, global routing without overflow.
+- Project checks for the targets that sign-off does not measure
+  (`make checks`, `make arrivals`, `make power`), each seen to fail on a
+  bad input of its own (`make checks-bad`, in CI).
 
-Open:
-- Setup at placement is 11.0 ps short (run 7), within the 50 ps allowed
-  before the clock tree; timing repair is not run yet.
+Open (each with its figure in `signoff/pending`):
+- The rebuild of this commit from a clean build folder (run 9 in
+  `runs/README.rst`) was still in detailed routing when this README was
+  written; its routed figures, the ECO and the sign-off run on its GDS
+  follow in a later commit.
+- Idle power at TT is 19.2% of full load on the finished netlist of run 8,
+  against a 15% target (`runs/layout-route.rst`, section 5).
 - Synthesis maps to LVT, RVT and SLVT (69% RVT), not the plan's LVT
   default; an LVT-only trial missed by 78 ps (`runs/vt-mix.rst`).
-- Detailed routing (the first pass after the clock-tree trial left 21,753
-  violations, and the run had not converged at this commit), GDS, the scripted ECO,
-  hand-off views, the full `signoff run`, IR drop, DRC and LVS. The stages
-  are in `flow/layout.mk`; the clock-tree stage has run, with SS setup
-  -13.7 ps left to the repair after global routing.
-- Gate simulation in sign-off and RTL freeze.
-- Size: 57,408 placed cells and 9,668 flops against a plan of about 52,000
-  cells and 7,700 flops, so the outline is 188.3 x 125.6 um rather than the
-  planned 172 x 115 um.
+- Size: about 66,000 placed cells and 9,668 flops against a plan of about
+  52,000 cells and 7,700 flops, so the outline is 188.3 x 125.6 um rather
+  than the planned 172 x 115 um.
 
 ## Targets and measured results
 
-Every figure names its run. Bench figures come from the CI run of commit
-0ba3eea; layout figures from run 7 in `runs/README.rst` (commit 16ec400),
-placed with ideal clocks, and rest on the typical-only SRAM views, so they
-are estimates. The power figures come from run 5 (74706ef).
+Every figure names its run (`runs/README.rst`). Run 8 is the first routed
+layout (`runs/layout-route.rst`); its databases were lost with the machine
+that held them, and its figures were read off its reports. Run 9 is the
+rebuild of the committed scripts from a clean build folder. All timing
+rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured | Source |
 |--------|-------|----------|--------|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | WNS -11.0 ps, TNS -0.12 ns at placement | run 7 |
-| Hold at SS and FF | 8 ps uncertainty | +12.1 ps at SS, +9.1 ps at FF after the clock tree, placement parasitics | clock-tree trial, `runs/layout-cts.rst` |
-| Port-register clock arrivals | within 30 ps of the mean | 17.8 ps at SS, 14.3 ps at FF | clock-tree trial, `runs/layout-cts.rst` |
+| Setup, SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | -7.8 ps (TNS -28.5 ps), routed and extracted, before ECO; sign-off read the same | run 8 |
+| Hold at SS and FF | 8 ps uncertainty | +3.4 ps at SS, +1.7 ps at FF, routed and extracted | run 8 |
+| Port-register clock arrivals | within 30 ps of the mean | core_clk 17.8 ps at SS, 14.3 at FF; axi_clk 11.3 and 8.3 (after the tree, placement parasitics) | run 9, `build/flow/cts/timing.rpt` |
 | East ports | 650 ps in and out | slack +268 ps in, +166 ps out at placement | run 7 |
-| West and north ports | 450, 500, 900 ps | slack +468 (DFE), +416 (NAV), +834 (AXI out), +1013 (AXI in) ps | run 7 |
+| West and north ports | 450, 500, 900 ps | slack +468 (DFE), +416 (NAV), +834 (AXI out), +1013 (AXI in) ps at placement | run 7 |
 | NAV update to grant drop | at most 6 cycles | 3 cycles | bench, 0ba3eea |
 | Throughput | at least 320 Msps | 333.3 Msps | bench, 0ba3eea |
-| Outline | 3:2 at 54% | 188.325 x 125.550 um die, 53.97% | run 7 |
-| SRAMs | south edge | one row, data-flow order, checked | run 7, `scripts/check_floorplan.py` |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed | |
-| Static IR drop | at most 3% per rail | not measured | |
-| SLVT share | at most 25% of cells | 7.75% | run 7 |
-| Clock gating | at least 90% of flops | 94.0% (9,088 of 9,668 flops) | run 7 |
-| Idle power, TT | at most 15% of full load | 8.7% (13.6% with the root clock nets) | `runs/power-trial.rst`, run 5 |
-| 4 of 16 channels, TT | at most 70% of full load | 62.8% (64.8% with the root clock nets) | `runs/power-trial.rst`, run 5 |
-| Scan chains | at most 500 flops | 24 chains, at most 405 flops, each shifts without error | run 7, `make checks` |
-| Control outputs after reset | never unknown | none unknown in 40,317 core and 20,157 AXI cycles (Icarus) | `make checks`, a12adc2 |
-| Cells | 104,000 ceiling (plan 52,000) | 57,408 placed | run 7 |
+| Outline | 3:2 at 54% | 188.325 x 125.550 um die, 53.97% | run 7, fixed at freeze |
+| Routing | signals M1 to M7, power M8 and M9 | detailed route with no violation | run 8 |
+| Global route overflow | none | none; 494,578 um | run 9 |
+| SLVT share | at most 25% of cells | 7.72% of 65,699 cells | run 8, `make checks` |
+| Clock gating | at least 90% of flops | 94.00% | run 8, `make checks` |
+| Idle power, TT | at most 15% of full load | 19.2% (4.748 of 24.747 mW), missed | run 8, `make power` |
+| 4 of 16 channels, TT | at most 70% of full load | 62.3% (15.419 mW) | run 8, `make power` |
+| Scan chains | at most 500 flops | 24 chains, at most 405 flops, each shifts without error | run 8, `make checks` |
+| Control outputs after reset | never unknown | none unknown (Icarus, four-state) | run 8, `make checks` |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | CI, 0ba3eea |
 
 ## Repository
@@ -104,11 +106,18 @@ also needs Debian's `rumur`, which it installs.
 
 | Command | What it does |
 |---------|--------------|
-| `make ci` | the test command: signoff lock, design, bench and mutants, then the flow through placement with `signoff run --early` and the floorplan check |
-| `make cases` | regenerates the coefficient package and every bench case |
+| `make ci` | the test command: signoff lock, design, bench, mutants and coverage; every project check on its bad input; the flow through placement with `signoff run --early` and the floorplan check |
+| `make checks-bad` | runs each project check on a bad input of its own and fails unless the check fails on it (in CI) |
+| `make cases` | regenerates the coefficient package and every bench case (CI checks that they are current) |
 | `make bench` | signoff lock, design and bench |
 | `make place` | synthesis, floorplan, power grid and placement |
+| `make final` | every stage to the final GDS: clock tree, global route, detailed route, finishing, ECO and final finishing |
+| `make checks CHECK_ODB=...` | floorplan and outline, SLVT share, clock gating, scan shift through every chain and the four-state run, on a database |
+| `make arrivals` | port-register clock arrivals at SS and FF on the ECO's database and extraction |
+| `make power CHECK_ODB=...` | standard-cell power at TT in the three load cases, from a database's netlist |
+| `make signoff` | `make final`, the whole sign-off run on the final layout, then every project check on it; one command from a clean checkout |
 | `make model` | model-checks the NAV record protocol (outside CI) |
-| `make signoff` | every stage to GDS and the full sign-off run (the stages after placement are not in the repository yet) |
 
-CI runs `bash .ci/run`, which calls `make ci`.
+CI runs `bash .ci/run`, which checks that the generated cases are current
+and then runs the three parts of `make ci` (`ci-function`, `checks-bad`,
+`ci-flow`) as steps of their own.
