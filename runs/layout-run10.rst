@@ -122,4 +122,8 @@ routing stage's database as an unfinished target. The stage was started
 again at once from the unchanged global-route database, at the same 12
 threads.
 
-@AFTER_ROUTE@
+6 Finishing and sign-off
+========================
+
+Not run yet when this section was written: the second detailed route was
+still running.
