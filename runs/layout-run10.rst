@@ -122,7 +122,29 @@ routing stage's database as an unfinished target. The stage was started
 again at once from the unchanged global-route database, at the same 12
 threads.
 
-6 Finishing and sign-off
+6 Power on the clock-tree netlist
+=================================
+
+While the second detailed route ran, ``scripts/power_estimate.py`` (two
+threads, low priority) estimated standard-cell power at TT from the
+netlist of the clock-tree database, with the bench's workload, idle and
+quarter runs passing at gate level. It gave 24.645 mW at full load,
+4.743 mW idle (19.2%, against 15%: missed) and 62.3% with 4 of 16
+channels (met), the same ratios as the finished netlist of run 8. In idle,
+``u_backoff`` (1.310 mW), ``u_nav`` (0.946 mW), ``u_axi_regs`` (0.683 mW),
+``u_corr16`` (0.593 mW) and ``u_corr64`` (0.461 mW) draw most; the first
+three draw as much as at full load. The flop groups that draw most in idle
+are clocked in every cycle without toggling: ``u_nav.record_valid``
+(64 flops), and in ``u_backoff`` the engines' ``access``, ``phase`` and
+``held``, ``mac_class``, ``mac_req_q``, ``draw_select`` and
+``grant_state``, with ``u_classify``'s ``class_now`` and
+``u_timebase.now``. The fifteen groups of the report's idle table draw
+about 0.5 mW together, half of the 1.04 mW by which idle misses; the rest
+of the miss lies in the clock tree and the logic of those units. Gating
+these registers is an RTL change, left for after this run, with this
+report as its reason.
+
+7 Finishing and sign-off
 ========================
 
 Not run yet when this section was written: the second detailed route was
