@@ -186,6 +186,24 @@ def check_pins(block):
     check(not wrong, f"signal pins on their planned edges ({len(wrong)} off: {wrong[:3]})")
 
 
+def wire_top(wire):
+    """The highest routing level that a net's wire reaches, vias included."""
+    import odb
+    decoder, top = odb.dbWireDecoder(), 0
+    decoder.begin(wire)
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return top
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            top = max(top, decoder.getLayer().getRoutingLevel())
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            top = max(top, decoder.getTechVia().getTopLayer().getRoutingLevel())
+        elif op == odb.dbWireDecoder.VIA:
+            top = max(top, decoder.getVia().getTopLayer().getRoutingLevel())
+
+
 def check_layers(block):
     tech = block.getDataBase().getTech()
     level = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers() if layer.getRoutingLevel()}
@@ -196,17 +214,9 @@ def check_layers(block):
     pin_layers = {box.getTechLayer().getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
                   for bpin in bterm.getBPins() for box in bpin.getBoxes()}
     check(all(level[name] <= level[SIGNAL_LAYERS[1]] for name in pin_layers), f"signal pins on {sorted(pin_layers)}")
-    import odb
-    signal_top, shape = 0, odb.dbShape()
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-            continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        while shapes.next(shape):
-            if not shape.isVia():
-                signal_top = max(signal_top, shape.getTechLayer().getRoutingLevel())
-    check(signal_top <= level[SIGNAL_LAYERS[1]], f"no signal wire above {SIGNAL_LAYERS[1]}")
+    signal_top = max((wire_top(net.getWire()) for net in block.getNets()
+                      if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None), default=0)
+    check(signal_top <= level[SIGNAL_LAYERS[1]], f"no signal wire above {SIGNAL_LAYERS[1]} (highest routing level {signal_top})")
 
     for name in ("VDD", "VSS"):
         net = block.findNet(name)
