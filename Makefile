@@ -89,11 +89,10 @@ checks-bad:
 power: $(CHECK_ODB)
 	$(PYTHON) scripts/power_estimate.py --odb $(CHECK_ODB) --case-dir tests/cases --out build/power/make --threads 4
 
-picture: build/flow/place/bromyard_lbt.odb
-	mkdir -p build/picture
-	echo 'read_db build/flow/place/bromyard_lbt.odb; write_def build/picture/placed.def' > build/picture/def.tcl
-	openroad -no_init -no_splash -exit build/picture/def.tcl
-	$$PYTHON_EXE scripts/layout_picture.py build/picture/placed.def doc/images/bromyard_lbt_placed.png
+# The committed layout picture is the one that the finishing stage draws
+# from the final GDS with KLayout (flow/finish.tcl)
+picture: build/flow/final/bromyard_lbt.gds
+	cp build/flow/final/bromyard_lbt.png doc/images/bromyard_lbt_routed.png
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout

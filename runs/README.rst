@@ -141,6 +141,19 @@ last column give the cause and the fix.
      - not recorded
      - this table
 
+   * - 10
+     - 16ec400
+     - detailed route, extracted
+     - 66,292 with fillers left out
+     - -15.4
+     - -0.15
+     - +2.6 SS, +1.9 FF
+     - none
+     - 0
+     - 9,690.9
+     - 59.9% after the tree
+     - layout-run10
+
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
 the last flop. The cell counts leave out taps, end caps and the seven
@@ -152,7 +165,8 @@ port slacks are +166 ps (MAC outputs), +268 ps (MAC inputs), +468 ps (DFE),
 
 From run 8 on, the timing columns are read after the clock tree with
 propagated clocks: run 8 on the extracted routed layout, run 9 on
-global-route parasitics after repair. Run 8 ran the clock tree and routing
+global-route parasitics after repair, run 10 on the extracted routed
+layout (the sign-off run read the same -15.4 ps). Run 8 ran the clock tree and routing
 scripts as they stood before they were committed; run 9 rebuilt the
 committed scripts of commit f6ba93d from a clean build folder, and its
 machine was replaced during its first detailed routing pass (18,958
@@ -176,4 +190,5 @@ vt-mix            LVT-only synthesis against the mixed mapping (run 6)
 rtl-timing        RTL changes for placed timing, runs 1 to 7
 layout-cts        clock-tree trials on a placed database of commit 74706ef
 layout-route      routing, finishing and the first sign-off run, run 8
+layout-run10      clean rebuild, routing, power and the recorded sign-off run
 ================  ============================================================

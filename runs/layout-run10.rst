@@ -11,7 +11,8 @@ clock tree were run by the checkout of commit f6ba93d, whose scripts for
 those stages are the same; from global routing on, the split of global and
 detailed routing into stages of their own (commit 96d4bf7) was in use.
 Every stage ran at 8 threads, detailed routing at 12. Nothing else ran on
-the machine during detailed routing. The figures below were read off the
+the machine during the first detailed route; during the second, the power
+estimate of section 6 ran beside it at two threads and low priority. The figures below were read off the
 stage reports and logs named with them.
 
 2 Stages and times
@@ -144,8 +145,88 @@ of the miss lies in the clock tree and the logic of those units. Gating
 these registers is an RTL change, left for after this run, with this
 report as its reason.
 
-7 Finishing and sign-off
-========================
+7 Second detailed route
+=======================
 
-Not run yet when this section was written: the second detailed route was
-still running.
+The second detailed route, from the same global-route database at the same
+12 threads, repeated the first: the same violation count after every
+iteration (19,224, 2,805, 1,935, 76, 5, 5, 0), 380,346 um, and 2 h 50 min
+(``make finish`` took 170 min 34 s in all, with extraction and
+finishing). After extraction with the sign-off resistances,
+``route/route.rpt`` read::
+
+   detailed route, extracted
+     ss  setup  worst    -15.4 ps   total     -154.5 ps
+     ss  hold   worst      2.6 ps   total        0.0 ps
+     ff  setup  worst    184.0 ps   total        0.0 ps
+     ff  hold   worst      1.9 ps   total        0.0 ps
+
+The 20 failing endpoints all start at ``u_energy.accumulator_operand[0]``,
+which feeds the accumulators of all 16 channels, and end at bits 37 and 39
+of those accumulators (``route/setup_ss.rpt``). The finishing stage placed
+266,961 fillers, found VDD and VSS connected (PSM-0040) and wrote the
+DEF, netlist, GDS and picture.
+
+8 Sign-off run
+==============
+
+The finished layout was copied to ``final/`` and the whole ``signoff run``
+made on it at 8 jobs, before the ECO stage. Its first run (15 min 35 s)
+failed only on the rows of the earlier pending list under which nothing
+failed any more, which the command asks to remove, and on two real
+misses:
+
+- slack, ``setup/func/SS``: -0.015372 ns, from
+  ``u_energy.accumulator_operand[0]`` to
+  ``u_energy.g_channel[1].accumulator[39]``; 20 of 20,145 endpoints miss,
+  by 0.1545 ns in all.
+- electrical, ``slew/func/SS`` and ``slew/shift/SS``: 16 pins over, worst
+  a clock-gate enable at 0.3589 ns against 0.32 ns.
+
+Its figures: 58,787 synthesized cells, die 23,644 um2, core 22,304 um2,
+cell area 9,690.9 um2, wire 380,350 um, power 65.191 mW (SRAMs included),
+hold slack +1.995 ps, 40,508 timed endpoints. With the pending list
+rewritten to those two misses and the idle power target, the run was made
+again with ``--record``:
+
+   SIGNOFF OPEN bromyard_lbt (not signed off): 26 passed; open: slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+
+It took 15 min 0 s and gave the same figures, now in ``runs/signoff.csv``.
+Every other check passed: among them design, bench, coverage and mutants,
+gate simulation, equivalence of the RTL and of both netlists, structure,
+crossings, placement, macros, grid, routing, power, IR drop, DRC (the deck
+on 50 of the die's 247 windows, the SRAMs as black boxes), the LVS that
+traces the GDS's metal and vias to the cells' pins (the kit has no LVS
+deck), corners, parasitics, clocks and the constraint checks. Antenna is
+not applicable, since the kit has no antenna rules. The check lines and
+the open items are in ``runs/signoff-run10.txt``.
+
+9 Project checks on the final database
+======================================
+
+- ``scripts/check_floorplan.py`` on the floorplan and the final database:
+  every target met, die and core equal to the frozen outline, no signal
+  wire above M7. Its first run on a routed database could not read the
+  wires (the wire-shape iterator is not in OpenROAD's Python binding) and
+  exited 2; it now reads them through the wire decoder.
+- SLVT share 7.70% of 66,292 cells (at most 25%).
+- 94.00% of 9,668 flops behind a clock gate (at least 90%).
+- 24 chains shift, the longest 405 flops, each on one clock.
+- No control output unknown in 40,317 core_clk and 20,157 axi_clk cycles
+  after reset (Icarus, four-state).
+- Port-register arrivals on the routed database and its extraction
+  (``make arrivals`` with ``ARRIVAL_ODB`` and ``ARRIVAL_SPEF`` set to the
+  routing stage's): core_clk 17.8 ps at SS and 13.6 ps at FF, axi_clk
+  12.8 ps and 12.4 ps, all within 30 ps.
+- Standard-cell power at TT from the final netlist, with the workload,
+  idle and quarter runs passing at gate level: 24.750 mW at full load,
+  4.750 mW idle (19.2%, missed) and 15.422 mW with 4 of 16 channels
+  (62.3%, met).
+
+10 Not run
+==========
+
+The ECO stage (``flow/eco.tcl``) and the final finishing after it were
+not run: the session's time went to the second detailed route.
