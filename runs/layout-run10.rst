@@ -225,8 +225,20 @@ the open items are in ``runs/signoff-run10.txt``.
   4.750 mW idle (19.2%, missed) and 15.422 mW with 4 of 16 channels
   (62.3%, met).
 
-10 Not run
-==========
+10 ECO stage
+============
 
-The ECO stage (``flow/eco.tcl``) and the final finishing after it were
-not run: the session's time went to the second detailed route.
+``make eco`` then ran the ECO stage (``flow/eco.tcl``) once on the routed
+database, reading the routing stage's extraction. Its setup repair, which
+sizes and swaps Vt only, left the worst slack at -15.372 ps over 11
+passes (20 endpoints, 2 cells resized) and then stopped after 68 s with::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'rebuffer5879/Y' and net 'net5852' at grid (123405, 93765): found route
+   to 1 pins, expected 2
+
+``net5852`` is driven by a buffer that timing repair inserted at global
+route. The stage wrote no database, so ``make final``, and with it ``make
+signoff`` from a clean checkout, stops at the ECO stage as the scripts
+stand; the sign-off run of section 8 was made on the finished layout,
+copied to ``final/`` by hand. The stage was not changed or run again.

@@ -21,7 +21,7 @@ The block is **not signed off**. The whole `signoff run` was made on the
 routed GDS of run 10 and recorded in `runs/signoff.csv`; its verdict is
 SIGNOFF OPEN, with two misses listed in `signoff/pending`: SS setup at
 -15.4 ps and 16 slew pins at SS. The scripted ECO stage that is to repair
-them has not yet run on a routed database. The whole design is this one
+them fails on the routed database (see Open). The whole design is this one
 flat block, so its timing is flat timing: no other level exists.
 
 The RTL is frozen at the RTL of commit 16ec400 (specification, section
@@ -35,7 +35,8 @@ Closed:
   um (22,303.7 um2), held by the floorplan check.
 - Self-checking bench: signoff `bench` 16 of 16; `mutants` and `coverage`
   in CI.
-- Layout from a clean build folder to GDS (`make final`): synthesis,
+- Layout from a clean build folder to the finished GDS (`make finish`):
+  synthesis,
   floorplan, power grid, placement with scan chains stitched by location
   and a buffered `scan_en`, clock tree with the SRAM clocks on the register
   tree and `axi_clk` balanced to `core_clk`, the constraints read again
@@ -60,10 +61,15 @@ Open (each with its figure in `signoff/pending`):
   not hold), so the fix may need a copy of that register per channel
   group.
 - Electrical: 16 clock-gate enable pins over the 0.32 ns slew limit at SS,
-  worst 0.359 ns. The ECO stage's slew repair is written for this.
-- The ECO stage (`flow/eco.tcl`) has not run on a routed database; `make
-  final` runs it after finishing, and the sign-off run above was made on
-  the finished layout before it.
+  worst 0.359 ns. The ECO stage's slew repair, written for this, has not
+  been reached.
+- The ECO stage (`flow/eco.tcl`) fails on the routed database of run 10:
+  its sizing left setup unchanged over 11 passes, and it then stopped with
+  RSZ-0074 on a net that global-route repair had buffered
+  (`runs/layout-run10.rst`, section 10). So `make final`, and with it
+  `make signoff` from a clean checkout, stops at the ECO stage; the
+  recorded sign-off run was made on the finished layout, copied to
+  `final/` by hand.
 - Idle power at TT is 19.2% of full load against 15%: flops clocked in
   every cycle without toggling in `u_nav`, `u_backoff`, `u_classify` and
   `u_timebase` draw about half of the excess (`runs/layout-run10.rst`,
@@ -76,8 +82,7 @@ Open (each with its figure in `signoff/pending`):
 
 Weaknesses known and not yet addressed:
 - Detailed routing takes 2 h 50 min at 12 threads and 28 GB, so `make
-  signoff` from a clean checkout takes well over 3.5 hours (the ECO
-  stage's own time is not measured yet); most violations of its first
+  signoff` from a clean checkout would take well over 3.5 hours; most violations of its first
   passes lie on M2.
 - The clock-tree, routing and ECO stages each load the libraries and
   define the slack table in their own copy of the same code.
@@ -145,6 +150,7 @@ also needs Debian's `rumur`, which it installs.
 | `make cases` | regenerates the coefficient package and every bench case (CI checks that they are current) |
 | `make bench` | signoff lock, design and bench |
 | `make place` | synthesis, floorplan, power grid and placement |
+| `make finish` | every stage to the finished GDS before the ECO: synthesis to detailed route, fill, GDS and picture |
 | `make final` | every stage to the final GDS: clock tree, global route, detailed route, finishing, ECO and final finishing |
 | `make picture` | copies the finishing stage's picture of the final GDS to `doc/images` |
 | `make checks CHECK_ODB=...` | floorplan and outline, SLVT share, clock gating, scan shift through every chain and the four-state run, on a database |
