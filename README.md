@@ -36,8 +36,7 @@ Closed:
 - Self-checking bench: signoff `bench` 16 of 16; `mutants` and `coverage`
   in CI.
 - Layout from a clean build folder to the finished GDS (`make finish`):
-  synthesis,
-  floorplan, power grid, placement with scan chains stitched by location
+  synthesis, floorplan, power grid, placement with scan chains stitched by location
   and a buffered `scan_en`, clock tree with the SRAM clocks on the register
   tree and `axi_clk` balanced to `core_clk`, the constraints read again
   after the tree and repair at SS and FF, global route without overflow,
@@ -45,15 +44,17 @@ Closed:
 - The whole sign-off run on that GDS, in both modes at every corner,
   recorded (excerpt in `runs/signoff-run10.txt`). Every check passes but
   slack and electrical, and antenna is not applicable (the kit has no
-  antenna rules): among them gate
-  simulation, equivalence of both netlists, structure, crossings,
-  placement, macros, grid, routing, power, IR drop, DRC (on 50 of 247
-  windows), the LVS that traces metal and vias to the cells' pins, corners, parasitics, clocks and constraints.
+  antenna rules): among them gate simulation, equivalence of the RTL and
+  both netlists, structure, crossings, placement, macros, grid, routing,
+  power, IR drop, DRC (on 50 of 247 windows), the LVS that traces metal
+  and vias to the cells' pins, corners, parasitics, clocks and
+  constraints.
 - Project checks for the targets that sign-off does not measure, run on
   the final database of run 10 and each seen to fail on a bad input of its
   own (`make checks-bad`, in CI).
 
-Open (each with its figure in `signoff/pending`):
+Open (the two sign-off misses and the idle power target stand in
+`signoff/pending` with their figures):
 - SS setup: -15.4 ps on 20 endpoints, every one from
   `u_energy.accumulator_operand[0]` to the 16 channel accumulators; the
   register drives all 16 channels. The ECO stage sizes only (buffering and
@@ -82,8 +83,8 @@ Open (each with its figure in `signoff/pending`):
 
 Weaknesses known and not yet addressed:
 - Detailed routing takes 2 h 50 min at 12 threads and 28 GB, so `make
-  signoff` from a clean checkout would take well over 3.5 hours; most violations of its first
-  passes lie on M2.
+  signoff` from a clean checkout would take well over 3.5 hours; most
+  violations of its first passes lie on M2.
 - The clock-tree, routing and ECO stages each load the libraries and
   define the slack table in their own copy of the same code.
 - The flow repairs hold in the `func` constraints only; shift-mode hold
