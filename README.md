@@ -98,7 +98,11 @@ Weaknesses known and not yet addressed:
 Every figure names its run (`runs/README.rst`). Run 10 is the rebuild of
 the frozen RTL from a clean build folder on the scripts of commit 96d4bf7
 (`runs/layout-run10.rst`); its sign-off run is the one recorded in
-`runs/signoff.csv`, on the finished layout before the ECO stage. All
+`runs/signoff.csv`, on the finished layout before the ECO stage, made
+from the checkout of commit 6ae5ff6 with the pending list that commit
+83c76e3 holds. The checks of `make checks`, `make arrivals` and `make
+power` ran on that layout from the same checkout, except the floorplan
+check, which ran with its wire decoder of commit ed64104. All
 timing rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured | Source |
