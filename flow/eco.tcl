@@ -50,7 +50,14 @@ if {[regexp {STA-\d+\] [^\n]* not found} $sdc_messages unmatched]} {
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The routing stage's extraction, with the sign-off resistances
+# Global routes cannot serve as the estimate for nets that the repairs
+# change. The first ECO on run 10's database stopped with RSZ-0074 where a
+# repair buffer's guide reached only one of its two pins, and after a new
+# global route of every net the global-route estimate stopped the same way
+# on another net. Those nets get placement estimates, and the others keep
+# the routing stage's extraction (with the sign-off resistances), read over
+# the estimate. Without an estimate the repairs cannot buffer (EST-0027).
+estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $flow_build/route/bromyard_lbt.spef
 }
@@ -117,29 +124,14 @@ foreach inst [$block getInsts] {
 # Timing repair on the routed parasitics
 # ============================================================================
 
-global_route -start_incremental
-
 # Pin swaps change connections without changing the cell, so they are left
-# out. Buffering and cloning build trees from global routes, which a routed
-# database read from disk does not hold (RSZ-0074), so only sizing and Vt
-# swaps remain.
-repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 0 -skip_pin_swap -verbose
-
-# ============================================================================
-# Electrical repair
-# ============================================================================
-
-# scan_en is held by case analysis in both modes, so the repairs after
-# placement leave its tree alone; the hold is lifted in this session only,
-# so that this repair judges that tree too. It runs on placement estimates,
-# which may be built for any net, since the routed parasitics of a net no
-# longer apply once a buffer splits it.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
+# out.
 set cells_count [llength [$block getInsts]]
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 puts $report "repair_design added [expr {[llength [$block getInsts]] - $cells_count}] cells"
+repair_timing -setup -repair_tns 100 -skip_pin_swap -verbose
+repair_timing -hold -hold_margin 0 -skip_pin_swap -verbose
+write_slack $report "repaired, extraction and placement estimates"
 
 # ============================================================================
 # Legalization of the new and changed cells
@@ -202,8 +194,69 @@ dict for {name net} $touched {
 }
 puts $report "cells moved or new: [dict size $moved], nets routed again: [dict size $touched]"
 
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -verbose 1
+# The router computes pin access again for every cell. Beside a new or
+# moved cell, a pin whose net keeps its wires can then be left without an
+# access point (DRT-1231), which stops the router. The nets of the cells
+# within 1 um of a changed cell in the same row are routed again too.
+set margin [$block micronsToDbu 1.0]
+set neighbour_nets {}
+foreach name [dict keys $moved] {
+  set box [[$block findInst $name] getBBox]
+  set x_low  [expr {[$box xMin] - $margin}]
+  set x_high [expr {[$box xMax] + $margin}]
+  set y_low  [$box yMin]
+  set y_high [$box yMax]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] <= $y_low || [$other yMin] >= $y_high} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {![dict exists $touched [$net getName]]} {
+        dict set neighbour_nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $neighbour_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $report "nets of neighbouring cells routed again: [dict size $neighbour_nets]"
+
+# A global route of every net gives the new and changed nets their guides
+foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.30 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion.rpt
+write_db $stage_dir/bromyard_lbt_unrouted.odb
+
+# A pin that is still left without an access point has its net's wires
+# removed, and the router runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "detailed route, attempt $attempt: $message"
+  }
+  set iterm [$block findITerm [string map {\\ {}} $pin]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $pin]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "detailed route, attempt $attempt: no net found for pin $pin"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $report "detailed route, attempt $attempt: DRT-1231 on $pin, net [$net getName] routed again"
+}
 
 global_connect
 check_placement -verbose
