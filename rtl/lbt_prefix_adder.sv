@@ -25,8 +25,9 @@ module lbt_prefix_adder #(
 
     localparam int LEVELS = prefix_levels(WIDTH);
 
-    logic [WIDTH-1:0] group_generate  [LEVELS+1];
-    logic [WIDTH-1:0] group_propagate [LEVELS+1];
+    // Kept, so that mapping cannot fold the prefix levels into a ripple chain
+    (* keep *) logic [WIDTH-1:0] group_generate  [LEVELS+1];
+    (* keep *) logic [WIDTH-1:0] group_propagate [LEVELS+1];
 
     // Bit generate and propagate
     assign group_generate[0]  = a & b;
