@@ -96,7 +96,11 @@ write_slack $report "global route"
 
 # Repair on global-route parasitics, then legalize and reroute what changed
 global_route -start_incremental
-repair_design
+
+# Run 10's extraction put 16 long clock-gate enable nets up to 12% over the
+# slew limit that global-route parasitics had met, so this repair keeps a
+# fifth in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
