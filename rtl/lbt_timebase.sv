@@ -50,14 +50,18 @@ module lbt_timebase (
     // Microsecond counter
     // ------------------------------------------------------------------------
 
-    // A load on the edge of a tick wins, and that tick does not count.
+    // A load on the edge of a tick wins, and that tick does not count. Reset
+    // sits inside the load condition so that the counter is behind a clock
+    // gate.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            now <= 32'd0;
-        end else if (load_taken) begin
-            now <= load_value;
-        end else if (tick_accept) begin
-            now <= now + 32'd1;
+        if (rst || load_taken || tick_accept) begin
+            if (rst) begin
+                now <= 32'd0;
+            end else if (load_taken) begin
+                now <= load_value;
+            end else begin
+                now <= now + 32'd1;
+            end
         end
     end
 
@@ -72,10 +76,8 @@ module lbt_timebase (
     assign phase_last = (phase == 4'd8);
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            phase <= 4'd0;
-        end else if (tick_accept) begin
-            if (phase_last) begin
+        if (rst || tick_accept) begin
+            if (rst || phase_last) begin
                 phase <= 4'd0;
             end else begin
                 phase <= phase + 4'd1;
