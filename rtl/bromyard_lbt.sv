@@ -298,6 +298,7 @@ module bromyard_lbt #(
     lbt_nav u_nav (
         .clk                (core_clk),
         .rst                (core_rst),
+        .scan_en            (scan_en),
         .clearing           (core_clearing),
         .clear_address      (core_clear_address),
         .port_ready         (core_port_ready),

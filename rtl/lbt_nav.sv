@@ -5,6 +5,7 @@
 module lbt_nav (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic        clearing,
     input  logic [7:0]  clear_address,
     input  logic        port_ready,
@@ -39,10 +40,17 @@ module lbt_nav (
     logic        nav_bss_q;
 
     always_ff @(posedge clk) begin
-        nav_valid_q    <= nav_valid;
-        nav_duration_q <= nav_duration;
-        nav_channel_q  <= nav_channel;
-        nav_bss_q      <= nav_bss;
+        nav_valid_q <= nav_valid;
+    end
+
+    // The update fields are read only with nav_valid_q, so they load only
+    // with nav_valid.
+    always_ff @(posedge clk) begin
+        if (nav_valid) begin
+            nav_duration_q <= nav_duration;
+            nav_channel_q  <= nav_channel;
+            nav_bss_q      <= nav_bss;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -83,6 +91,7 @@ module lbt_nav (
     lbt_nav_queue u_queue (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .push            (queue_push),
         .push_channel    (nav_channel_q),
         .push_bss        (nav_bss_q),
@@ -323,10 +332,8 @@ module lbt_nav (
     end
 
     always_ff @(posedge clk) begin
-        if (tick_pulse) begin
-            scan_address <= 6'd0;
-        end else if (issue_scan) begin
-            scan_address <= scan_address + 6'd1;
+        if (tick_pulse || issue_scan) begin
+            scan_address <= tick_pulse ? 6'd0 : scan_address + 6'd1;
         end
     end
 
@@ -398,10 +405,8 @@ module lbt_nav (
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            record_valid <= 64'd0;
-        end else if (scan_clear | update_write) begin
-            record_valid <= valid_next;
+        if (rst || scan_clear || update_write) begin
+            record_valid <= rst ? 64'd0 : valid_next;
         end
     end
 
@@ -417,10 +422,8 @@ module lbt_nav (
     assign write_channel = update_write ? (16'd1 << decide_channel) : 16'd0;
 
     always_ff @(posedge clk) begin
-        if (tick_pulse) begin
-            scan_found <= 16'd0;
-        end else if (scan_hit) begin
-            scan_found[scan_address2[5:2]] <= 1'b1;
+        if (tick_pulse || scan_hit) begin
+            scan_found <= tick_pulse ? 16'd0 : scan_found | (16'd1 << scan_address2[5:2]);
         end
     end
 
@@ -454,12 +457,14 @@ module lbt_nav (
 
     // The flag set of an update accepted at the scan end edge still applies.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            busy_flag <= 16'd0;
-        end else if (scan_end) begin
-            busy_flag <= scan_found | scan_written | channel_pending | update_set;
-        end else if (update_taken) begin
-            busy_flag <= busy_flag | update_set;
+        if (rst || scan_end || update_taken) begin
+            if (rst) begin
+                busy_flag <= 16'd0;
+            end else if (scan_end) begin
+                busy_flag <= scan_found | scan_written | channel_pending | update_set;
+            end else begin
+                busy_flag <= busy_flag | update_set;
+            end
         end
     end
 

@@ -5,6 +5,7 @@
 module lbt_nav_queue (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic        push,
     input  logic [3:0]  push_channel,
     input  logic        push_bss,
@@ -19,6 +20,23 @@ module lbt_nav_queue (
 );
 
     // ------------------------------------------------------------------------
+    // Queue clock
+    // ------------------------------------------------------------------------
+
+    // Entries, pointers and occupancy change only at reset, a push or a pop
+    logic queue_clock_enable;
+    logic queue_clk;
+
+    assign queue_clock_enable = rst | push | pop;
+
+    lbt_clock_gate u_queue_clock_gate (
+        .clk         (clk),
+        .enable      (queue_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Entries
     // ------------------------------------------------------------------------
 
@@ -28,7 +46,7 @@ module lbt_nav_queue (
     logic [3:0]  write_pointer;
     logic [3:0]  read_pointer;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
         if (push) begin
             entry_channel[write_pointer] <= push_channel;
             entry_bss[write_pointer]     <= push_bss;
@@ -58,21 +76,17 @@ module lbt_nav_queue (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            occupied      <= 16'd0;
-            write_pointer <= 4'd0;
-            read_pointer  <= 4'd0;
-        end else begin
-            if (push | pop) begin
-                occupied <= occupied_next;
-            end
-            if (push) begin
-                write_pointer <= write_pointer + 4'd1;
-            end
-            if (pop) begin
-                read_pointer <= read_pointer + 4'd1;
-            end
+    // Reset sits inside each load condition, so that every group is behind
+    // a clock gate.
+    always_ff @(posedge queue_clk) begin
+        if (rst || push || pop) begin
+            occupied <= rst ? 16'd0 : occupied_next;
+        end
+        if (rst || push) begin
+            write_pointer <= rst ? 4'd0 : write_pointer + 4'd1;
+        end
+        if (rst || pop) begin
+            read_pointer <= rst ? 4'd0 : read_pointer + 4'd1;
         end
     end
 
