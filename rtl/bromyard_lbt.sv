@@ -393,6 +393,7 @@ module bromyard_lbt #(
     lbt_classify u_classify (
         .clk          (core_clk),
         .rst          (core_rst),
+        .scan_en      (scan_en),
         .slot_strobe  (slot_strobe),
         .en_core      (en_core),
         .persistence  (persistence),

@@ -5,6 +5,7 @@
 module lbt_classify (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     // slot timing and configuration
     input  logic        slot_strobe,
@@ -57,6 +58,29 @@ module lbt_classify (
     end
 
     // ========================================================================
+    // Class clock
+    // ========================================================================
+
+    // Decisions and classes change only at the two edges after a strobe, and
+    // when a disabled channel still shows a class other than 11.
+    logic [15:0] class_pending;
+    logic        class_clock_enable;
+    logic        class_clk;
+
+    for (genvar c = 0; c < 16; c++) begin : g_class_pending
+        assign class_pending[c] = ~en_core[c] & (class_state[2*c +: 2] != 2'b11);
+    end
+
+    assign class_clock_enable = rst | slot_strobe | slot_decided | (|class_pending);
+
+    lbt_clock_gate u_class_clock_gate (
+        .clk         (clk),
+        .enable      (class_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (class_clk)
+    );
+
+    // ========================================================================
     // Slot decisions (S+1)
     // ========================================================================
 
@@ -72,7 +96,7 @@ module lbt_classify (
                                           : ((detect16[c] || detect64[c]) ? 2'b01 : 2'b10);
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge class_clk) begin
         if (rst || slot_strobe) begin
             if (rst) begin
                 slot_whole <= 16'd0;
@@ -120,7 +144,7 @@ module lbt_classify (
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge class_clk) begin
             if (rst || (slot_strobe && whole[c])) begin
                 if (rst) begin
                     observation[2*c +: 2] <= 2'b00;
@@ -137,7 +161,7 @@ module lbt_classify (
         // recorded holds the observation of this slot from S+1 on
         assign change = (recorded != class_held) && (count_held >= persistence);
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge class_clk) begin
             if (rst || !en_core[c])
                 class_state[2*c +: 2] <= 2'b11;
             else if (slot_decided && slot_whole[c])
