@@ -414,6 +414,7 @@ module bromyard_lbt #(
     lbt_backoff u_backoff (
         .clk           (core_clk),
         .rst           (core_rst),
+        .scan_en       (scan_en),
         .port_ready    (core_port_ready),
         .mac_req_valid (mac_req_valid),
         .mac_req       (mac_req),

@@ -5,6 +5,7 @@
 module lbt_backoff (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic        port_ready,
 
     // MAC slot scheduler, east edge
@@ -87,14 +88,16 @@ module lbt_backoff (
 
     // The east outputs come from registers of their own, with no other load,
     // so that they can sit at the pins without lengthening the engines'
-    // paths.
+    // paths. They load only when a source differs, which keeps them behind
+    // one clock gate while grants and classes stand still.
+    logic east_load;
+
+    assign east_load = rst | (class_state != mac_class) | (grant_state != mac_grant);
+
     always_ff @(posedge clk) begin
-        if (rst) begin
-            mac_class <= '1;
-            mac_grant <= '0;
-        end else begin
-            mac_class <= class_state;
-            mac_grant <= grant_state;
+        if (east_load) begin
+            mac_class <= rst ? '1 : class_state;
+            mac_grant <= rst ? '0 : grant_state;
         end
     end
 
@@ -153,6 +156,26 @@ module lbt_backoff (
     assign start_defer  = start_params[11:8] == 4'd0 ? 4'd1 : start_params[11:8];
 
     // ========================================================================
+    // Engine clock
+    // ========================================================================
+
+    // A disabled engine in idle holds every register, and so does the draw
+    // arbiter while no engine is enabled. The engine clock therefore stops
+    // when no channel is enabled and every engine is idle.
+    logic [15:0] engine_active;
+    logic        engine_clock_enable;
+    logic        engine_clk;
+
+    assign engine_clock_enable = rst | (|en_core) | (|engine_active);
+
+    lbt_clock_gate u_engine_clock_gate (
+        .clk         (clk),
+        .enable      (engine_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (engine_clk)
+    );
+
+    // ========================================================================
     // Draw arbitration and LFSR
     // ========================================================================
 
@@ -173,7 +196,7 @@ module lbt_backoff (
     assign draw_fire       = |draw_taken;
     assign draw_candidates = draw_waiting & ~draw_taken & ~request_release & en_core;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_clk) begin
         if (rst) begin
             draw_select <= 16'd0;
         end else begin
@@ -233,8 +256,9 @@ module lbt_backoff (
         logic [14:0] count_next;
         logic        held_next;
 
-        assign state                 = {grant_state[channel], phase};
-        assign draw_waiting[channel] = state == STATE_DRAW;
+        assign state                  = {grant_state[channel], phase};
+        assign draw_waiting[channel]  = state == STATE_DRAW;
+        assign engine_active[channel] = state != STATE_IDLE;
 
         // Class parameters
         assign params         = class_params[access];
@@ -340,7 +364,7 @@ module lbt_backoff (
         end
 
         // Engine registers
-        always_ff @(posedge clk) begin
+        always_ff @(posedge engine_clk) begin
             if (rst || load) begin
                 grant_state[channel] <= rst ? 1'b0 : state_next[2];
                 phase              <= rst ? STATE_IDLE[1:0] : state_next[1:0];
@@ -349,7 +373,7 @@ module lbt_backoff (
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge engine_clk) begin
             if (load) begin
                 defer <= defer_next;
                 count <= count_next;
