@@ -123,6 +123,7 @@ module bromyard_lbt #(
     lbt_axi_regs u_axi_regs (
         .axi_clk             (axi_clk),
         .rst                 (axi_rst),
+        .scan_en             (scan_en),
         .s_axi_awvalid       (s_axi_awvalid),
         .s_axi_awready       (s_axi_awready),
         .s_axi_awaddr        (s_axi_awaddr),

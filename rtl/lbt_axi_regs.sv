@@ -5,6 +5,7 @@
 module lbt_axi_regs (
     input  logic         axi_clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     // AXI4-Lite slave
     input  logic         s_axi_awvalid,
@@ -105,13 +106,24 @@ module lbt_axi_regs (
     logic [9:0]  read_word;
 
     always_ff @(posedge axi_clk) begin
-        awvalid_q  <= s_axi_awvalid;
-        write_word <= s_axi_awaddr[11:2];
-        wvalid_q   <= s_axi_wvalid;
-        wdata_q    <= s_axi_wdata;
-        wstrb_q    <= s_axi_wstrb;
-        arvalid_q  <= s_axi_arvalid;
-        read_word  <= s_axi_araddr[11:2];
+        awvalid_q <= s_axi_awvalid;
+        wvalid_q  <= s_axi_wvalid;
+        arvalid_q <= s_axi_arvalid;
+    end
+
+    // Address and data load only with their valid. The master holds both
+    // until the handshake, so each holds the request's value when it is used.
+    always_ff @(posedge axi_clk) begin
+        if (s_axi_awvalid) begin
+            write_word <= s_axi_awaddr[11:2];
+        end
+        if (s_axi_wvalid) begin
+            wdata_q <= s_axi_wdata;
+            wstrb_q <= s_axi_wstrb;
+        end
+        if (s_axi_arvalid) begin
+            read_word <= s_axi_araddr[11:2];
+        end
     end
 
     // ========================================================================
@@ -174,12 +186,30 @@ module lbt_axi_regs (
     assign s_axi_rresp = 2'b00;
 
     // ========================================================================
+    // Configuration clock
+    // ========================================================================
+
+    // Every configuration register loads at reset or at a write handshake
+    // alone, so their clock runs only then.
+    logic config_clock_enable;
+    logic config_clk;
+
+    assign config_clock_enable = rst | s_axi_awready;
+
+    lbt_clock_gate u_config_clock_gate (
+        .clk         (axi_clk),
+        .enable      (config_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    // ========================================================================
     // Channel enables, persistence, snapshot select
     // ========================================================================
 
     // Reset sits inside the load condition so that every register group is
     // behind a clock gate.
-    always_ff @(posedge axi_clk) begin
+    always_ff @(posedge config_clk) begin
         if (rst || (write_index == WORD_CHANNEL_ENABLE && write_lanes[0])) begin
             channel_enable[7:0] <= rst ? 8'd0 : wdata_q[7:0];
         end
@@ -188,13 +218,13 @@ module lbt_axi_regs (
         end
     end
 
-    always_ff @(posedge axi_clk) begin
+    always_ff @(posedge config_clk) begin
         if (rst || (write_index == WORD_PERSISTENCE && write_lanes[0])) begin
             persistence <= rst ? PERSISTENCE_RESET : wdata_q[2:0];
         end
     end
 
-    always_ff @(posedge axi_clk) begin
+    always_ff @(posedge config_clk) begin
         if (rst || (write_index == WORD_SNAP_SELECT && write_lanes[0])) begin
             snap_select <= rst ? 4'd0 : wdata_q[3:0];
         end
@@ -204,7 +234,7 @@ module lbt_axi_regs (
     // Correlator ratios
     // ========================================================================
 
-    always_ff @(posedge axi_clk) begin
+    always_ff @(posedge config_clk) begin
         if (rst || (write_index == WORD_CORR_RATIO && write_lanes[0])) begin
             corr_ratio16 <= rst ? CORR_RATIO_RESET : wdata_q[7:0];
         end
@@ -222,7 +252,7 @@ module lbt_axi_regs (
 
         assign selected = write_index == WORD_ACCESS_CLASS + 6'(index);
 
-        always_ff @(posedge axi_clk) begin
+        always_ff @(posedge config_clk) begin
             if (rst || (selected && write_lanes[0])) begin
                 access_class[12*index +: 8] <= rst ? ACCESS_CLASS_RESET[12*index +: 8] : wdata_q[7:0];
             end
@@ -242,7 +272,7 @@ module lbt_axi_regs (
         assign selected = write_index == WORD_ED_THRESHOLD + 6'(channel);
 
         for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-            always_ff @(posedge axi_clk) begin
+            always_ff @(posedge config_clk) begin
                 if (rst || (selected && write_lanes[lane])) begin
                     ed_threshold[32*channel+8*lane +: 8] <= rst ? ED_THRESHOLD_RESET[8*lane +: 8] : wdata_q[8*lane +: 8];
                 end
@@ -255,13 +285,13 @@ module lbt_axi_regs (
     // ========================================================================
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_load_lane
-        always_ff @(posedge axi_clk) begin
+        always_ff @(posedge config_clk) begin
             if (rst || (write_index == WORD_TIMEBASE_LOAD && write_lanes[lane])) begin
                 timebase_value[8*lane +: 8] <= rst ? 8'd0 : wdata_q[8*lane +: 8];
             end
         end
 
-        always_ff @(posedge axi_clk) begin
+        always_ff @(posedge config_clk) begin
             if (rst || (write_index == WORD_LFSR_SEED && write_lanes[lane])) begin
                 lfsr_seed[8*lane +: 8] <= rst ? LFSR_SEED_RESET[8*lane +: 8] : wdata_q[8*lane +: 8];
             end
@@ -270,7 +300,7 @@ module lbt_axi_regs (
 
     // Every write to these two words requests a core action, whatever its
     // strobes, so a write with no strobe repeats the previous value.
-    always_ff @(posedge axi_clk) begin
+    always_ff @(posedge config_clk) begin
         if (rst) begin
             timebase_toggle <= 1'b0;
             seed_toggle     <= 1'b0;
@@ -292,7 +322,7 @@ module lbt_axi_regs (
 
     assign status_clear = write_index == WORD_STATUS && write_lanes[0] && wdata_q[1:0] != 2'b00;
 
-    always_ff @(posedge axi_clk) begin
+    always_ff @(posedge config_clk) begin
         if (rst || status_clear) begin
             status_clear_mask   <= rst ? 2'b00 : wdata_q[1:0];
             status_clear_toggle <= rst ? 1'b0 : ~status_clear_toggle;
