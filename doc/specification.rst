@@ -609,10 +609,19 @@ Signals route on M2 to M7. M8 and M9 carry power only.
 
 Clock gates come in two levels. Unit and channel-bank gates
 (``lbt_clock_gate`` around the kit's ICG cell) sit near the root of their
-branch and take their enable from a register beside the gate. Register-group
-gates beneath them are inferred in synthesis from the pipeline valids. The
-test enable of every gate is ``scan_en``. At least 90% of flops are behind a
-gate.
+branch. The front-end and channel-bank gates take their enable from a
+register beside the gate. The unit gates of the backoff engines, the
+classifier's decision registers, the NAV update queue and the AXI
+configuration registers take the unit's own load conditions, so that their
+branches stop while the unit holds its state. Register-group gates beneath
+them are inferred in synthesis from the pipeline valids. The test enable of
+every gate is ``scan_en``. At least 90% of flops are behind a gate.
+
+Synthesis infers a register-group gate only for four or more flops that
+share one enable, and never for a register whose synchronous reset
+overrides its enable. Reset is therefore written inside the load condition,
+and a register that would be rewritten with its own value in every cycle
+loads only when its source differs or its valid is high.
 
 The SRAM clock pins are joined to the register tree after clock tree
 synthesis rather than to a separate macro tree. The ``axi_clk`` tree is

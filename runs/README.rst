@@ -154,6 +154,19 @@ last column give the cause and the fix.
      - 59.9% after the tree
      - layout-run10
 
+   * - 11
+     - 9771aab
+     - clock tree
+     - 66,149
+     - -2.0
+     - -0.002
+     - +12.1 SS, +9.5 FF
+     - not run
+     - not run
+     - 9,778.1
+     - 60.5% after the tree
+     - idle-gating
+
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
 the last flop. The cell counts leave out taps, end caps and the seven
@@ -176,6 +189,9 @@ off its reports at the time. Its clock tree gave SS setup -13.6 ps (TNS
 spread of 17.8 ps (core_clk) and 11.3 ps (axi_clk) at SS; its global route
 was 494,578 um long without overflow, at -43.6 ps before repair.
 
+Run 11 built the RTL of the idle gating changes through the clock tree on
+the scripts of commit 2997d4d, for its power estimate. It was not routed.
+
 2 Records
 =========
 
@@ -191,4 +207,5 @@ rtl-timing        RTL changes for placed timing, runs 1 to 7
 layout-cts        clock-tree trials on a placed database of commit 74706ef
 layout-route      routing, finishing and the first sign-off run, run 8
 layout-run10      clean rebuild, routing, power and the recorded sign-off run
+idle-gating       clock gates on the idle units, power at the clock tree
 ================  ============================================================
