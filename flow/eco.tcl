@@ -194,68 +194,73 @@ dict for {name net} $touched {
 }
 puts $report "cells moved or new: [dict size $moved], nets routed again: [dict size $touched]"
 
-# The router computes pin access again for every cell. Beside a new or
-# moved cell, a pin whose net keeps its wires can then be left without an
-# access point (DRT-1231), which stops the router. The nets of the cells
-# within 1 um of a changed cell in the same row are routed again too.
-set margin [$block micronsToDbu 1.0]
-set neighbour_nets {}
-foreach name [dict keys $moved] {
-  set box [[$block findInst $name] getBBox]
-  set x_low  [expr {[$box xMin] - $margin}]
-  set x_high [expr {[$box xMax] + $margin}]
-  set y_low  [$box yMin]
-  set y_high [$box yMax]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] <= $y_low || [$other yMin] >= $y_high} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {![dict exists $touched [$net getName]]} {
-        dict set neighbour_nets [$net getName] $net
+# With no cell changed, the routing stands as the routing stage left it
+if {[dict size $touched] == 0} {
+  puts $report "no net changed, routing kept"
+} else {
+  # The router computes pin access again for every cell. Beside a new or
+  # moved cell, a pin whose net keeps its wires can then be left without an
+  # access point (DRT-1231), which stops the router. The nets of the cells
+  # within 1 um of a changed cell in the same row are routed again too.
+  set margin [$block micronsToDbu 1.0]
+  set neighbour_nets {}
+  foreach name [dict keys $moved] {
+    set box [[$block findInst $name] getBBox]
+    set x_low  [expr {[$box xMin] - $margin}]
+    set x_high [expr {[$box xMax] + $margin}]
+    set y_low  [$box yMin]
+    set y_high [$box yMax]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] <= $y_low || [$other yMin] >= $y_high} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {![dict exists $touched [$net getName]]} {
+          dict set neighbour_nets [$net getName] $net
+        }
       }
     }
   }
-}
-dict for {name net} $neighbour_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name net} $neighbour_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts $report "nets of neighbouring cells routed again: [dict size $neighbour_nets]"
+  puts $report "nets of neighbouring cells routed again: [dict size $neighbour_nets]"
 
-# A global route of every net gives the new and changed nets their guides
-foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.30 M5 0.15 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion.rpt
-write_db $stage_dir/bromyard_lbt_unrouted.odb
+  # A global route of every net gives the new and changed nets their guides
+  foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.30 M5 0.15 M6 0.15 M7 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion.rpt
+  write_db $stage_dir/bromyard_lbt_unrouted.odb
 
-# A pin that is still left without an access point has its net's wires
-# removed, and the router runs again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    error "detailed route, attempt $attempt: $message"
+  # A pin that is still left without an access point has its net's wires
+  # removed, and the router runs again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+      error "detailed route, attempt $attempt: $message"
+    }
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm $pin]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed route, attempt $attempt: no net found for pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "detailed route, attempt $attempt: DRT-1231 on $pin, net [$net getName] routed again"
   }
-  set iterm [$block findITerm [string map {\\ {}} $pin]]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm $pin]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "detailed route, attempt $attempt: no net found for pin $pin"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts $report "detailed route, attempt $attempt: DRT-1231 on $pin, net [$net getName] routed again"
 }
 
 global_connect
