@@ -375,14 +375,6 @@ module lbt_corr #(
     assign pointer_next = clearing ? '0 : pointer_select + 1'b1;
     assign update_next  = clearing ? '0 : {sum_re_new, sum_im_new, power_sum_new, magnitude_now};
 
-    // The bank gate enables are written only when one of them changes, so
-    // they share one clock gate instead of running in every cycle.
-    logic [15:0] gate_next;
-    logic [15:0] gate_state;
-    logic        gate_load;
-
-    assign gate_load = rst | (|(gate_next ^ gate_state));
-
     // The bank clock runs while the channel is enabled, for one edge after
     // its enable falls, and at the update edge of a bin in flight.
     for (genvar c = 0; c < 16; c++) begin : g_channel
@@ -396,16 +388,10 @@ module lbt_corr #(
         logic [SUM_BITS-1:0]     magnitude;
         logic                    detect_flag;
 
-        assign gate_next[c] = rst | clearing | en_core[c] | channel_enable[c]
-                            | (valid_6 & (channel_4 == c));
-
         always_ff @(posedge clk) begin
-            if (gate_load) begin
-                gate_enable <= gate_next[c];
-            end
+            gate_enable <= rst | clearing | en_core[c] | channel_enable[c]
+                         | (valid_6 & (channel_4 == c));
         end
-
-        assign gate_state[c] = gate_enable;
 
         lbt_clock_gate u_clock_gate (
             .clk         (clk),

@@ -156,29 +156,15 @@ module lbt_energy (
         end
     end
 
-    // The bank gate enables are written only when one of them changes, so
-    // they share one clock gate instead of running in every cycle.
-    logic [15:0] gate_next;
-    logic [15:0] gate_state;
-    logic        gate_load;
-
-    assign gate_load = rst | (|(gate_next ^ gate_state));
-
     for (genvar c = 0; c < 16; c++) begin : g_channel
         logic        gate_enable;
         logic        channel_clk;
         logic [39:0] accumulator;
 
-        assign gate_next[c] = rst | clearing | en_core[c] | channel_enable[c] | armed[c]
-                            | (valid_1 & (channel_1 == c));
-
         always_ff @(posedge clk) begin
-            if (gate_load) begin
-                gate_enable <= gate_next[c];
-            end
+            gate_enable <= rst | clearing | en_core[c] | channel_enable[c] | armed[c]
+                         | (valid_1 & (channel_1 == c));
         end
-
-        assign gate_state[c] = gate_enable;
 
         lbt_clock_gate u_clock_gate (
             .clk         (clk),
