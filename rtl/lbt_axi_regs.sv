@@ -106,24 +106,13 @@ module lbt_axi_regs (
     logic [9:0]  read_word;
 
     always_ff @(posedge axi_clk) begin
-        awvalid_q <= s_axi_awvalid;
-        wvalid_q  <= s_axi_wvalid;
-        arvalid_q <= s_axi_arvalid;
-    end
-
-    // Address and data load only with their valid. The master holds both
-    // until the handshake, so each holds the request's value when it is used.
-    always_ff @(posedge axi_clk) begin
-        if (s_axi_awvalid) begin
-            write_word <= s_axi_awaddr[11:2];
-        end
-        if (s_axi_wvalid) begin
-            wdata_q <= s_axi_wdata;
-            wstrb_q <= s_axi_wstrb;
-        end
-        if (s_axi_arvalid) begin
-            read_word <= s_axi_araddr[11:2];
-        end
+        awvalid_q  <= s_axi_awvalid;
+        write_word <= s_axi_awaddr[11:2];
+        wvalid_q   <= s_axi_wvalid;
+        wdata_q    <= s_axi_wdata;
+        wstrb_q    <= s_axi_wstrb;
+        arvalid_q  <= s_axi_arvalid;
+        read_word  <= s_axi_araddr[11:2];
     end
 
     // ========================================================================

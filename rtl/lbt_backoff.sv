@@ -88,16 +88,14 @@ module lbt_backoff (
 
     // The east outputs come from registers of their own, with no other load,
     // so that they can sit at the pins without lengthening the engines'
-    // paths. They load only when a source differs, which keeps them behind
-    // one clock gate while grants and classes stand still.
-    logic east_load;
-
-    assign east_load = rst | (class_state != mac_class) | (grant_state != mac_grant);
-
+    // paths.
     always_ff @(posedge clk) begin
-        if (east_load) begin
-            mac_class <= rst ? '1 : class_state;
-            mac_grant <= rst ? '0 : grant_state;
+        if (rst) begin
+            mac_class <= '1;
+            mac_grant <= '0;
+        end else begin
+            mac_class <= class_state;
+            mac_grant <= grant_state;
         end
     end
 

@@ -40,17 +40,10 @@ module lbt_nav (
     logic        nav_bss_q;
 
     always_ff @(posedge clk) begin
-        nav_valid_q <= nav_valid;
-    end
-
-    // The update fields are read only with nav_valid_q, so they load only
-    // with nav_valid.
-    always_ff @(posedge clk) begin
-        if (nav_valid) begin
-            nav_duration_q <= nav_duration;
-            nav_channel_q  <= nav_channel;
-            nav_bss_q      <= nav_bss;
-        end
+        nav_valid_q    <= nav_valid;
+        nav_duration_q <= nav_duration;
+        nav_channel_q  <= nav_channel;
+        nav_bss_q      <= nav_bss;
     end
 
     // ------------------------------------------------------------------------

@@ -25,9 +25,8 @@ module lbt_prefix_adder #(
 
     localparam int LEVELS = prefix_levels(WIDTH);
 
-    // Kept, so that mapping cannot fold the prefix levels into a ripple chain
-    (* keep *) logic [WIDTH-1:0] group_generate  [LEVELS+1];
-    (* keep *) logic [WIDTH-1:0] group_propagate [LEVELS+1];
+    logic [WIDTH-1:0] group_generate  [LEVELS+1];
+    logic [WIDTH-1:0] group_propagate [LEVELS+1];
 
     // Bit generate and propagate
     assign group_generate[0]  = a & b;
@@ -44,6 +43,15 @@ module lbt_prefix_adder #(
             end else begin : g_pass
                 assign group_generate[level+1][position]  = group_generate[level][position];
                 assign group_propagate[level+1][position] = group_propagate[level][position];
+            end
+
+            // Each group generate below the top bit feeds a sum bit. It is
+            // kept, so that mapping cannot fold the prefix levels back into
+            // a carry chain.
+            if (position < WIDTH - 1) begin : g_node
+                (* keep *) logic carry;
+
+                assign carry = group_generate[level+1][position];
             end
         end
     end
