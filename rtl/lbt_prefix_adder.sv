@@ -40,18 +40,18 @@ module lbt_prefix_adder #(
                                                           | (group_propagate[level][position] & group_generate[level][position-(1<<level)]);
                 assign group_propagate[level+1][position] = group_propagate[level][position]
                                                           & group_propagate[level][position-(1<<level)];
+
+                // Each combined generate below the top bit feeds a sum bit.
+                // It is kept, so that mapping cannot fold the prefix levels
+                // back into a carry chain.
+                if (position < WIDTH - 1) begin : g_node
+                    (* keep *) logic carry;
+
+                    assign carry = group_generate[level+1][position];
+                end
             end else begin : g_pass
                 assign group_generate[level+1][position]  = group_generate[level][position];
                 assign group_propagate[level+1][position] = group_propagate[level][position];
-            end
-
-            // Each group generate below the top bit feeds a sum bit. It is
-            // kept, so that mapping cannot fold the prefix levels back into
-            // a carry chain.
-            if (position < WIDTH - 1) begin : g_node
-                (* keep *) logic carry;
-
-                assign carry = group_generate[level+1][position];
             end
         end
     end
