@@ -8,7 +8,10 @@ Bromyard-LBT design review
 The plan was reviewed against the requirements before design work, by
 reading only, for faults in ordinary operation, at limits, errors and mode
 changes, and against the budgets. A second reading of the plan added cases
-C1 to C6. The table below gives each finding with its fix and the bench run
+C1 to C6. The unit clock gates that were added for idle power
+(specification, section 9) were reviewed in the same way against the RTL,
+with the old and new RTL simulated side by side on random traffic, which
+added cases G1 to G5. The table below gives each finding with its fix and the bench run
 or flow run that covers it. Bench runs are named as in ``design.json``.
 
 .. list-table::
@@ -132,3 +135,34 @@ or flow run that covers it. Bench runs are named as in ``design.json``.
      - A load is refused while any record is valid or an update is pending,
        and STATUS bit 1 reports it (specification 4.2).
      - expiry_wrap
+   * - G1
+     - The channel-bank gate enables of the energy detector and the
+       correlators, written only on a change, put about eight logic levels
+       and a gate's setup in front of the tightest enable paths of the
+       block, for 0.06 mW.
+     - medium
+     - Change withdrawn: each enable is a register loaded in every cycle,
+       beside its gate.
+     - placed and routed timing, run 12
+   * - G2
+     - The NAV and AXI port registers, loaded only with their valid, sit
+       under a gate whose enable comes from their own pin, against the rule
+       that a port register has no logic in front of it.
+     - low
+     - Change withdrawn: port registers load in every cycle (specification,
+       section 9).
+     - port-arrival check, run 12
+   * - G3
+     - The east output registers, loaded only when a source differs, drive
+       a 48-bit comparator inside the east output budget.
+     - low
+     - Change withdrawn: ``mac_class`` and ``mac_grant`` load in every
+       cycle and have no other load.
+     - routed timing, run 12
+   * - G5
+     - Keeping every generate and propagate node of the prefix adder keeps
+       nodes that feed no sum bit, so cells serve no function.
+     - low
+     - Only the group generates below the top bit, each of which feeds a
+       sum bit, are kept.
+     - equivalence of RTL and netlists, run 12

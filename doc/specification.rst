@@ -619,9 +619,9 @@ every gate is ``scan_en``. At least 90% of flops are behind a gate.
 
 Synthesis infers a register-group gate only for four or more flops that
 share one enable, and never for a register whose synchronous reset
-overrides its enable. Reset is therefore written inside the load condition,
-and a register that would be rewritten with its own value in every cycle
-loads only when its source differs or its valid is high.
+overrides its enable. Reset is therefore written inside the load condition.
+Port registers are the exception: they load in every cycle, so that no
+port register sits under a gate whose enable comes from its own pin.
 
 The SRAM clock pins are joined to the register tree after clock tree
 synthesis rather than to a separate macro tree. The ``axi_clk`` tree is
