@@ -1315,10 +1315,33 @@ def case_draws():
     return builder
 
 
+class StateProbe:
+    """Keeps the engine windows of the model at given edges."""
+
+    def __init__(self, edges):
+        self.edges = set(edges)
+        self.windows = {}
+
+    def __call__(self, model, edge):
+        if edge in self.edges:
+            self.windows[edge] = [engine.window for engine in model.engines]
+
+
+def idle_reset_check(builder, probe, stopped, drawn):
+    def check(_model):
+        before = probe.windows[stopped]
+        after = probe.windows[drawn]
+        text = "windows before the idle reset %s, after it %s" % (before, after)
+        if before[0] != 3 or after[0] != 2 or min(before[1:]) != 10 or max(after[1:]) != 0:
+            raise CaseError("%s: %s" % (builder.name, text))
+        return text
+    return check
+
+
 def case_core_reset():
-    builder = Builder("core_reset", "core reset alone in mid-traffic, first access after it",
+    builder = Builder("core_reset", "core reset alone in mid-traffic and with every unit clock stopped",
                       seed=1010, tick_period=400)
-    end = 32000
+    end = 54000
     ready = builder.bring_up()
     configure(builder, {channel: 2000 for channel in range(CHANNELS)}, ratio=0x90D0, select=6)
     builder.write(ADDR_CHANNEL_ENABLE, MASK16)
@@ -1330,18 +1353,24 @@ def case_core_reset():
     reset_edge = 10801 + 150
     reset_length = 40
     restart = reset_edge + reset_length + lbt.READY_AFTER_R0
+    setup = 33000
+    stopped = setup + 3000
+    idle_reset = stopped + 1000
+    second_restart = idle_reset + reset_length + lbt.READY_AFTER_R0
     frames = (end - ready) // (16 * SAMPLE_SPACING) + 1
-    source = idle_spectrum(1110, frames, ((6, "noise"), (7, 16), (10, 64))).samples()
     first = ready + 1
     first += (restart - first) % SAMPLE_SPACING
+    source = idle_spectrum(1110, frames, ((6, "noise"), (7, 16), (10, 64))).samples()
     builder.sample_train(first, end - 60, source)
     builder.tick_train(400, reset_edge, 400)
     builder.tick(restart)
-    builder.tick_train(restart + 400, end, 400)
+    builder.tick_train(restart + 400, idle_reset, 400)
+    builder.tick(second_restart)
+    builder.tick_train(second_restart + 400, end, 400)
     builder.mac(420, 0x0F0F, OP_START, 0)
     builder.agents.append(NavAgent(builder, 0.5, until=7201 + 100))
     builder.agents.append(MacAgent(builder, range(16), (0, 1), until=7201 + 100))
-    builder.agents.append(MacAgent(builder, range(16), (0, 1), start=restart, until=end - 3000))
+    builder.agents.append(MacAgent(builder, range(16), (0, 1), start=restart, until=29000))
     builder.core_reset(reset_edge, reset_length)
     builder.read_status(reset_edge - 120)
 
@@ -1354,9 +1383,48 @@ def case_core_reset():
                     ADDR_CLASS, ADDR_GRANT, ADDR_STATUS):
         builder.read(address, restart + 100)
     for strobe in builder.strobes(restart):
-        if strobe + 2000 < end:
+        if strobe + 2000 < setup:
             builder.read_status(strobe + 300)
             builder.read_snapshot(strobe + 600)
+
+    # Windows raised before the second reset. Engine 0 reaches k = 3 in class
+    # 0 by failures, the others k = 10 in class 2 by a success.
+    builder.mac(setup, 0x0F0F, OP_CANCEL)
+    builder.write(ADDR_ACCESS_CLASS + 8, 0x1AA, at=setup)
+    builder.write(ADDR_ACCESS_CLASS + 12, 0x1A0, at=setup + 20)
+    builder.mac(setup + 100, 1 << 0, OP_START, 0)
+    builder.mac(setup + 100, MASK16 & ~1, OP_START, 2)
+    builder.mac(setup + 200, 1 << 0, OP_FAILURE)
+    builder.mac(setup + 200, MASK16 & ~1, OP_SUCCESS)
+    builder.mac(setup + 300, 1 << 0, OP_START, 0)
+    builder.mac(setup + 400, 1 << 0, OP_FAILURE)
+
+    # Every channel disabled, so the engine and class clocks stop. A burst of
+    # NAV updates leaves the queue full of entries when the reset arrives.
+    builder.write(ADDR_CHANNEL_ENABLE, 0, at=stopped)
+    for index in range(NAV_QUEUE_DEPTH):
+        builder.nav(idle_reset - NAV_QUEUE_DEPTH + index, (5 * index + 3) % CHANNELS, 20 + index,
+                    index & 1, exact=True)
+    builder.core_reset(idle_reset, reset_length)
+
+    # After the reset every window is 0. Engine 0 in class 0 draws with mask
+    # 3 and gets N = 0 from the chosen seed, where k = 3 would give N = 4.
+    # The others draw in class 3 (kmin 0) and are granted at their draws.
+    builder.write(ADDR_LFSR_SEED, seed_for_draw(7, 4), at=second_restart + 20)
+    builder.write(ADDR_CHANNEL_ENABLE, MASK16, at=second_restart + 100)
+    builder.mac(second_restart + 300, 1 << 0, OP_START, 0)
+    builder.mac(second_restart + 300, MASK16 & ~1, OP_START, 3)
+    builder.agents.append(MacAgent(builder, range(16), (0, 3), start=second_restart + 300,
+                                   until=end - 3000))
+    second_strobes = builder.strobes(second_restart)
+    drawn = second_strobes[1] + 40
+    probe = StateProbe((stopped - 1, drawn))
+    builder.agents.append(probe)
+    builder.checks.append(idle_reset_check(builder, probe, stopped - 1, drawn))
+    builder.read(ADDR_CLASS, second_restart + 200)
+    for strobe in second_strobes:
+        if strobe + 2000 < end:
+            builder.read_status(strobe + 300)
     builder.finish(end)
     return builder
 
