@@ -1358,9 +1358,9 @@ def case_core_reset():
     idle_reset = stopped + 1000
     second_restart = idle_reset + reset_length + lbt.READY_AFTER_R0
     frames = (end - ready) // (16 * SAMPLE_SPACING) + 1
+    source = idle_spectrum(1110, frames, ((6, "noise"), (7, 16), (10, 64))).samples()
     first = ready + 1
     first += (restart - first) % SAMPLE_SPACING
-    source = idle_spectrum(1110, frames, ((6, "noise"), (7, 16), (10, 64))).samples()
     builder.sample_train(first, end - 60, source)
     builder.tick_train(400, reset_edge, 400)
     builder.tick(restart)
@@ -1399,8 +1399,8 @@ def case_core_reset():
     builder.mac(setup + 300, 1 << 0, OP_START, 0)
     builder.mac(setup + 400, 1 << 0, OP_FAILURE)
 
-    # Every channel disabled, so the engine and class clocks stop. A burst of
-    # NAV updates leaves the queue full of entries when the reset arrives.
+    # Every channel disabled, so the engine and class clocks stop. The NAV
+    # burst on the last 16 edges still has entries queued when the reset acts.
     builder.write(ADDR_CHANNEL_ENABLE, 0, at=stopped)
     for index in range(NAV_QUEUE_DEPTH):
         builder.nav(idle_reset - NAV_QUEUE_DEPTH + index, (5 * index + 3) % CHANNELS, 20 + index,
