@@ -159,6 +159,15 @@ or flow run that covers it. Bench runs are named as in ``design.json``.
      - Change withdrawn: ``mac_class`` and ``mac_grant`` load in every
        cycle and have no other load.
      - routed timing, run 12
+   * - G4
+     - A core reset while the engine clock is stopped leaves no trace in the
+       bench, so a unit gate enable without its reset term is not caught
+       (an engine keeps its contention window through the reset).
+     - low
+     - The ``core_reset`` run resets the core with every channel disabled
+       and the engine and class clocks stopped, then draws with an engine
+       whose window must have returned to CWmin.
+     - core_reset
    * - G5
      - Keeping every generate and propagate node of the prefix adder keeps
        nodes that feed no sum bit, so cells serve no function.
