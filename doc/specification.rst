@@ -672,6 +672,15 @@ in ``design.json``), the netlist of run 7. From here on an RTL change needs
 a reason from a report, a review finding or a failing test, and the change
 and its reason go into the run records.
 
+Two changes were made after the freeze, both for run 12. The unit clock
+gates of section 9 and the resets inside load conditions bring idle power
+under its target (run 10 read 19.2% against 15% at TT), with the findings
+of their review (cases G1 to G5 of the design review). The prefix adder
+keeps its combined group generates (``(* keep *)``), because mapping had
+folded the 40-bit accumulator adder into a carry chain of 25 cells, which
+missed SS setup by 15.4 ps after routing in run 10. The record of run 12
+gives both reasons with their reports.
+
 The outline that section 8 derives from the netlist of run 7, with every
 flop at scan-flop area, is fixed from here on:
 

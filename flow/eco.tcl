@@ -105,8 +105,11 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# The three Vt flavours of a cell share one footprint and pin layout, so a
+# Vt swap leaves the cell's wiring valid.
 proc cell_state {inst} {
-  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  return "$footprint [$inst getLocation] [$inst getOrient]"
 }
 
 set nets_before {}
@@ -116,16 +119,24 @@ foreach net [$block getNets] {
   }
 }
 set cells_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # ============================================================================
 # Timing repair on the routed parasitics
 # ============================================================================
 
-# Pin swaps change connections without changing the cell, so they are left
-# out.
+# Vt swaps first, since they need no new wiring. Pin swaps change
+# connections without changing the cell, so they are left out throughout.
+# No incremental global route is open during the repairs: with one open,
+# the repairs estimate the nets that they change from the routed database's
+# guides, and stopped with RSZ-0074 on run 10's database.
+repair_timing -setup -sequence vt_swap -skip_pin_swap -verbose
+write_slack $report "after Vt swaps"
+
 set cells_count [llength [$block getInsts]]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 puts $report "repair_design added [expr {[llength [$block getInsts]] - $cells_count}] cells"
@@ -144,7 +155,14 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   }
 }
-puts $report "cells added or resized: [dict size $changed]"
+set swapped 0
+dict for {name master} $masters_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master && ![dict exists $changed $name]} {
+    incr swapped
+  }
+}
+puts $report "cells with a new Vt only: $swapped, cells added or resized: [dict size $changed]"
 
 # Only the new and resized cells move, so that the rest of the routing stays
 set locked {}
@@ -198,37 +216,6 @@ puts $report "cells moved or new: [dict size $moved], nets routed again: [dict s
 if {[dict size $touched] == 0} {
   puts $report "no net changed, routing kept"
 } else {
-  # The router computes pin access again for every cell. Beside a new or
-  # moved cell, a pin whose net keeps its wires can then be left without an
-  # access point (DRT-1231), which stops the router. The nets of the cells
-  # within 1 um of a changed cell in the same row are routed again too.
-  set margin [$block micronsToDbu 1.0]
-  set neighbour_nets {}
-  foreach name [dict keys $moved] {
-    set box [[$block findInst $name] getBBox]
-    set x_low  [expr {[$box xMin] - $margin}]
-    set x_high [expr {[$box xMax] + $margin}]
-    set y_low  [$box yMin]
-    set y_high [$box yMax]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] <= $y_low || [$other yMin] >= $y_high} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {![dict exists $touched [$net getName]]} {
-          dict set neighbour_nets [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $neighbour_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts $report "nets of neighbouring cells routed again: [dict size $neighbour_nets]"
-
   # A global route of every net gives the new and changed nets their guides
   foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.30 M5 0.15 M6 0.15 M7 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -236,8 +223,10 @@ if {[dict size $touched] == 0} {
   global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion.rpt
   write_db $stage_dir/bromyard_lbt_unrouted.odb
 
-  # A pin that is still left without an access point has its net's wires
-  # removed, and the router runs again, at most three times.
+  # The router computes pin access again for every cell, and on run 10's
+  # database it found a pin of an unchanged net without an access point
+  # (DRT-1231), which stops it. That net's wires are then removed and the
+  # router runs again, at most three times.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {

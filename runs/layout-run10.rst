@@ -241,4 +241,47 @@ passes (20 endpoints, 2 cells resized) and then stopped after 68 s with::
 route. The stage wrote no database, so ``make final``, and with it ``make
 signoff`` from a clean checkout, stops at the ECO stage as the scripts
 stand; the sign-off run of section 8 was made on the finished layout,
-copied to ``final/`` by hand. The stage was not changed or run again.
+copied to ``final/`` by hand.
+
+11 ECO stage, later attempts
+============================
+
+The ECO stage was reworked and run three more times on the same routed
+database, at 8 threads. The fourth attempt ran the script of commit
+a6a6591, the second and third ones earlier states of it. The following
+table gives what each attempt changed and where it stopped.
+
+=======  =============================================  =============================================
+Attempt  Change to the stage                            Outcome
+=======  =============================================  =============================================
+2        global route of every net before repair,       repair_design added 16 buffers and resized 6
+         buffering allowed                              cells (11 slew nets); setup repair could not
+                                                        buffer (EST-0027, RSZ-0075), -15.4 ps stayed;
+                                                        detailed route stopped after 13 min with
+                                                        DRT-1231 on
+                                                        ``u_corr16.g_channel[1].pointer[1]/D``
+3        global-route estimate read under the           ``estimate_parasitics -global_routing``
+         extraction                                     stopped with RSZ-0074 on net ``_052110_``
+4        placement estimate under the extraction,       setup -15.4 to -13.5 ps (TNS -154.5 to
+         nets of cells within 1 um of a changed cell    -109.2 ps) with 1 buffer and 6 cells
+         routed again, and up to three routing          resized; 26 cells changed, 41 nets and 236
+         attempts that reroute a pin's net after        neighbour nets routed again; DRT-1231 on the
+         DRT-1231                                       same pin, then on
+                                                        ``u_pfb.history_i[1][6]/D`` (net
+                                                        ``sample_i[6]``); the third attempt was at
+                                                        60% of its first pass, with 5,946
+                                                        violations after 21 min, when it was stopped
+=======  =============================================  =============================================
+
+Neither pin that lost its access point lay beside a changed cell, so the
+rerouting of neighbouring nets was dropped again. Rerouting the failing
+pin's net did clear that pin: the second routing attempt passed it and
+stopped on another. A ``pin_access`` run on the legalized database of
+attempt 4 found a preferred access point on every signal pin, so the
+failing pins cannot be found ahead of the router. The fourth attempt was
+stopped to free the machine for run 12's detailed route; the extraction
+of attempt 4 was not reached, so its slack after routing is unknown.
+The stage now swaps Vt first, which needs no new wiring, keeps the global
+routes of the routed database (incremental global route), and routes only
+when a net changed.
+
