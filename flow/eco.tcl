@@ -131,11 +131,21 @@ foreach inst [$block getInsts] {
 
 # Vt swaps first, since they need no new wiring. Pin swaps change
 # connections without changing the cell, so they are left out throughout.
-# No incremental global route is open during the repairs: with one open,
-# the repairs estimate the nets that they change from the routed database's
-# guides, and stopped with RSZ-0074 on run 10's database.
+# The swaps run inside an incremental global route, without which they
+# crashed on run 10's database. The other repairs run outside it: inside
+# it they estimate the nets that they change from the routed database's
+# guides, and stopped with RSZ-0074 there.
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -verbose
+global_route -end_incremental
 write_slack $report "after Vt swaps"
+
+# The incremental route leaves global routes as the estimate of changed
+# nets, so the placement estimate and the extraction are set up again.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_build/route/bromyard_lbt.spef
+}
 
 set cells_count [llength [$block getInsts]]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
