@@ -155,7 +155,7 @@ last column give the cause and the fix.
      - layout-run10
 
    * - 11
-     - 9771aab
+     - 318a2c3
      - clock tree
      - 66,149
      - -2.0
@@ -189,8 +189,11 @@ off its reports at the time. Its clock tree gave SS setup -13.6 ps (TNS
 spread of 17.8 ps (core_clk) and 11.3 ps (axi_clk) at SS; its global route
 was 494,578 um long without overflow, at -43.6 ps before repair.
 
-Run 11 built the RTL of the idle gating changes through the clock tree on
-the scripts of commit 2997d4d, for its power estimate. It was not routed.
+Run 11 built the RTL of the idle gating changes as first written (commits
+0f6100d to 318a2c3, without the prefix adder change of 314aee6) through the
+clock tree on the scripts of commit 2997d4d, for its power estimate. It was
+not routed. Its review withdrew three of the changes (``idle-gating``,
+section 7).
 
 2 Records
 =========

@@ -166,5 +166,26 @@ unknown control output in 40,317 core_clk and 20,157 axi_clk cycles.
 Global and detailed routing, finishing, the ECO and the whole sign-off run
 were not made on this RTL, so the idle figure of the final netlist, setup
 after routing, the port arrivals on the routed layout, slew and the
-equivalence checks are not measured. The 19.2% in ``signoff/pending``
-stands until a routed run replaces it.
+equivalence checks are not measured.
+
+7 Review
+========
+
+The changes were reviewed against the RTL (design review, cases G1 to G5),
+with the old and new RTL simulated side by side on random traffic for
+305,000 cycles in six runs, resets included, without a mismatch. Three
+changes were withdrawn on its findings, and their savings are part of the
+10.0% above:
+
+- the channel-bank gate enables of ``lbt_energy`` and ``lbt_corr``, written
+  only on a change (G1), which put about eight logic levels in front of
+  the block's tightest enable paths for 0.06 mW;
+- the NAV and AXI port registers loaded only with their valid (G2), which
+  put port registers under a gate fed from their own pin;
+- ``mac_class`` and ``mac_grant`` loaded only on a change (G3), which gave
+  the east outputs a 48-bit comparator as a second load.
+
+The withdrawal of G1 also removes the mutant survivor of section 5. The
+``core_reset`` run now also resets the core with the engine and class
+clocks stopped (G4). Run 12 builds the reviewed RTL through the whole flow,
+and its record gives the idle figure of the final netlist.
