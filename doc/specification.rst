@@ -693,9 +693,10 @@ Core   183.978             121.230             22,303.7
 
 The core is 2.16 um inside the die on every side and holds 449 rows of
 0.27 um; the cells with every flop at scan-flop area and the seven SRAMs
-fill 53.97% of it. The floorplan check (``scripts/check_floorplan.py``)
-fails on a floorplan whose die or core differs from this table by 0.5 nm
-or more.
+fill 53.97% of it. The floorplan stage sets this outline rather than
+deriving it from the netlist again, and the floorplan check
+(``scripts/check_floorplan.py``) fails on a floorplan whose die or core
+differs from this table by 0.5 nm or more.
 
 13 Size
 =======

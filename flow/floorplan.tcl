@@ -61,14 +61,16 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # Outline
 # ============================================================================
 
-# The core is sized so that the cells, every flop already at scan-flop area,
-# and the SRAMs fill 54% of it. The die is 3:2, wider than tall, with a
-# margin of 2.16 um, which keeps both the rows (0.27 um) and the SRAM pins
-# on the M4 tracks (0.048 um) on grid.
-set target_utilization 0.54
-set margin 2.16
-set row_height 0.27
+# The outline is fixed at the RTL freeze: the die that the 54% rule gave on
+# the netlist of run 7, with every flop at scan-flop area. Later netlists
+# keep it, whatever utilization they reach. The margin of 2.16 um keeps
+# both the rows (0.27 um) and the SRAM pins on the M4 tracks (0.048 um) on
+# grid.
+set die_width  188.325
+set die_height 125.550
+set margin     2.16
 
+# Cell and SRAM area, for the report
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -78,25 +80,6 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# (W - 2m)(W / 1.5 - 2m) = core_target, solved for the die width W
-set b [expr {2 * $margin * (1 + 1 / 1.5)}]
-set c [expr {4 * $margin * $margin - $core_target}]
-set die_width [expr {($b + sqrt($b * $b - 4 * $c / 1.5)) * 1.5 / 2}]
-
-set best_error 1.0
-foreach rows [list [expr {int(($die_width / 1.5 - 2 * $margin) / $row_height)}] \
-                   [expr {int(($die_width / 1.5 - 2 * $margin) / $row_height) + 1}]] {
-  set height [expr {2 * $margin + $rows * $row_height}]
-  set width  [expr {round(1.5 * $height * 1000) / 1000.0}]
-  set error  [expr {abs(($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin)) - $target_utilization)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set die_width  $width
-    set die_height $height
   }
 }
 
