@@ -147,8 +147,10 @@ foreach corner {ss ff} {
   read_spef -corner $corner $flow_build/route/bromyard_lbt.spef
 }
 
+# The parasitics are the extraction's, so the repair keeps only a small
+# margin, and a layout without violations goes through unchanged.
 set cells_count [llength [$block getInsts]]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 3 -cap_margin 3 -verbose
 puts $report "repair_design added [expr {[llength [$block getInsts]] - $cells_count}] cells"
 repair_timing -setup -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0 -skip_pin_swap -verbose
