@@ -167,6 +167,19 @@ last column give the cause and the fix.
      - 60.5% after the tree
      - idle-gating
 
+   * - 12
+     - 482a9d0
+     - detailed route, extracted
+     - 67,662 with fillers left out
+     - -0.9
+     - -0.002
+     - +11.1 SS, -0.0 FF
+     - none
+     - 0
+     - not recorded
+     - 60.4% after the tree, outline not frozen
+     - layout-run12
+
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
 the last flop. The cell counts leave out taps, end caps and the seven
@@ -211,4 +224,5 @@ layout-cts        clock-tree trials on a placed database of commit 74706ef
 layout-route      routing, finishing and the first sign-off run, run 8
 layout-run10      clean rebuild, routing, power and the recorded sign-off run
 idle-gating       clock gates on the idle units, power at the clock tree
+layout-run12      idle clock gates and prefix adder, routed, sign-off run
 ================  ============================================================
