@@ -129,22 +129,334 @@ foreach inst [$block getInsts] {
 # Timing repair on the routed parasitics
 # ============================================================================
 
-# Vt swaps first, since they need no new wiring. Pin swaps change
-# connections without changing the cell, so they are left out throughout.
-# The swaps run inside an incremental global route, without which they
-# crashed on run 10's database. The other repairs run outside it: inside
-# it they estimate the nets that they change from the routed database's
-# guides, and stopped with RSZ-0074 there.
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_pin_swap -verbose
-global_route -end_incremental
-write_slack $report "after Vt swaps"
+# The TT session's list of register clock pins over the threshold
+set clock_slew_file $stage_dir/clock_slew_route.txt
+set clock_slew_threshold $::env(SLEW_THRESHOLD_PS)
+set slew_sinks {}
+set slew_drivers {}
+set channel [open $clock_slew_file]
+foreach line [split [read $channel] \n] {
+  set fields [regexp -all -inline {\S+} $line]
+  switch -- [lindex $fields 0] {
+    sink    { dict lappend slew_sinks [lindex $fields 3] [lrange $fields 1 end] }
+    driver  { dict set slew_drivers [lindex $fields 1] [lrange $fields 2 end] }
+    summary { set clock_slew_summary [lrange $fields 1 end] }
+    {} - "#" {}
+    default { error "unparsed line in $clock_slew_file: $line" }
+  }
+}
+close $channel
+if {![info exists clock_slew_summary]} {
+  error "$clock_slew_file has no summary line"
+}
+puts $report "clock-pin slew at TT before the ECO: [join $clock_slew_summary]"
 
-# The incremental route leaves global routes as the estimate of changed
-# nets, so the placement estimate and the extraction are set up again.
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $flow_build/route/bromyard_lbt.spef
+# The three Vt flavours, slowest first
+set vt_order {R L SL}
+
+# The master of the same cell one Vt step slower (-1) or faster (+1), or ""
+proc vt_step {master step} {
+  global vt_order
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $vt_order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $vt_order]} {
+    return ""
+  }
+  return $base[lindex $vt_order $index]
+}
+
+proc scene_slack {corner side} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
+}
+proc scene_total {corner side} {
+  return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side] * 1e12}]
+}
+
+# Setup by Vt: the worst path at SS under the margin takes, among its
+# combinational cells with a faster flavour, the swap that gains its
+# endpoint the most, as long as hold at FF loses no slack below zero.
+# Registers keep their flavour here. These swaps are made one by one with
+# replace_cell outside any global-route session: repair_timing's Vt swaps
+# inside an incremental global route (needed there, else it crashed on run
+# 10's database) left two nets of run 12's database without wires.
+proc path_slack {side corner end_name} {
+  set ends [find_timing_paths -path_delay $side -scenes $corner -to [sta::find_pin $end_name] \
+              -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no $side path to $end_name at $corner"
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# The cells of the worst path's data part, from its endpoint to its start
+proc path_cells {path_end} {
+  set pins [[$path_end path] pins]
+  set start [lsearch -exact $pins [get_property $path_end startpoint]]
+  if {$start < 1} {
+    error "path to [get_full_name [$path_end pin]] has no startpoint on it"
+  }
+  set cells {}
+  foreach pin [lrange $pins 1 $start] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {$name ni $cells} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+set setup_margin_ps 1.0
+set setup_swaps 0
+for {set round 0} {$round < 60} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1 \
+              -endpoint_path_count 1 -slack_max $setup_margin_ps]
+  if {[llength $ends] == 0} break
+  set path_end [lindex $ends 0]
+  set end_name [get_full_name [$path_end pin]]
+  set setup_before [expr {[$path_end slack] * 1e12}]
+  set candidates [path_cells $path_end]
+  set hold_before [scene_slack ff min]
+  set hold_total_before [scene_total ff min]
+  set best ""
+  set best_slack $setup_before
+  foreach name $candidates {
+    set cell [sta::find_instance $name]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} continue
+    set faster [vt_step $master 1]
+    if {$faster eq ""} continue
+    replace_cell $cell $faster
+    set slack [path_slack max ss $end_name]
+    if {$slack > $best_slack && [scene_slack ff min] >= min($hold_before, 0.0)
+        && [scene_total ff min] >= $hold_total_before - 0.01} {
+      set best $name
+      set best_slack $slack
+      set best_masters [list $master $faster]
+    }
+    replace_cell $cell $master
+  }
+  if {$best eq ""} {
+    puts $report [format "setup by Vt: no swap left for %s at %.2f ps" $end_name $setup_before]
+    break
+  }
+  replace_cell [sta::find_instance $best] [lindex $best_masters 1]
+  incr setup_swaps
+  puts $report [format "setup by Vt: %s %s to %s, setup at %s from %.2f to %.2f ps" \
+    $best {*}$best_masters $end_name $setup_before $best_slack]
+}
+
+# Hold by Vt: a hold miss at FF, or a hold slack under the margin, takes the
+# cell nearest its endpoint on the worst path that has a slower flavour
+# (the launching register last), as long as setup at SS loses no slack
+# below zero. A Vt swap keeps the cell's footprint and pins, so the
+# routing stands.
+set hold_margin_ps 1.0
+set hold_swaps 0
+set hold_tried {}
+
+for {set round 0} {$round < 40} {incr round} {
+  set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1 \
+              -endpoint_path_count 1 -slack_max $hold_margin_ps]
+  if {[llength $ends] == 0} break
+  set path_end [lindex $ends 0]
+  set end_name [get_full_name [$path_end pin]]
+  set hold_before [expr {[$path_end slack] * 1e12}]
+  set candidates [path_cells $path_end]
+  set setup_before [scene_slack ss max]
+  set total_before [scene_total ss max]
+  set swapped_one 0
+  foreach name $candidates {
+    if {[dict exists $hold_tried $name]} continue
+    dict set hold_tried $name 1
+    set cell [sta::find_instance $name]
+    set master [get_property $cell ref_name]
+    set slower [vt_step $master -1]
+    if {$slower eq ""} continue
+    replace_cell $cell $slower
+    set hold_after [path_slack min ff $end_name]
+    if {[scene_slack ss max] < min($setup_before, 0.0) || [scene_total ss max] < $total_before - 0.01
+        || $hold_after <= $hold_before} {
+      replace_cell $cell $master
+      continue
+    }
+    incr hold_swaps
+    set swapped_one 1
+    puts $report [format "hold by Vt: %s %s to %s, hold at %s from %.2f to %.2f ps" \
+      $name $master $slower $end_name $hold_before $hold_after]
+    break
+  }
+  if {!$swapped_one} {
+    puts $report [format "hold by Vt: no swap left for %s at %.2f ps" $end_name $hold_before]
+    break
+  }
+}
+
+# Slew by Vt: the driver of each pin over its slew limit at SS takes a
+# faster flavour, at most two steps, while setup and hold keep their slack.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -scenes ss
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_swaps 0
+foreach step {1 2} {
+  foreach pin_name [slew_violators] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq ""} {
+      error "slew report names pin $pin_name, which is not found"
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set faster [vt_step $master 1]
+    if {$faster eq ""} continue
+    set hold_before [scene_slack ff min]
+    set slew_before [get_property $pin slew_max]
+    replace_cell $cell $faster
+    if {[scene_slack ff min] < min($hold_before, 0.0)} {
+      replace_cell $cell $master
+      continue
+    }
+    incr slew_swaps
+    puts $report [format "slew by Vt: %s %s to %s, slew at %s from %.1f to %.1f ps" \
+      [get_full_name $cell] $master $faster $pin_name $slew_before [get_property $pin slew_max]]
+  }
+}
+puts $report "Vt swaps for setup: $setup_swaps, for hold: $hold_swaps, for slew: $slew_swaps"
+write_slack $report "after Vt swaps for setup, hold and slew"
+
+# ============================================================================
+# Repairs that need new wiring
+# ============================================================================
+
+# Buffers, resizing and clock-slew repair change footprints or
+# connections, so the nets that they touch are routed again. Detailed
+# routing of a changed layout costs most of a full detailed route on this
+# block (run 12's trial: 30% of the first iteration in 27 minutes at three
+# threads), so these repairs run only when asked for (ECO_REROUTE=1).
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"}]
+puts $report "repairs that need new wiring: [expr {$reroute ? {run} : {not run (ECO_REROUTE is not 1)}}]"
+if {$reroute} {
+
+# ============================================================================
+# Register clock-pin slew at TT
+# ============================================================================
+
+# Sign-off limits register clock-pin slew at TT, a corner that this session
+# does not load. A session with TT alone (clock_slew.tcl) lists the pins over
+# the threshold on the routed database. On run 12 they were the far sinks of
+# one register-tree leaf net that spans 110 um to flops beside an SRAM, with
+# its driver's own slew a third of the threshold. Such a net gets, for each
+# group of listed sinks within a square of 30 um, a buffer of its driver's
+# master at their centre, which drives them. A net whose driver's own slew
+# exceeds half the threshold has a weak driver: that driver is swapped for
+# the next larger one of its kind instead. The edits come after the
+# extraction was read: the nets that they change lose it, and the repairs
+# below give them placement estimates.
+
+# The inst and pin of an iterm name in the database's own spelling
+proc find_iterm {block name} {
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "no instance for pin $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "no pin $name"
+  }
+  return $iterm
+}
+
+# Groups of sinks {name slew net x y}: each group holds the first sink left
+# and every other sink left within the half-width of a square around it
+proc sink_groups {sinks half_width} {
+  set groups {}
+  set left [lsort -integer -index 3 $sinks]
+  while {[llength $left]} {
+    lassign [lindex $left 0] - - - x0 y0
+    set group {}
+    set rest {}
+    foreach sink $left {
+      lassign $sink - - - x y
+      if {abs($x - $x0) <= $half_width && abs($y - $y0) <= $half_width} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend groups $group
+    set left $rest
+  }
+  return $groups
+}
+
+# The next larger master of a clock gate or buffer, in the same Vt, or ""
+proc larger_master {master} {
+  foreach family {{ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+                  {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}} {
+    if {[regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> size vt]} {
+      set index [lsearch -exact $family $size]
+      if {$index >= 0 && $index + 1 < [llength $family]} {
+        return [lindex $family [expr {$index + 1}]]$vt
+      }
+    }
+  }
+  return ""
+}
+
+set units [$block getDbUnitsPerMicron]
+set clock_buffers 0
+dict for {net_name sinks} $slew_sinks {
+  if {![dict exists $slew_drivers $net_name]} {
+    error "$clock_slew_file names no driver for net $net_name"
+  }
+  lassign [dict get $slew_drivers $net_name] driver_pin driver_master driver_slew
+  set driver [find_iterm $block $driver_pin]
+  set larger [larger_master $driver_master]
+  if {$driver_slew > $clock_slew_threshold / 2.0 && $larger ne ""} {
+    replace_cell [sta::find_instance [[$driver getInst] getName]] $larger
+    puts $report "clock net $net_name: driver $driver_pin at $driver_slew ps, $driver_master to $larger"
+    continue
+  }
+  # The timer's pins of the net by their names in the database
+  set net_pins {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [sta::find_pin $driver_pin]]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set net_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+  }
+  foreach group [sink_groups $sinks [expr {30 * $units}]] {
+    set x 0
+    set y 0
+    set loads {}
+    foreach sink $group {
+      incr x [lindex $sink 3]
+      incr y [lindex $sink 4]
+      if {![dict exists $net_pins [lindex $sink 0]]} {
+        error "pin [lindex $sink 0] is not on net $net_name"
+      }
+      lappend loads [dict get $net_pins [lindex $sink 0]]
+    }
+    set count [llength $group]
+    set x [expr {double($x) / $count / $units}]
+    set y [expr {double($y) / $count / $units}]
+    incr clock_buffers
+    insert_buffer -buffer_cell $driver_master -net [get_nets -of_objects [lindex $loads 0]] \
+      -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+    puts $report [format "clock net %s: eco_clock_buffer_%d (%s) drives %d sinks at (%.1f, %.1f) um" \
+      $net_name $clock_buffers $driver_master $count $x $y]
+  }
 }
 
 # The parasitics are the extraction's, so the repair keeps only a small
@@ -155,6 +467,8 @@ puts $report "repair_design added [expr {[llength [$block getInsts]] - $cells_co
 repair_timing -setup -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0 -skip_pin_swap -verbose
 write_slack $report "repaired, extraction and placement estimates"
+
+}
 
 # ============================================================================
 # Legalization of the new and changed cells
@@ -238,7 +552,7 @@ if {[dict size $touched] == 0} {
   # The router computes pin access again for every cell, and on run 10's
   # database it found a pin of an unchanged net without an access point
   # (DRT-1231), which stops it. That net's wires are then removed and the
-  # router runs again, at most three times.
+  # router runs again, at most six times.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -246,7 +560,7 @@ if {[dict size $touched] == 0} {
     } message]
     set route_log [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
       error "detailed route, attempt $attempt: $message"
     }
     set iterm [$block findITerm [string map {\\ {}} $pin]]
@@ -266,6 +580,8 @@ if {[dict size $touched] == 0} {
 
 global_connect
 check_placement -verbose
+source flow/check_wires.tcl
+puts $report "signal nets with a wire: [check_wires $block]"
 write_db $stage_dir/bromyard_lbt.odb
 
 # ============================================================================

@@ -15,7 +15,6 @@ $(eval $(call stamp,cts,flow/cts.tcl $(FUNC_SDC)))
 $(eval $(call stamp,groute,flow/groute.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,flow/route.tcl $(FUNC_SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl))
-$(eval $(call stamp,eco,flow/eco.tcl $(FUNC_SDC)))
 $(eval $(call stamp,final,flow/finish.tcl))
 $(eval $(call stamp,views,flow/views.tcl $(LAYOUT_SDC)))
 
@@ -45,10 +44,31 @@ $(FLOW_BUILD)/finish/bromyard_lbt.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW
 	LAYOUT_FROM=route LAYOUT_TO=finish \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/finish.log flow/finish.tcl
 
-# The ECO always writes its database; the final layout is built from it
+# The ECO always writes its database; the final layout is built from it.
+# Register clock-pin slew is read at TT in a session of its own before the
+# ECO and again on its result. The ECO swaps Vt flavours, which keeps the
+# routing; its repairs that need new wiring (clock-slew buffers among them)
+# run only with ECO_REROUTE=1. Both settings are part of the stage's stamp.
+CLOCK_SLEW_PS := 54
+ECO_REROUTE   ?= 0
+
+$(FLOW_BUILD)/eco/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/eco.tcl flow/clock_slew.tcl flow/check_wires.tcl $(FUNC_SDC); \
+	   echo '$(ORFS_DONT_USE) ECO_REROUTE=$(ECO_REROUTE) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(FLOW_BUILD)/eco/eco.rpt: $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/route/bromyard_lbt.odb
-	rm -f $(@D)/bromyard_lbt.odb
-	$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(@D)/eco.log flow/eco.tcl
+	rm -f $(@D)/bromyard_lbt.odb $(@D)/clock_slew_eco.txt
+	LAYOUT_ODB=$(FLOW_BUILD)/route/bromyard_lbt.odb LAYOUT_SPEF=$(FLOW_BUILD)/route/bromyard_lbt.spef \
+	  SLEW_OUT=$(@D)/clock_slew_route.txt SLEW_THRESHOLD_PS=$(CLOCK_SLEW_PS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/clock_slew_route.log flow/clock_slew.tcl
+	SLEW_THRESHOLD_PS=$(CLOCK_SLEW_PS) ECO_REROUTE=$(ECO_REROUTE) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(@D)/eco.log flow/eco.tcl
+	LAYOUT_ODB=$(@D)/bromyard_lbt.odb LAYOUT_SPEF=$(@D)/bromyard_lbt.spef \
+	  SLEW_OUT=$(@D)/clock_slew_eco.txt SLEW_THRESHOLD_PS=$(CLOCK_SLEW_PS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/clock_slew_eco.log flow/clock_slew.tcl
+	echo "clock-pin slew at TT after the ECO: $$(tail -n 1 $(@D)/clock_slew_eco.txt)" >> $@
 
 # The final layout is the ECO's when it ran, else the finished one
 $(FLOW_BUILD)/final/bromyard_lbt.gds: $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/eco/eco.rpt $(FLOW_BUILD)/finish/bromyard_lbt.gds
