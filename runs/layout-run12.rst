@@ -150,9 +150,79 @@ to 0.370 mW, in ``u_nav`` from 0.946 to 0.538 mW, in ``u_axi_regs`` from
 draw as much in idle as at full load, partly because their port registers
 load in every cycle.
 
-7 Not run
+7 ECO stage on the routed database
+===================================
+
+The ECO stage was reworked on this layout's routed database afterwards
+(commit 26a0667), in a build folder of its own, at two or three threads
+beside the detailed route of run 13. Its trials, in order:
+
+- With a TT session of its own (``flow/clock_slew.tcl``), the stage lists
+  the register clock pins over 54 ps at TT: the six pins of the sign-off
+  miss, all on ``clknet_4_8__leaf_core_clk_regs``, a register-tree leaf
+  net that runs 110 um from its driver at (101, 56) um to flops beside the
+  lag-16 SRAM at (13 to 41, 38 to 50) um. Its driver's own slew is
+  20.4 ps, so the wire dominates. The stage inserted one BUFx12f at the
+  centre of those sinks, and the repairs that followed found FF hold at
+  +4.3 ps. Its detailed route then reached 30% of the first iteration in
+  27 minutes with 858 violations and 22 GB, beside run 13's detailed
+  route at 26 GB, and was stopped before memory ran out. A detailed route
+  of a changed layout thus costs most of a full one on this block.
+- All repairs inside one incremental global route, so that only changed
+  nets would get new guides: repair_design stopped with RSZ-0074 on a net
+  whose guide reaches one of its two pins, as on run 10's database.
+- Vt swaps only, which keep every footprint and pin: repair_timing's Vt
+  swaps inside an incremental global route (without which they had
+  crashed on run 10's database) met setup, but the global route's end
+  removed the wires of the two nets of the swapped cell (``_003483_`` and
+  ``_013600_``). The extraction then found no wire on them, hold read
+  -3.7 ps at FF, and the layout would have had two opens. The stage now
+  checks that every signal net with two pins or more has a wire before it
+  writes its database (``flow/check_wires.tcl``); on that database with
+  one wire removed the check failed and named the net.
+- Vt swaps one by one with ``replace_cell``, outside any global route,
+  each kept only if it gains its endpoint and costs the other corner no
+  slack below zero: setup on the worst path's combinational cells,
+  towards faster flavours; hold on the worst path's cells, towards slower
+  flavours, registers last; slew on each violating pin's driver.
+
+The last form ran end to end. Its report read::
+
+   setup by Vt: _058638_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L,
+     setup at u_corr64.g_channel[2].pointer[4]$_DFF_P_/D from -0.95 to 30.25 ps
+   hold by Vt: u_corr16.g_lag16_history.read_enable[0]$_DFF_P_
+     SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold at the lag-16 SRAM's
+     ren_in from -0.05 to 10.55 ps
+   hold by Vt: u_corr16.g_lag16_history.write_enable[0]$_DFF_P_ (the same),
+     hold at wen_in from 0.63 to 11.23 ps
+   slew by Vt: scan_out_20_buffer BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL,
+     slew at output4118/A from 338.4 to 307.2 ps
+   cells with a new Vt only: 4, cells added or resized: 0
+   no net changed, routing kept
+   signal nets with a wire: 67396
+   after ECO, extracted
+     ss  setup  worst      1.0 ps   total        0.0 ps
+     ss  hold   worst     11.1 ps   total        0.0 ps
+     ff  setup  worst    191.0 ps   total        0.0 ps
+     ff  hold   worst      1.4 ps   total        0.0 ps
+   clock-pin slew at TT after the ECO: 6 of 9675 register clock pins over
+     54 ps, worst 72.12 ps
+
+The clock-slew miss needs a buffer, and so new wiring: the stage makes
+that repair, and the other repairs that need new wiring, only with
+``ECO_REROUTE=1``, which has not yet run through its detailed route. The
+final finishing stage then filled the ECO's database and wrote its GDS.
+
+The whole ``signoff run`` was then made on that final layout at 2 jobs,
+without ``--record``, from the checkout of commit 26a0667, in 32 minutes
+(``runs/signoff-run12-eco.txt``). Setup, hold in both modes and slew
+passed: setup slack 1.042 ps, hold slack 1.36 ps. The clock slew at TT
+(72.12 ps on the same 6 pins) and the record's cell area stayed open. The
+verdict was FAIL, because the pending rows for setup, hold and slew, written
+for the layout before the ECO, no longer matched a failure.
+
+8 Not run
 =========
 
-The ECO stage, the final finishing stage and a recorded sign-off run were
-not made on this layout, and no detailed route was made at the frozen
-outline.
+No recorded sign-off run was made on this layout, and no detailed route
+was made at the frozen outline in this run's build folder.
