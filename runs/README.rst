@@ -179,6 +179,18 @@ last column give the cause and the fix.
      - not recorded
      - 60.4% after the tree, outline not frozen
      - layout-run12
+   * - 13
+     - 482a9d0 RTL, frozen outline
+     - final layout after the ECO, extracted
+     - 67,894 with fillers left out
+     - +5.8
+     - 0.000
+     - +10.1 SS, +4.6 FF
+     - none
+     - 0
+     - 9,946.5
+     - 54.41% at the floorplan, 61.0% after the tree
+     - layout-run13
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
@@ -208,6 +220,13 @@ clock tree on the scripts of commit 2997d4d, for its power estimate. It was
 not routed. Its review withdrew three of the changes (``idle-gating``,
 section 7).
 
+Run 13 took run 12's synthesized netlist (the RTL of commit 482a9d0, which
+the RTL at later commits equals) through the floorplan at the frozen
+outline and every later stage, on the scripts of commit d573ced up to
+finishing and the ECO stage of commit 26a0667; its routed layout read
+-10.8 ps before the ECO's four Vt swaps for setup. Its area is the
+sign-off run's cell area.
+
 2 Records
 =========
 
@@ -224,5 +243,6 @@ layout-cts        clock-tree trials on a placed database of commit 74706ef
 layout-route      routing, finishing and the first sign-off run, run 8
 layout-run10      clean rebuild, routing, power and the recorded sign-off run
 idle-gating       clock gates on the idle units, power at the clock tree
-layout-run12      idle clock gates and prefix adder, routed, sign-off run
+layout-run12      idle clock gates and prefix adder, routed, sign-off run, ECO trials
+layout-run13      frozen outline, routed, ECO by Vt swaps, recorded sign-off run
 ================  ============================================================

@@ -8,37 +8,36 @@ receiver, and runs 16 Category-4 backoff engines that grant channels to the
 MAC slot scheduler. It is hardened flat on ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C) with seven SRAMs.
 
-![Routed layout of run 12: SRAM row along the south edge, logic above, power grid to M9](doc/images/bromyard_lbt_routed.png)
+![Final layout of run 13: SRAM row along the south edge, logic above, power grid to M9](doc/images/bromyard_lbt_routed.png)
 
-The picture is the finished layout of run 12 (`runs/layout-run12.rst`),
-drawn by the finishing stage from its GDS with KLayout: the seven SRAMs in
-one row along the south edge, the standard cells above, signal routing on
-M2 to M7 and the power grid to M9.
+The picture is the final layout of run 13 (`runs/layout-run13.rst`),
+drawn by the final finishing stage from its GDS with KLayout: the seven
+SRAMs in one row along the south edge, the standard cells above, signal
+routing on M2 to M7 and the power grid to M9.
 
 ## Status
 
-The block is **not signed off**. The whole design is this one flat block,
-so its timing is flat timing: no other level exists.
+The block is **not signed off**: the recorded sign-off run is SIGNOFF
+OPEN, with one check open. The whole design is this one flat block, so
+its timing is flat timing: no other level exists.
 
-The RTL was frozen at commit 16ec400 and changed twice since, each with a
-reason from a report (specification, section 12): unit clock gates for
-idle power, and kept prefix-adder nodes for the accumulator setup path.
-Run 12 (`runs/layout-run12.rst`) built that RTL from an empty build folder
-and routed it clean: SS setup -0.9 ps and FF hold -0.0 ps after
-extraction, against -15.4 ps and +1.9 ps in run 10. Its floorplan stage
-still derived the outline from the netlist, so its die is 189.135 x
-126.090 um, not the frozen 188.325 x 125.550 um; the stage now sets the
-frozen outline (commit d573ced), and that layout has been taken through
-global route but not yet routed. The ECO stage was not run on run 12, so
-the final layout is its finished layout, copied to `final/` by hand.
+The RTL was frozen at commit 16ec400 with the outline of the
+specification (die 188.325 x 125.550 um, core 183.978 x 121.230 um), and
+changed twice since, each with a reason from a report (specification,
+section 12): unit clock gates for idle power, and kept prefix-adder nodes
+for the accumulator setup path. Run 13 (`runs/layout-run13.rst`) took that
+RTL's netlist through every stage at the frozen outline: detailed route
+clean, then the ECO stage on the routed database, which made five Vt
+swaps and kept the routing, and the final finishing stage.
 
-The whole `signoff run` recorded in `runs/signoff.csv` is still run 10's
-(RTL 16ec400, SIGNOFF OPEN, `runs/signoff-run10.txt`). A sign-off run on
-run 12 was made without `--record` (`runs/signoff-run12.txt`): 25 checks
-passed, among them equivalence, gate simulation, bench, mutants, DRC,
-LVS, IR drop and routing; slack, electrical and clock slew failed by small
-margins, and the record check compares with run 10. `signoff/pending`
-lists the open items of run 12.
+The whole `signoff run` on run 13's final layout is recorded in
+`runs/signoff.csv` (`runs/signoff-run13.txt`, from commit 595cbd2):
+SIGNOFF OPEN, 27 checks passed, among them slack in both modes at every
+corner (setup +5.8 ps, hold +4.6 ps), electrical, equivalence, gate
+simulation, bench, mutants, coverage, DRC, LVS, IR drop and routing. Open:
+`clocks`, the clock slew at TT (6 of 9,668 clock pins over 60 ps, worst
+106.25 ps), listed in `signoff/pending` with the project check that it
+also fails (port-register arrivals).
 
 Closed:
 - Specification, interface and design review (`doc/`), with the Python
@@ -48,70 +47,85 @@ Closed:
 - Self-checking bench, 12 runs; signoff `bench`, `mutants` and `coverage`
   in CI. The `core_reset` run also resets the core with the unit clocks
   stopped.
-- Layout from a clean build folder to the finished GDS (`make finish`):
-  synthesis with inferred clock gates, floorplan, power grid, placement
-  with scan chains stitched by location, clock tree with the SRAM clocks
-  on the register tree and `axi_clk` balanced to `core_clk`, global route
-  without overflow, detailed route without violations, fill and GDS.
+- Layout from a clean build folder to the final GDS (`make final`):
+  synthesis with inferred clock gates, floorplan at the frozen outline,
+  power grid, placement with scan chains stitched by location, clock tree
+  with the SRAM clocks on the register tree and `axi_clk` balanced to
+  `core_clk`, global route without overflow, detailed route without
+  violations, fill and GDS, the ECO stage on the routed database and the
+  final finishing stage. Run 13 ran the stages as listed in its record.
+- The ECO stage repairs setup, hold and slew by Vt swaps, which keep every
+  footprint, and checks that every signal net kept its wire. On run 12's
+  routed database it closed setup, hold and slew too (sign-off run
+  `runs/signoff-run12-eco.txt`, not recorded).
 - Project checks for the targets that sign-off does not measure, each seen
-  to fail on a bad input of its own (`make checks-bad`, in CI).
+  to fail on a bad input of its own (`make checks-bad`, in CI); all met on
+  run 13 but the port-register arrivals.
 
 Open:
-- Run 12 misses SS setup by 0.9 ps and FF hold by under 0.05 ps after
-  extraction; the ECO stage, which would repair them, was not run on it.
-- The ECO stage has not yet completed on a routed database. On run 10's it
-  was reworked four times (`runs/layout-run10.rst`, sections 10 and 11):
-  it now swaps Vt first, which needs no new wiring, repairs on placement
-  estimates under the extraction, and reroutes a net whose pin the router
-  finds without an access point (DRT-1231). Its last trial reached
-  routing with setup at -13.5 ps and was stopped. So `make final`, and
-  with it `make signoff` from a clean checkout, is unproven past the ECO.
-- Run 12's outline differs from the frozen one (see above).
-- Synthesis maps to LVT, RVT and SLVT (69% RVT), not the plan's LVT
+- Clock slew at TT, and with it one port register's arrival at FF (31.9
+  ps from the mean against 30): a few flops beside the lag-16 SRAMs sit at
+  the far end of two register-tree leaf nets about 100 um long. The fix is
+  a leaf buffer beside them, which needs new wiring. The ECO stage makes
+  it with `ECO_REROUTE=1` (on run 12's database it inserted the buffer, but
+  its detailed route was stopped at 30% of the first iteration); its run
+  on run 13's routed database was started after the sign-off run and is
+  not part of these figures. The clock-tree stage does not yet check slew
+  at TT.
+- Synthesis maps to LVT, RVT and SLVT (65% RVT), not the plan's LVT
   default; an LVT-only trial missed by 78 ps (`runs/vt-mix.rst`).
-- Size: about 67,000 placed cells and 9,668 flops against a plan of about
+- Size: about 67,900 placed cells and 9,668 flops against a plan of about
   52,000 cells and 7,700 flops.
 
 Weaknesses known and not yet addressed:
-- Detailed routing takes 2 h 46 min at 14 threads and 28 GB, so `make
-  signoff` from a clean checkout takes well over 3.5 hours.
+- Detailed routing takes 2 h 43 min at 12 threads and 27 GB, so `make
+  signoff` from a clean checkout takes about 3.5 hours; a detailed route
+  after changes on the routed database costs most of a full one, which is
+  why the ECO's repairs that need new wiring are off by default.
 - The clock-tree, routing and ECO stages each load the libraries and
-  define the slack table in their own copy of the same code.
+  define the slack table in their own copy of the same code; the ECO
+  stage's rerouting part repeats the global-route stage's layer
+  adjustments.
+- The ECO's Vt swaps are greedy, one endpoint at a time, and judge the
+  other corner by its worst and total slack only.
 - The flow repairs hold in the `func` constraints only; shift-mode hold
   is judged by the sign-off run alone.
 - Two compare points of the RTL equivalence (`u_energy.im_high_square[15]`
   and `re_high_square[15]`) rest on 20,000 random cycles, not on a proof.
 - The timing of every SRAM path rests on typical-only SRAM views.
+- Run 13's netlist was synthesized in run 12's build folder and copied;
+  its stamp equals the current one, but run 13 itself did not run
+  synthesis.
 
 ## Targets and measured results
 
-Every figure names its run (`runs/README.rst`). Run 12 was built from
-commit 482a9d0 (RTL and scripts up to detailed route); its project checks
-ran on its finished layout from the checkout of commit 48bef20, by the
-scripts directly (`runs/layout-run12.rst`). All timing rests on the
-typical-only SRAM views, so it is an estimate.
+Every figure names its run (`runs/README.rst`). Run 13 ran the scripts of
+commit d573ced up to finishing and the ECO stage of commit 26a0667 (its
+stage table is in `runs/layout-run13.rst`); its sign-off run and project
+checks ran at commit 595cbd2, the checks by the scripts directly. All
+timing rests on the typical-only SRAM views, so it is an estimate.
 
-The table gives each target against the run 12 figure; `signoff` means
-the sign-off run on run 12 (`runs/signoff-run12.txt`).
+The table gives each target against the run 13 figure; `signoff` means
+the recorded sign-off run on run 13 (`runs/signoff-run13.txt`).
 
 | Target | Limit | Measured | Source |
 |--------|-------|----------|--------|
-| Setup, SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | -0.9 ps on 2 of 20,159 endpoints (-1.7 ps in all), missed | run 12, signoff |
-| Hold at SS and FF | 8 ps uncertainty | -0.05 ps on 1 endpoint at FF, missed | run 12, signoff |
-| Slew at SS | 0.32 ns | 1 pin over, 0.338 ns, missed | run 12, signoff |
-| Clock slew at TT | 60 ps | 6 of 9,668 clock pins over, worst 72.3 ps, missed | run 12, signoff |
-| Port-register clock arrivals | within 30 ps of the mean | core_clk 16.1 ps at SS, 15.0 at FF; axi_clk 7.5 and 9.1 (routed, extracted) | run 12, `check_port_arrivals.py` |
-| NAV update to grant drop | at most 6 cycles | 3 cycles | run 12, signoff bench |
-| Throughput | at least 320 Msps | 333.3 Msps | run 12, signoff bench |
-| Outline | frozen 188.325 x 125.550 um | 189.135 x 126.090 um, missed (the floorplan stage now sets the frozen outline: 54.41% on this netlist) | run 12, `check_floorplan.py` |
-| Routing | signals M2 to M7 over M1 pins, power to M9 | no violation after 7 iterations, 386,995 um | run 12 |
-| Global route overflow | none | none | run 12 |
-| SLVT share | at most 25% of cells | 8.33% of 67,662 cells | run 12, `check_vt_share.py` |
-| Clock gating | at least 90% of flops | 97.29% of 9,668 | run 12, `check_clock_gating.py` |
-| Scan chains | at most 500 flops, one clock each | 24 chains, at most 405 flops, each shifts without error | run 12, `scan_shift_sim.py` |
-| Control outputs after reset | never unknown | none unknown in 40,317 core_clk cycles (Icarus, four-state) | run 12, `four_state_sim.py` |
-| Idle power, TT | at most 15% of full load | 11.4% (2.878 of 25.297 mW) | run 12, `make power` |
-| 4 of 16 channels, TT | at most 70% of full load | 63.7% (16.104 mW) | run 12, `make power` |
+| Setup, SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.8 ps, both modes | run 13, signoff |
+| Hold at SS and FF | 8 ps uncertainty | +4.6 ps (FF) | run 13, signoff |
+| Slew, capacitance at SS | 0.32 ns, Liberty | no pin over | run 13, signoff |
+| Clock slew at TT | 60 ps | 6 of 9,668 clock pins over, worst 106.25 ps, missed | run 13, signoff |
+| Port-register clock arrivals | within 30 ps of the mean | core_clk 24.7 ps at SS, 31.9 at FF, missed; axi_clk 6.6 and 8.6 | run 13, `check_port_arrivals.py` |
+| NAV update to grant drop | at most 6 cycles | 3 cycles | run 13, signoff bench |
+| Throughput | at least 320 Msps | 333.3 Msps | run 13, signoff bench |
+| Outline | frozen 188.325 x 125.550 um | equal, 54.41% at the floorplan | run 13, `check_floorplan.py` |
+| Routing | signals M2 to M7 over M1 pins, power to M9 | no violation after 7 iterations, 386,686 um | run 13 |
+| Global route overflow | none | none | run 13 |
+| SLVT share | at most 25% of cells | 8.32% of 67,894 cells | run 13, `check_vt_share.py` |
+| Clock gating | at least 90% of flops | 97.29% of 9,668 | run 13, `check_clock_gating.py` |
+| Scan chains | at most 500 flops, one clock each | 24 chains, at most 405 flops, each shifts without error | run 13, `scan_shift_sim.py` |
+| Control outputs after reset | never unknown | none unknown in 40,317 core_clk cycles (Icarus, four-state) | run 13, `four_state_sim.py` |
+| Idle power, TT | at most 15% of full load | 11.9% (3.024 of 25.434 mW) | run 13, `power_estimate.py` |
+| 4 of 16 channels, TT | at most 70% of full load | 64.5% (16.393 mW) | run 13, `power_estimate.py` |
 
 ## Repository
 
@@ -145,7 +159,7 @@ also needs Debian's `rumur`, which it installs.
 | `make bench` | signoff lock, design and bench |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | every stage to the finished GDS before the ECO: synthesis to detailed route, fill, GDS and picture |
-| `make final` | every stage to the final GDS: clock tree, global route, detailed route, finishing, ECO and final finishing |
+| `make final` | every stage to the final GDS: clock tree, global route, detailed route, finishing, ECO and final finishing; `ECO_REROUTE=1` adds the ECO's repairs that need new wiring |
 | `make picture` | copies the finishing stage's picture of the final GDS to `doc/images` |
 | `make checks CHECK_ODB=...` | floorplan and outline, SLVT share, clock gating, scan shift through every chain and the four-state run, on a database |
 | `make arrivals` | port-register clock arrivals at SS and FF, by default on the ECO's database and extraction (`ARRIVAL_ODB`, `ARRIVAL_SPEF`) |
