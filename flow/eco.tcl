@@ -348,6 +348,14 @@ set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1
 puts $report "repairs that need new wiring: [expr {$reroute ? {run} : {not run (ECO_REROUTE is not 1)}}]"
 if {$reroute} {
 
+# The estimate and the extraction are set up again after the Vt swaps:
+# without that, insert_buffer stopped with EST-0104 (inconsistent
+# parasitics state) on run 13's database.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_build/route/bromyard_lbt.spef
+}
+
 # ============================================================================
 # Register clock-pin slew at TT
 # ============================================================================
