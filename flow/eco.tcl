@@ -250,8 +250,9 @@ for {set round 0} {$round < 60} {incr round} {
 # Hold by Vt: a hold miss at FF, or a hold slack under the margin, takes the
 # cell nearest its endpoint on the worst path that has a slower flavour
 # (the launching register last), as long as setup at SS loses no slack
-# below zero. A Vt swap keeps the cell's footprint and pins, so the
-# routing stands.
+# below zero and no other endpoint's hold at FF falls below zero (a slower
+# register also has its own hold time). A Vt swap keeps the cell's
+# footprint and pins, so the routing stands.
 set hold_margin_ps 1.0
 set hold_swaps 0
 set hold_tried {}
@@ -277,7 +278,7 @@ for {set round 0} {$round < 40} {incr round} {
     replace_cell $cell $slower
     set hold_after [path_slack min ff $end_name]
     if {[scene_slack ss max] < min($setup_before, 0.0) || [scene_total ss max] < $total_before - 0.01
-        || $hold_after <= $hold_before} {
+        || $hold_after <= $hold_before || [scene_slack ff min] < min($hold_before, 0.0)} {
       replace_cell $cell $master
       continue
     }
