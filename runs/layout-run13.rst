@@ -81,6 +81,11 @@ repair needs new wiring, which the stage makes only with
 ``ECO_REROUTE=1``; it was not part of this run. The final finishing stage
 filled the ECO's database and wrote the GDS and the picture.
 
+The ECO stage of commit 5198676, which also keeps a hold swap only where
+no other endpoint's hold at FF falls below zero, ran on the same routed
+database in a build folder of its own and made the same five swaps with
+the same figures.
+
 4 Sign-off run
 ==============
 
