@@ -47,13 +47,15 @@ Closed:
 - Self-checking bench, 12 runs; signoff `bench`, `mutants` and `coverage`
   in CI. The `core_reset` run also resets the core with the unit clocks
   stopped.
-- Layout from a clean build folder to the final GDS (`make final`):
-  synthesis with inferred clock gates, floorplan at the frozen outline,
-  power grid, placement with scan chains stitched by location, clock tree
-  with the SRAM clocks on the register tree and `axi_clk` balanced to
-  `core_clk`, global route without overflow, detailed route without
-  violations, fill and GDS, the ECO stage on the routed database and the
-  final finishing stage. Run 13 ran the stages as listed in its record.
+- Layout stages to the final GDS (`make final`): synthesis with inferred
+  clock gates, floorplan at the frozen outline, power grid, placement with
+  scan chains stitched by location, clock tree with the SRAM clocks on the
+  register tree and `axi_clk` balanced to `core_clk`, global route without
+  overflow, detailed route without violations, fill and GDS, the ECO stage
+  on the routed database and the final finishing stage. Run 12 ran
+  synthesis to finishing from an empty build folder; run 13 ran the
+  floorplan to the final GDS on run 12's netlist, as its record lists.
+  `make final` has not yet run from an empty build folder in one go.
 - The ECO stage repairs setup, hold and slew by Vt swaps, which keep every
   footprint, and checks that every signal net kept its wire. On run 12's
   routed database it closed setup, hold and slew too (sign-off run
