@@ -129,9 +129,25 @@ The port register farthest from its clock's mean at FF is
 slew miss: its late arrival and its slew have one cause, the long leaf
 net. The sign-off command's own port checks passed.
 
-6 Not run
-=========
+6 ECO with new wiring
+=====================
 
-The ECO stage with ``ECO_REROUTE=1`` was started on a copy of this run's
-routed database after the sign-off run, to repair the clock slew; its
-outcome is not part of this record.
+The ECO stage with ``ECO_REROUTE=1`` (commit 9d8dd3f, at 7 threads) ran on
+a copy of this run's routed database after the sign-off run, to repair the
+clock slew. After the same Vt swaps it put five BUFx12f leaf buffers beside
+the far sinks of the two leaf nets (one for four sinks, four for one
+each), and the repairs that followed left setup at +3.3 ps and FF hold at
++0.1 ps before routing; 12 cells were new or resized and 21 nets routed
+again. Its detailed route then ended its first iteration after 38 minutes
+with 2,321 violations, most of them metal spacing on M2 (1,788) and M1
+(436), and its second iteration had brought them only to 2,246 at 90%
+after 32 minutes, so it was stopped as not converging.
+
+To find whether the changes caused those violations, the router was run
+on this run's routed database with no change at all, at 14 threads: at
+30% and 60% of its first iteration it read 861 and 1,372 violations,
+against 888 and 1,436 for the ECO's. The violations thus come from the
+router's second pass over a routed layout, not from the 21 changed nets.
+A repair that needs new wiring on this block therefore waits for a way to
+route only the changed nets, or moves before detailed routing: the clock
+slew miss into the clock-tree stage.

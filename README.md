@@ -69,11 +69,13 @@ Open:
   ps from the mean against 30): a few flops beside the lag-16 SRAMs sit at
   the far end of two register-tree leaf nets about 100 um long. The fix is
   a leaf buffer beside them, which needs new wiring. The ECO stage makes
-  it with `ECO_REROUTE=1` (on run 12's database it inserted the buffer, but
-  its detailed route was stopped at 30% of the first iteration); its run
-  on run 13's routed database was started after the sign-off run and is
-  not part of these figures. The clock-tree stage does not yet check slew
-  at TT.
+  it with `ECO_REROUTE=1`, but on run 13's routed database its detailed
+  route did not converge (2,321 violations after the first iteration,
+  2,246 late in the second) and was stopped; the router's second pass over
+  the unchanged routed layout gave as many violations, so the cause is the
+  router's rerouting, not the changes (`runs/layout-run13.rst`, section
+  6). The clock-tree stage does not yet check slew at TT, which is where
+  the repair belongs.
 - Synthesis maps to LVT, RVT and SLVT (65% RVT), not the plan's LVT
   default; an LVT-only trial missed by 78 ps (`runs/vt-mix.rst`).
 - Size: about 67,900 placed cells and 9,668 flops against a plan of about
@@ -81,9 +83,10 @@ Open:
 
 Weaknesses known and not yet addressed:
 - Detailed routing takes 2 h 43 min at 12 threads and 27 GB, so `make
-  signoff` from a clean checkout takes about 3.5 hours; a detailed route
-  after changes on the routed database costs most of a full one, which is
-  why the ECO's repairs that need new wiring are off by default.
+  signoff` from a clean checkout takes about 3.5 hours. A detailed route
+  over the routed database costs most of a full one and has not converged
+  on this block, which is why the ECO's repairs that need new wiring are
+  off by default and unproven.
 - The clock-tree, routing and ECO stages each load the libraries and
   define the slack table in their own copy of the same code; the ECO
   stage's rerouting part repeats the global-route stage's layer
