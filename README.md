@@ -72,7 +72,7 @@ Open:
   it with `ECO_REROUTE=1`, but on run 13's routed database its detailed
   route did not converge (2,321 violations after the first iteration,
   2,246 late in the second) and was stopped; the router's second pass over
-  the unchanged routed layout gave as many violations, so the cause is the
+  the unchanged routed layout gave nearly as many violations, so the cause is the
   router's rerouting, not the changes (`runs/layout-run13.rst`, section
   6). The clock-tree stage does not yet check slew at TT, which is where
   the repair belongs.
