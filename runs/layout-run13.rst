@@ -146,8 +146,12 @@ after 32 minutes, so it was stopped as not converging.
 To find whether the changes caused those violations, the router was run
 on this run's routed database with no change at all, at 14 threads: at
 30% and 60% of its first iteration it read 861 and 1,372 violations,
-against 888 and 1,436 for the ECO's. Nearly all of the violations thus come from the
-router's second pass over a routed layout, not from the 21 changed nets.
+against 888 and 1,436 for the ECO's, and it ended that iteration after 28
+minutes with 2,225, all metal spacing: 436 on M1, 1,786 on M2 and 3 on
+M3 (the ECO's: 436 and 1,788 on M1 and M2, 97 others). Nearly all of the
+violations thus come from the router's second pass over a routed layout,
+not from the 21 changed nets. That run was stopped after its first
+iteration.
 A repair that needs new wiring on this block therefore waits for a way to
 route only the changed nets, or moves before detailed routing: the clock
 slew miss into the clock-tree stage.
