@@ -57,20 +57,29 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # on another net. Those nets get placement estimates, and the others keep
 # the routing stage's extraction (with the sign-off resistances), read over
 # the estimate. Without an estimate the repairs cannot buffer (EST-0027).
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $flow_build/route/bromyard_lbt.spef
+proc use_route_extraction {} {
+  global flow_build
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $flow_build/route/bromyard_lbt.spef
+  }
+}
+use_route_extraction
+
+# Worst and total negative slack of a corner, in ps
+proc scene_slack {corner side} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
+}
+proc scene_total {corner side} {
+  return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side] * 1e12}]
 }
 
 # Slack by corner, in ps, as {corner check worst total}
 proc slack_table {} {
   set rows {}
   foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
     foreach {side check} {max setup min hold} {
-      lappend rows [list $corner $check \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
-        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+      lappend rows [list $corner $check [scene_slack $corner $side] [scene_total $corner $side]]
     }
   }
   return $rows
@@ -167,13 +176,6 @@ proc vt_step {master step} {
   return $base[lindex $vt_order $index]
 }
 
-proc scene_slack {corner side} {
-  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
-}
-proc scene_total {corner side} {
-  return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side] * 1e12}]
-}
-
 # Setup by Vt: the worst path at SS under the margin takes, among its
 # combinational cells with a faster flavour, the swap that gains its
 # endpoint the most, as long as hold at FF loses no slack below zero.
@@ -207,16 +209,26 @@ proc path_cells {path_end} {
   return $cells
 }
 
+# The worst path of a side at a corner under a margin, as {endpoint slack
+# cells}, with its slack in ps and its data cells as path_cells gives them,
+# or an empty list when no path lies under the margin
+proc worst_path {side corner margin_ps} {
+  set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 \
+              -endpoint_path_count 1 -slack_max $margin_ps]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set path_end [lindex $ends 0]
+  return [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] \
+            [path_cells $path_end]]
+}
+
 set setup_margin_ps 1.0
 set setup_swaps 0
 for {set round 0} {$round < 60} {incr round} {
-  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1 \
-              -endpoint_path_count 1 -slack_max $setup_margin_ps]
-  if {[llength $ends] == 0} break
-  set path_end [lindex $ends 0]
-  set end_name [get_full_name [$path_end pin]]
-  set setup_before [expr {[$path_end slack] * 1e12}]
-  set candidates [path_cells $path_end]
+  set worst [worst_path max ss $setup_margin_ps]
+  if {[llength $worst] == 0} break
+  lassign $worst end_name setup_before candidates
   set hold_before [scene_slack ff min]
   set hold_total_before [scene_total ff min]
   set best ""
@@ -258,13 +270,9 @@ set hold_swaps 0
 set hold_tried {}
 
 for {set round 0} {$round < 40} {incr round} {
-  set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1 \
-              -endpoint_path_count 1 -slack_max $hold_margin_ps]
-  if {[llength $ends] == 0} break
-  set path_end [lindex $ends 0]
-  set end_name [get_full_name [$path_end pin]]
-  set hold_before [expr {[$path_end slack] * 1e12}]
-  set candidates [path_cells $path_end]
+  set worst [worst_path min ff $hold_margin_ps]
+  if {[llength $worst] == 0} break
+  lassign $worst end_name hold_before candidates
   set setup_before [scene_slack ss max]
   set total_before [scene_total ss max]
   set swapped_one 0
@@ -352,10 +360,7 @@ if {$reroute} {
 # The estimate and the extraction are set up again after the Vt swaps:
 # without that, insert_buffer stopped with EST-0104 (inconsistent
 # parasitics state) on run 13's database.
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $flow_build/route/bromyard_lbt.spef
-}
+use_route_extraction
 
 # ============================================================================
 # Register clock-pin slew at TT
