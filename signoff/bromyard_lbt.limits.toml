@@ -117,3 +117,10 @@ min    = 320
 [[goal]]
 figure = "bench_nav_grant_cycles"
 max    = 6
+
+# Outline fixed at RTL freeze: 188.325 x 125.550 um, a 3:2 die at 54%
+# starting utilization with every flop at scan-flop area
+[[goal]]
+figure = "die_area_um2"
+min    = 23643
+max    = 23645
