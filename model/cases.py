@@ -1075,6 +1075,13 @@ def case_expiry_wrap():
     def at_now(value):
         return 400 * (((value - 0xFFFFFFF0) & lbt.MASK32)) + 1 + 150
 
+    # Channel 9 holds a record that is set and expires before the wrap. Bits
+    # 4 to 31 of now are all ones and the sum carries nothing out of bit 3,
+    # so a wrong carry into any upper bit moves the expiry by 2^k us.
+    builder.nav(at_now(0xFFFFFFF1), 9, 5, 0)
+    for value in (0xFFFFFFF3, 0xFFFFFFF5, 0xFFFFFFF7):
+        builder.read(ADDR_NAV_BUSY, at_now(value) + 100)
+
     builder.nav(at_now(0xFFFFFFF5), 2, 20, 1)
     builder.nav(at_now(0xFFFFFFF5) + 20, 3, 11, 0)
     builder.nav(at_now(0xFFFFFFF5) + 40, 4, 8, 0)
