@@ -5,87 +5,393 @@ Bromyard-LBT integration notes
 1 Block
 =======
 
-``bromyard_lbt`` is hardened flat as one level on ASAP7 and delivered as a
-hard macro with its pins on the north, west and east edges and its SRAM row
-along the south edge. The outline and pin order are fixed at RTL freeze,
-which has not been declared yet, so the figures in this note can still
-move. The ports, registers and protocols are specified in the interface
-specification, and the function in the block specification.
+``bromyard_lbt`` is the listen-before-talk sensor of the small-cell SoC,
+hardened flat as one level on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) and
+delivered as a hard macro. Its seven SRAMs sit in one row along the south
+edge, and its signal pins are on the north, west and east edges. The
+function is given in the block specification, and the ports, registers and
+transfer rules in the interface specification.
 
-2 Clocks and resets
-===================
+The release is not signed off. The recorded sign-off run on the final
+layout of run 13 is SIGNOFF OPEN with 27 checks passed and one open, the
+register clock slew at TT (section 9).
 
-The chip clock controller supplies ``core_clk`` at 1.0 GHz and ``axi_clk``
-at 500 MHz, divided from ``core_clk`` with rising edges aligned. The two
-clocks are related: paths between them are timed as synchronous paths with
-one ``core_clk`` period, so the chip must keep their insertion delays
-balanced at the block pins. The block's own trees are balanced against each
-other (section 4).
+1.1 Source of the figures
+-------------------------
 
-Each clock has its own synchronous, active-low reset. Either reset can be
-asserted alone. An AXI reset alone returns the registers to their defaults
-and disables every channel; a core reset alone clears all core state and
-keeps the registers. Both resets are sampled by a register at the pin, so
-the chip drives them synchronously to their clocks within the 500 ps input
-budget.
+Every figure in this note comes from run 13, and the tables name its
+source by one of the labels in the following table. The figures will
+be renewed from the closure run, which replaces these rows.
 
-3 Timing budgets
-================
+=================  ==========================================================  ===========
+Label              What was run                                                Commit
+=================  ==========================================================  ===========
+run 13 layout      netlist of the RTL of 482a9d0 from floorplan to finishing   d573ced
+                   at the frozen outline
+run 13 ECO         Vt swaps on the routed database, routing kept, then the     26a0667,
+                   final finishing stage (``make final``)                      595cbd2
+run 13 sign-off    whole ``signoff run`` on the final layout, recorded         595cbd2
+run 13 checks      project checks and power estimate on the final database     595cbd2
+=================  ==========================================================  ===========
 
-Every port has a register at the pin. The block's SDC files
-(``constraints/bromyard_lbt_func.sdc`` and ``_shift.sdc``) give the budgets
-against the mean clock arrival at the block's registers, which the chip
-must use in the same way. The following table gives the budget outside the
-block.
+2 Outline and pins
+==================
 
-=====  ==============================================  ==================
-Edge   Ports                                           Outside the block
-=====  ==============================================  ==================
-East   mac_req_valid, mac_req, mac_grant, mac_class    650 ps in and out
-West   dfe_valid, dfe_i, dfe_q                         450 ps in
-North  nav_*, tick_1us, core_rst_n, axi_rst_n, scan_*  500 ps
-North  s_axi_*                                         900 ps of 2 ns
-=====  ==============================================  ==================
+2.1 Outline
+-----------
 
-In ``shift`` every port has 5 ns at 100 MHz. The port driver assumed is
-BUFx2_ASAP7_75t_L and the load 10 fF.
+The RTL was frozen at commit 16ec400, and the outline was fixed with it
+(block specification, section 12). From the freeze on, an RTL change needs
+a reason from a report, a review finding or a failing test. Two changes have
+been made since, unit clock gates for idle power and kept prefix-adder nodes
+for setup, and the outline stayed as frozen. The floorplan stage sets the
+outline below rather than deriving it from the netlist, and the floorplan
+check fails on a die or core that differs from it by 0.5 nm or more. The
+sign-off limits hold the die area to 23,643 to 23,645 um2.
 
-4 Clock tree
-============
+The frozen outline is given in the following table.
 
-The block's trees end at about 445 ps of insertion delay at SS and 261 ps at
-FF for ``core_clk``, and about 447 ps and 270 ps for ``axi_clk``, with the
-port registers within 18 ps of their clock's mean (the clock-tree trial of
-``runs/layout-cts.rst``). These figures are from before
-routing and will be restated with the hand-off views.
+=====  ==========  ===========  ==========  =====================================
+Area   Width (um)  Height (um)  Area (um2)  Source
+=====  ==========  ===========  ==========  =====================================
+Die    188.325     125.550      23,644.2    specification, run 13 sign-off
+Core   183.978     121.230      22,303.7    specification, run 13 sign-off
+=====  ==========  ===========  ==========  =====================================
 
-5 Scan
+The core is 2.16 um inside the die on every side and holds 449 rows of
+0.27 um. The SRAM row fills the south edge of the core up to y = 44.16 um,
+and no pin is placed on the south edge.
+
+2.2 Pin map
+-----------
+
+Every signal pin is 0.024 um wide along its edge and 0.084 um deep. The
+flow gives each group a fixed region of its edge (``flow/pins.tcl``), and
+the placement stage places the pins within that region once the cells that
+they serve are placed. The regions are fixed by the script. The positions within them are not part of the
+freeze and can move in a new run, so the chip must take them from the
+abstract of the release.
+
+The following table gives each group with its region and its position in
+run 13. Positions run from the west end of the north edge and from the south
+end of the west and east edges.
+
+=====  ===============================  =====  =====  ==================  ==================  ===============
+Edge   Group                            Pins   Layer  Region (um)         Run 13 (um)         Source
+=====  ===============================  =====  =====  ==================  ==================  ===============
+North  scan_en, scan_in, scan_out       49     M5     5.650 to 37.665     5.676 to 37.644     run 13 ECO
+North  s_axi_* inputs                   65     M5     37.665 to 84.746    78.540 to 84.684    run 13 ECO
+North  core_clk, axi_clk, core_rst_n,   5      M5     84.746 to 103.579   103.116 to 103.500  run 13 ECO
+       axi_rst_n, tick_1us
+North  s_axi_* outputs                  41     M5     103.579 to 131.828  103.596 to 129.132  run 13 ECO
+North  nav_valid, nav_duration,         22     M5     131.828 to 182.675  152.076 to 182.604  run 13 ECO
+       nav_channel, nav_bss
+West   dfe_valid, dfe_i, dfe_q          25     M4     49.160 to 120.550   100.620 to 112.812  run 13 ECO
+East   mac_req_valid, mac_req           33     M4     49.160 to 120.550   49.164 to 102.348   run 13 ECO
+East   mac_grant, mac_class             48     M4     49.160 to 120.550   67.596 to 103.308   run 13 ECO
+=====  ===============================  =====  =====  ==================  ==================  ===============
+
+The west and east regions start 5 um above the SRAM row and end 5 um below
+the north edge. The clock pins are placed at x = 103.116 um (``core_clk``)
+and 103.212 um (``axi_clk``) in run 13.
+
+3 Clocks
+========
+
+3.1 Clocks at the boundary
+--------------------------
+
+The block has two clocks. Both come from the chip clock controller and
+enter on the north edge, as the following table gives.
+
+=========  ===========  ============  ===============================================
+Clock      func         shift         At the block pin
+=========  ===========  ============  ===============================================
+core_clk   1.0 ns       10 ns         reference
+axi_clk    2.0 ns       10 ns         core_clk divided by 2, rising edges aligned
+=========  ===========  ============  ===============================================
+
+No clock is asynchronous. Every rising edge of ``axi_clk`` must coincide
+with a rising edge of ``core_clk`` at the block pins, and the paths between
+the two clocks are timed as synchronous paths with one ``core_clk`` period
+in each direction. Which of the two ``core_clk`` edges the divider picks is
+free, because events cross from the AXI domain as toggles and the core
+does not depend on the divider's phase (block specification, section 2.3).
+The block's cross-clock paths were closed with the two clocks aligned at
+the pins, so any offset between them at the pins must be covered by the
+chip's own clock budget. In ``shift`` the tester runs both clocks at
+100 MHz, again with rising edges aligned.
+
+3.2 Insertion delay
+-------------------
+
+The ``axi_clk`` tree is balanced to the ``core_clk`` tree, and the SRAM
+clock pins hang on the register tree. The following table gives the clock
+arrival at the registers after the clock-tree stage, before routing. Port
+spread is the difference between the earliest and latest port register.
+
+=========  ======  =====  =========  ========  ========  ================  ==============
+Clock      Corner  Flops  Mean (ps)  Min (ps)  Max (ps)  Port spread (ps)  Source
+=========  ======  =====  =========  ========  ========  ================  ==============
+core_clk   SS      8901   473.0      457.0     504.4     31.4              run 13 layout
+core_clk   FF      8901   275.7      264.4     314.4     38.7              run 13 layout
+axi_clk    SS      767    466.9      458.9     476.8     6.2               run 13 layout
+axi_clk    FF      767    278.1      271.2     284.8     6.7               run 13 layout
+=========  ======  =====  =========  ========  ========  ================  ==============
+
+On the final layout, with extracted parasitics, the sign-off run measured
+the mean arrivals and the port register farthest from its clock's mean
+that are given in the following table. These are the figures that the port
+budgets count from.
+
+=========  ======  =========  ====================  =============  ================
+Clock      Corner  Mean (ps)  Farthest port         Project limit  Source
+                              register (ps)         (ps)
+=========  ======  =========  ====================  =============  ================
+core_clk   SS      454.0      24.8                  30             run 13 sign-off
+core_clk   TT      333.7      29.1                  30             run 13 sign-off
+core_clk   FF      266.6      31.9                  30             run 13 sign-off
+axi_clk    SS      463.0      6.6                   30             run 13 sign-off
+axi_clk    TT      343.4      6.2                   30             run 13 sign-off
+axi_clk    FF      276.3      8.6                   30             run 13 sign-off
+=========  ======  =========  ====================  =============  ================
+
+The sign-off command allows 5% of the period from the mean and passes all
+six rows. The project's own limit of 30 ps is missed at FF by one register
+(section 9).
+
+3.3 Port budgets
+----------------
+
+Every port has a register at the pin. The following table gives the
+budget outside the block in ``func`` and what is left inside it. In
+``shift`` every port has 5 ns outside.
+
+=====  ================================================  ========  ============  ===========
+Edge   Ports                                             Clock     Outside (ps)  Inside (ps)
+=====  ================================================  ========  ============  ===========
+East   mac_req_valid, mac_req, mac_grant, mac_class      core_clk  650           350
+West   dfe_valid, dfe_i, dfe_q                           core_clk  450           550
+North  nav_*, tick_1us, core_rst_n                       core_clk  500           500
+North  axi_rst_n                                         axi_clk   500           1500
+North  s_axi_*                                           axi_clk   900           1100
+North  scan_in, scan_out                                 both      500           500
+=====  ================================================  ========  ============  ===========
+
+The setup uncertainty of 30 ps and the hold uncertainty of 8 ps are taken
+inside the block. The port driver is BUFx2_ASAP7_75t_L and the load 10 fF.
+On the final layout the worst output setup slack was +155.8 ps at SS
+(``mac_class[19]``) and the worst output hold slack +43.9 ps at FF
+(``scan_out[2]``), from the run 13 sign-off.
+
+The SDC files (``constraints/bromyard_lbt_func.sdc`` and
+``constraints/bromyard_lbt_shift.sdc``) give every budget against the mean
+arrival of its clock at the block's registers, not against the clock pin.
+Once the tree is built, the sign-off command's ``at_mean_arrival`` adds a
+reference pin for that mean at each corner. An outside budget therefore
+starts when the edge reaches the block's registers, which is the pin edge
+plus the mean insertion delay of section 3.2 (454.0 ps at SS and 266.6 ps
+at FF for ``core_clk`` in run 13).
+
+The chip must time the port paths with that latency on the block's clock
+pins, for example by balancing its own registers at the far end of each
+port path to the block's register arrival rather than to its pin. If it
+balances to the pin instead, every output of the block launches one
+insertion delay late, which leaves about 196 ps of the 650 ps east-edge
+output budget at SS, and every input is captured one insertion delay late,
+which costs hold margin. The insertion delay changes by about 187 ps
+between SS and FF, and the chip's tree must follow it across corners.
+
+4 Resets
+========
+
+Each clock has its own synchronous, active-low reset. Each is sampled by a
+port register at the north edge and passed through two more register
+stages, so the chip must drive both resets synchronously to their clocks
+within the 500 ps input budget. Either reset can be asserted alone. The
+following table gives what each does, with edges counted on its own clock
+(block specification, section 2.2).
+
+==========  ========  ==========================================  ================================================
+Reset       Clock     Release                                     Alone
+==========  ========  ==========================================  ================================================
+core_rst_n  core_clk  Logic leaves reset at R0 + 3. The clear     Clears all core state, the NAV records and every
+                      sequence writes every SRAM word from        SRAM word included. The registers keep their
+                      R0 + 4 to R0 + 259. Transfers sampled at    values. STATUS returns to 0, because its bits
+                      R0 + 259 or later are accepted.             live in the core domain.
+axi_rst_n   axi_clk   Ready outputs are low until A0 + 3. The     Returns every register to its reset value, which
+                      first handshake completes at A0 + 4.        disables every channel, and drops any transfer
+                                                                  in progress. STATUS is kept.
+==========  ========  ==========================================  ================================================
+
+R0 and A0 are the first edges at which the reset is sampled high. When
+``core_rst_n`` is first sampled low at edge L, transfers sampled from L on
+are discarded, and from L + 3 ``mac_grant`` is 0 and ``mac_class`` is all
+ones. While the core is in reset or clearing, no core port accepts a
+transfer. An AXI request for a core action (timebase load, seed load,
+status clear) that is written while the core is in reset has no effect.
+Neither reset alone raises a false event on a crossing between the domains
+(block specification, section 2.3).
+
+5 Supply and power
+==================
+
+5.1 Supply pins and grid
+------------------------
+
+The block has one supply pair, VDD and VSS. Their pins are the M9 straps
+of the grid, which run the height of the core (y = 2.151 to 123.399 um).
+The following table gives them.
+
+=====  =====  ======  ==========  ==========  ==================  ==========
+Net    Layer  Straps  Width (um)  Pitch (um)  First strap x (um)  Source
+=====  =====  ======  ==========  ==========  ==================  ==========
+VDD    M9     9       1.6         21.6        8.96                run 13 ECO
+VSS    M9     9       1.6         21.6        5.36                run 13 ECO
+=====  =====  ======  ==========  ==========  ==================  ==========
+
+Below the pins the grid has an M8 mesh (1.6 um at 10.8 um pitch), M7 straps
+only where M6 must reach M8, M5 and M6 straps at 5.4 um pitch, and M1 and
+M2 rails. The SRAMs' M4 supply bars are joined by the M5 straps that cross
+them. M8 and M9 carry only supply. Signals route on M2 to M7, and the signal
+pins are on M4 and M5.
+
+5.2 Static IR drop
+------------------
+
+The IR-drop limit is 3% per rail for this level, which is its own share of
+the chip budget, because the drops of the levels add. The chip's drop above
+the M9 pins comes on top of it. The following table gives the share of
+that limit that the block uses.
+
+=====  ========  =========  ========  ==============  ===========================  ===============
+Rail   Drop (%)  Drop (mV)  Limit     Share of limit  Worst point                  Source
+=====  ========  =========  ========  ==============  ===========================  ===============
+VDD    2.547     17.8       3%        84.9%           ``u_nav.u_nav_mem``          run 13 sign-off
+VSS    2.369     16.6       3%        79.0%           ``u_lag16_mem[0]``           run 13 sign-off
+=====  ========  =========  ========  ==============  ===========================  ===============
+
+The analysis is static at TT (0.7 V) with ideal supplies at the 9 M9 pins
+of each net, and it takes the SRAM power from their Liberty views and the
+assumed figures of section 5.3. Both rows are therefore estimates.
+
+5.3 Power in the three load cases
+---------------------------------
+
+Standard-cell power at TT is estimated by ``scripts/power_estimate.py``
+(``make power``) from the final database. The script writes the netlist,
+runs the bench on it with Verilator in the workload, idle (armed, all
+channels disabled) and quarter (4 of 16 channels) runs, and reads the
+activity of 40 us of each (5,000 to 45,000 ns) into OpenROAD at TT with
+parasitics estimated from placement. The SRAMs are not counted in the
+ratios. For them the specification assumes 1.5 mW per 1R1W macro and
+2.0 mW per 256x64 macro, which gives 12.5 mW for three 1R1W and four
+256x64 macros in every case.
+
+The following table gives the three cases.
+
+==========  ================  ============  =========  ==============  ==========  ===============
+Case        Standard cells    Ratio to      Limit      SRAMs, assumed  Total       Source
+            (mW)              full load                (mW)            (mW)
+==========  ================  ============  =========  ==============  ==========  ===============
+Full load   25.434            100%                     12.5            37.9        run 13 checks
+Quarter     16.393            64.5%         70%        12.5            28.9        run 13 checks
+Idle        3.024             11.9%         15%        12.5            15.5        run 13 checks
+==========  ================  ============  =========  ==============  ==========  ===============
+
+Every figure in the table is an estimate. The SRAM column and the totals
+rest on the specification's assumed figures, and the activity comes from a
+simulation without cell delays, so glitch power is left out. The SRAMs' own
+Liberty views, which are the kit's fake macro views, give 27.8 mW for the
+seven macros at TT in each case. The table leaves that figure out in favour
+of the specification's. The sign-off run's own power check gave 65.8 mW at
+TT on the workload run, of which it attributes 40.4 mW to the SRAMs.
+
+6 Scan
 ======
 
-Scan uses 24 chains of at most 405 flops (limit 500). Chains 0 to 21 are
-clocked by ``core_clk`` and chains 22 and 23 by ``axi_clk``, and no chain
-mixes clocks. Every flop is SDFHx1_ASAP7_75t_L, which has only an inverting
-output, so the data is inverted at every flop of a chain; the shift
-simulation (``scripts/scan_shift_sim.py``) allows for this. ``scan_en`` is
-the test enable of every clock gate. ``scan_out`` is tied low in the RTL
-and is driven by the chains only after layout.
+Scan uses 24 chains, which are given in the following table. No chain mixes
+clocks.
 
-6 Power
+=========  ========  ======  ===============  ==============
+Chains     Clock     Count   Flops per chain  Source
+=========  ========  ======  ===============  ==============
+0 to 21    core_clk  22      404 or 405       run 13 checks
+22, 23     axi_clk   2       383, 384         run 13 checks
+=========  ========  ======  ===============  ==============
+
+The limit is 500 flops per chain. Every flop is SDFHx1_ASAP7_75t_L, which
+has only an inverting output, so the data is inverted at every flop of a
+chain. ``scan_en`` is the test enable of every clock gate, and ``shift``
+holds it at 1. ``scan_out`` is tied low in the RTL and driven by the chains
+only after layout, so equivalence is checked with ``scan_en`` at 0 and the
+scan outputs are not compared.
+
+7 Views
 =======
 
-The block has one supply pair, VDD and VSS, with its pins on M9 over the
-whole block. M8 and M9 carry only power, and signals stay on M1 to M7. The
-static IR-drop limit of 3% per rail is this level's share of the chip
-budget, because the drops of the levels add. For IR analysis the SRAMs draw
-1.5 mW for each 1R1W macro and 2.0 mW for each 256x64 macro, as the
-requirements give. The standard-cell power estimate at TT is in
-``runs/power-trial.rst``; the SRAM views are typical only, so every figure
-that rests on them is an estimate.
+.. note::
 
-7 Hand-off views
-================
+   **Placeholder.** This section is filled in by the change that builds
+   the hand-off views. Until then no view of the release exists, and none
+   of the parts below holds a fact.
 
-The hand-off consists of the GDS, the LEF abstract, Liberty timing models
-at SS and at FF (each written with one corner loaded), the netlist, SPEF for
-each corner and the SDC files. The views are built by the flow after
-routing and are not yet in the build, because routing is still open.
+The parts that this section will give are listed in the following table.
+
+==============  ============================================================  ===========
+Part            Content                                                       State
+==============  ============================================================  ===========
+Files           GDS, LEF abstract, Liberty, netlist, SPEF and SDC of the      placeholder
+                release, with the commit and run that built them
+Corners         the corner of each Liberty and SPEF file                      placeholder
+SDC reference   which SDC the models were written against, and how the chip   placeholder
+                reads the budgets against the mean arrival
+Read-back       the models read back against the block's own timing, with     placeholder
+                the figures at each corner
+==============  ============================================================  ===========
+
+8 Estimates
+===========
+
+The following figures rest on models or samples rather than on a full
+analysis, and are estimates.
+
+=====================  ==================================================================
+Figure                 Rests on
+=====================  ==================================================================
+SRAM path timing       typical-only SRAM views, derated by 10% at every corner
+Standard-cell power    activity without cell delays, parasitics estimated from placement
+SRAM power, IR drop    the specification's assumed SRAM power and the SRAMs' Liberty
+DRC                    the deck run on 50 of the die's 247 windows, which the sign-off
+                       command samples, with the SRAMs taken as their LEF pins
+LVS                    ASAP7 has no LVS deck, so metal and vias were traced to the
+                       cells' pins and no device was extracted
+Equivalence            2 of 29,898 compare points on 20,000 random cycles, not a proof
+=====================  ==================================================================
+
+The DRC run on the sampled windows found no violation and 27,611 markers in
+17 rules that stock blocks break too, which are not judged (run 13
+sign-off).
+
+9 Known limits
+==============
+
+The release has the following known limits, from run 13.
+
+* The block is not signed off. The register clock slew at TT is open: 6 of
+  9,668 register clock pins are over the 60 ps limit, the worst
+  (``u_corr16.g_lag16_history.read_enable[0]``) at 106.25 ps. They are the
+  far sinks of two leaf nets of the register tree, about 100 um long, to
+  flops beside the lag-16 SRAMs. The same register arrives 31.9 ps from
+  the ``core_clk`` mean at FF, against the project's limit of 30 ps.
+* The pin positions inside their regions are not frozen (section 2.2).
+* No hand-off view has been built (section 7).
+* The margins are small: setup +5.8 ps at SS and hold +4.6 ps at FF, in
+  both modes (run 13 sign-off). Every path through an SRAM rests on its
+  typical-only view (section 8).
+* The SDC files source the sign-off command's ``sdc.tcl``
+  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so they can be read
+  only where that file is installed.
+* Synthesis maps 64.8% of the cells to RVT, so LVT is not the default that
+  the block specification gives (section 9). SLVT is 8.32% of 67,894 cells
+  against its limit of 25%.
