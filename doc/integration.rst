@@ -19,8 +19,9 @@ register clock slew at TT (section 9).
 1.1 Source of the figures
 -------------------------
 
-Every figure in this note comes from run 13, and the tables name its
-source by one of the labels in the following table. The figures will
+Every figure in this note comes from run 13 or from a rerun on its final
+database, and the tables name its source by one of the labels in the
+following table. The figures will
 be renewed from the closure run, which replaces these rows.
 
 =================  ==========================================================  ===========
@@ -32,6 +33,7 @@ run 13 ECO         Vt swaps on the routed database, routing kept, then the     2
                    final finishing stage (``make final``)                      595cbd2
 run 13 sign-off    whole ``signoff run`` on the final layout, recorded         595cbd2
 run 13 checks      project checks and power estimate on the final database     595cbd2
+power rerun        ``scripts/power_estimate.py`` again on the same database    118b24e
 =================  ==========================================================  ===========
 
 2 Outline and pins
@@ -290,14 +292,19 @@ ratios. For them the specification assumes 1.5 mW per 1R1W macro and
 
 The following table gives the three cases.
 
-==========  ================  ============  =========  ==============  ==========  ===============
+==========  ================  ============  =========  ==============  ==========  ==========================
 Case        Standard cells    Ratio to      Limit      SRAMs, assumed  Total       Source
             (mW)              full load                (mW)            (mW)
-==========  ================  ============  =========  ==============  ==========  ===============
-Full load   25.434            100%                     12.5            37.9        run 13 checks
-Quarter     16.393            64.5%         70%        12.5            28.9        run 13 checks
-Idle        3.024             11.9%         15%        12.5            15.5        run 13 checks
-==========  ================  ============  =========  ==============  ==========  ===============
+==========  ================  ============  =========  ==============  ==========  ==========================
+Full load   25.434            100%                     12.5            37.9        run 13 checks, power rerun
+Quarter     16.393            64.5%         70%        12.5            28.9        run 13 checks, power rerun
+Idle        3.024             11.9%         15%        12.5            15.5        run 13 checks, power rerun
+==========  ================  ============  =========  ==============  ==========  ==========================
+
+The standard-cell figures are those of the run 13 checks. The rerun at
+commit 118b24e, with the same script on the same database at two threads,
+took 8 min 35 s and gave the same summary to the last digit, bench
+verdicts and activity windows included.
 
 Every figure in the table is an estimate. The SRAM column and the totals
 rest on the specification's assumed figures, and the activity comes from a
