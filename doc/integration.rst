@@ -53,12 +53,12 @@ sign-off limits hold the die area to 23,643 to 23,645 um2.
 
 The frozen outline is given in the following table.
 
-=====  ==========  ===========  ==========  =====================================
+=====  ==========  ===========  ==========  ====================================
 Area   Width (um)  Height (um)  Area (um2)  Source
-=====  ==========  ===========  ==========  =====================================
-Die    188.325     125.550      23,644.2    specification, run 13 sign-off
-Core   183.978     121.230      22,303.7    specification, run 13 sign-off
-=====  ==========  ===========  ==========  =====================================
+=====  ==========  ===========  ==========  ====================================
+Die    188.325     125.550      23,644.2    block specification, run 13 sign-off
+Core   183.978     121.230      22,303.7    block specification, run 13 sign-off
+=====  ==========  ===========  ==========  ====================================
 
 The core is 2.16 um inside the die on every side and holds 449 rows of
 0.27 um. The SRAM row fills the south edge of the core up to y = 44.16 um,
@@ -385,17 +385,17 @@ sign-off).
 
 The release has the following known limits, from run 13.
 
-* The block is not signed off. The register clock slew at TT is open: 6 of
-  9,668 register clock pins are over the 60 ps limit, the worst
+* The block is not signed off. The register clock slew at TT is open.
+  6 of 9,668 register clock pins are over the 60 ps limit, the worst
   (``u_corr16.g_lag16_history.read_enable[0]``) at 106.25 ps. They are the
   far sinks of two leaf nets of the register tree, about 100 um long, to
   flops beside the lag-16 SRAMs. The same register arrives 31.9 ps from
   the ``core_clk`` mean at FF, against the project's limit of 30 ps.
 * The pin positions inside their regions are not frozen (section 2.2).
 * No hand-off view has been built (section 7).
-* The margins are small: setup +5.8 ps at SS and hold +4.6 ps at FF, in
-  both modes (run 13 sign-off). Every path through an SRAM rests on its
-  typical-only view (section 8).
+* The margins are small, with setup at +5.8 ps at SS and hold at +4.6 ps
+  at FF in both modes (run 13 sign-off). Every path through an SRAM rests
+  on its typical-only view (section 8).
 * The SDC files source the sign-off command's ``sdc.tcl``
   (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so they can be read
   only where that file is installed.
