@@ -1,38 +1,30 @@
 # ----------------------------------------------------------------------------
 # clock_slew.tcl : register clock-pin slew at the typical corner
 # ----------------------------------------------------------------------------
-#
-# The sign-off limit on clock slew (60 ps) is read at TT, a corner that the
-# flow's sessions (SS and FF) do not load. This session loads TT alone, reads
-# a routed database with its extraction, and lists every register clock pin
-# whose slew exceeds the given threshold, with its net, the net's driver and
-# the pin's place, for the ECO stage to repair. It ends with a summary line.
-#
-# Environment: LAYOUT_ODB, LAYOUT_SPEF, SLEW_OUT (file written), and
-# SLEW_THRESHOLD_PS (pins above it are listed).
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set sram_masters {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64}
-set threshold    $::env(SLEW_THRESHOLD_PS)
+# The sign-off limit on clock slew is read at TT, which the stage sessions
+# (SS and FF) do not load, so this session loads TT alone and lists the
+# register clock pins over SLEW_THRESHOLD_PS with their nets and drivers.
+# It reads LAYOUT_SPEF where one is given and estimates the wires otherwise,
+# and fails where the worst pin exceeds SLEW_LIMIT_PS.
 
-source $platform_dir/liberty_suppressions.tcl
-suppress_message STA 1111
-suppress_message STA 1140
+source flow/common.tcl
+set threshold $::env(SLEW_THRESHOLD_PS)
 
-foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                         SEQ 220123.lib SIMPLE 211120.lib.gz} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_$release
-  }
-}
-foreach sram $sram_masters {
-  read_liberty $platform_dir/lib/NLDM/$sram.lib
-}
-
+read_libraries tt
 read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/bromyard_lbt_func.sdc
-read_spef $::env(LAYOUT_SPEF)
+
+# Before routing, the clock wires are estimated on M5 as in the clock-tree
+# stage
+if {[info exists ::env(LAYOUT_SPEF)]} {
+  read_spef $::env(LAYOUT_SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set out [open $::env(SLEW_OUT) w]
 puts $out "# register clock pins over $threshold ps at TT: sink iterm slew_ps net x y"
@@ -77,3 +69,9 @@ if {$count == 0} {
 puts $out [format "summary %d of %d register clock pins over %s ps, worst %.2f ps at %s" \
   $over $count $threshold $worst $worst_pin]
 close $out
+
+# A database over the limit stops the stage that wrote it
+if {[info exists ::env(SLEW_LIMIT_PS)] && $worst > $::env(SLEW_LIMIT_PS)} {
+  error [format "register clock-pin slew at TT of %.2f ps at %s, over the limit of %s ps" \
+    $worst $worst_pin $::env(SLEW_LIMIT_PS)]
+}

@@ -2,57 +2,19 @@
 # cts.tcl : clock trees, SRAM clocks and timing repair
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set flow_build   $::env(FLOW_BUILD)
-set stage_dir    $flow_build/cts
-set sram_masters {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64}
+source flow/common.tcl
+set stage_dir $flow_build/cts
 
 # ============================================================================
-# Libraries, slow and fast corners
+# Libraries, database and constraints
 # ============================================================================
 
-source $platform_dir/liberty_suppressions.tcl
-# The fast RVT SIMPLE library lacks a few arcs of the slow one, and the SRAM
-# views are read once for each corner.
-suppress_message STA 1111
-suppress_message STA 1140
-
-define_corners ss ff
-foreach corner {ss ff} {
-  set suffix [string toupper $corner]
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                           SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    foreach vt {LVT RVT SLVT} {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$release
-    }
-  }
-  foreach sram $sram_masters {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$sram.lib
-  }
-}
-
-# ============================================================================
-# Database and constraints
-# ============================================================================
-
+read_libraries {ss ff}
 read_db $flow_build/place/bromyard_lbt.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_dont_use [get_lib_cells {*SEQ_RVT*/* *SEQ_SLVT*/*}]
-
-# A constraint whose object is missing only draws a warning, so any such
-# warning stops the stage.
-proc read_constraints {} {
-  utl::teeStringBegin
-  read_sdc constraints/bromyard_lbt_func.sdc
-  set messages [utl::teeStringEnd]
-  if {[regexp {STA-\d+\] [^\n]* not found} $messages unmatched]} {
-    error "constraint matches nothing: $unmatched"
-  }
-}
-read_constraints
+restrict_cells
+read_constraints constraints/bromyard_lbt_func.sdc
 
 # ============================================================================
 # Parasitics and layers
@@ -223,6 +185,171 @@ foreach pass {1 2} {
 }
 
 # ============================================================================
+# Free branches
+# ============================================================================
+
+# Tree buffers that no clock gate follows, by clock, as {net arrival x y}
+# with the SS arrival at their output
+proc is_gated {cell} {
+  while {$cell ne ""} {
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return 1
+    }
+    set cell [net_driver [[clock_input $cell] getNet]]
+  }
+  return 0
+}
+
+proc free_branches {} {
+  sta::worst_slack_cmd max
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_buffer || [is_gated $inst]} continue
+    set output [get_pins "[$inst getName]/Y"]
+    set times [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise]
+    lassign [$inst getLocation] x y
+    foreach clock [dict keys $times] {
+      dict lappend branches $clock [list [[$inst findITerm Y] getNet] [dict get $times $clock ss] $x $y]
+    }
+  }
+  return $branches
+}
+
+# The branch net whose arrival, with 17 ps of buffer and 0.4 ps a micron of
+# wire to the given place, comes nearest the target, far branches counting
+# against it since their wire loads the branch
+proc nearest_branch {branches place_x place_y target} {
+  set best ""
+  set best_error 1.0
+  foreach branch $branches {
+    lassign $branch net arrival x y
+    set distance [expr {(abs($x - $place_x) + abs($y - $place_y)) / double($::dbu)}]
+    set estimate [expr {$arrival + 17e-12 + 0.4e-12 * $distance}]
+    set error [expr {abs($estimate - $target) + 0.1e-12 * $distance}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  return $best
+}
+
+set free_branches [free_branches]
+
+# ============================================================================
+# Far sinks of clock leaves
+# ============================================================================
+
+# On the register tree, a few leaf nets reach flops up to 120 um from their
+# buffer, beside the lag-16 SRAMs. On run 13 their clock slew at TT reached
+# 106 ps after routing, against a limit of 60, and one of them was the
+# latest port register. Every flop farther than 45 um from its leaf driver
+# is therefore driven by a tree buffer of its own group, one group for each
+# 30 um square, placed at the group's centre. A buffer under no clock gate
+# is fed from the free branch that brings it nearest the clock's mean
+# arrival, since a buffer added below the leaf would make these flops late
+# (61 ps after the mean at SS in the first trial). Under a gate, it is fed
+# from the net ahead of the leaf buffer.
+set far_limit [expr {45 * $dbu}]
+set far_square [expr {30 * $dbu}]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend leaf_nets $net
+  }
+}
+
+# Far sinks, clock and gating of each leaf, found before any buffer is added
+# since the arrivals are read from the timer
+sta::worst_slack_cmd max
+set far_leaves {}
+foreach net $leaf_nets {
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {![llength $far]} continue
+
+  set timer_pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set timer_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+  }
+  set gated [is_gated $driver]
+  set output [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
+  set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise]] 0]
+  if {!$gated && ![dict exists $free_branches $clock]} {
+    error "leaf net [$net getName] has no free branch of clock '$clock'"
+  }
+  lappend far_leaves [list $net $driver $far $timer_pins $gated $clock]
+}
+
+set far_count 0
+foreach leaf $far_leaves {
+  lassign $leaf net driver far timer_pins gated clock
+  while {[llength $far]} {
+    lassign [lindex $far 0] - first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $first_x) <= $far_square && abs($y - $first_y) <= $far_square} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+
+    set sum_x 0
+    set sum_y 0
+    set loads {}
+    foreach sink $group {
+      lassign $sink iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads [dict get $timer_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set center_x [expr {round(double($sum_x) / [llength $group])}]
+    set center_y [expr {round(double($sum_y) / [llength $group])}]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]] \
+      -buffer_name clock_far_$far_count -net_name clock_far_net_$far_count
+    incr far_count
+
+    # The tool appends a number to the given name, so the buffer is found
+    # as the new driver of the group
+    set buffer [net_driver [[lindex $group 0 0] getNet]]
+    set name [$buffer getName]
+    set input [$buffer findITerm A]
+    if {!$gated} {
+      set source [nearest_branch [dict get $free_branches $clock] $center_x $center_y \
+        [expr {[mean_clock_arrival $clock ss] * 1e-12}]]
+    } elseif {![string match ICG* [[$driver getMaster] getName]]} {
+      set source [[clock_input $driver] getNet]
+    } else {
+      set source ""
+    }
+    if {$source ne ""} {
+      $input disconnect
+      $input connect $source
+    }
+    puts [format "far sinks of %s: %s drives %d at (%.1f, %.1f) um from %s" [$net getName] $name \
+      [llength $group] [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}] \
+      [expr {$source eq "" ? [$net getName] : [$source getName]}]]
+  }
+}
+estimate_parasitics -placement
+
+# ============================================================================
 # SRAM clocks
 # ============================================================================
 
@@ -232,29 +359,8 @@ foreach pass {1 2} {
 # and write paths have the slack to pay for it.
 set sram_lead 60e-12
 set target [expr {[mean_clock_arrival core_clk ss] * 1e-12 - $sram_lead}]
+set branches [dict get $free_branches core_clk]
 
-set branches {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_buffer} continue
-  set gated 0
-  set cell $inst
-  while {$cell ne ""} {
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      set gated 1
-      break
-    }
-    set cell [net_driver [[clock_input $cell] getNet]]
-  }
-  if {$gated} continue
-  set output [get_pins "[$inst getName]/Y"]
-  set times [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise]
-  if {![dict exists $times core_clk ss]} continue
-  lassign [$inst getLocation] x y
-  lappend branches [list [[$inst findITerm Y] getNet] [dict get $times core_clk ss] $x $y]
-}
-
-# Buffer and wire delay are taken as 17 ps plus 0.4 ps a micron, and far
-# branches are avoided, since the wire loads the branch.
 set sram_buffers {}
 foreach sram [lsort -unique [lmap entry $sram_pins {lindex $entry 0}]] {
   set pins {}
@@ -267,18 +373,7 @@ foreach sram [lsort -unique [lmap entry $sram_pins {lindex $entry 0}]] {
   set pin_x [$box xMin]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  set best ""
-  set best_error 1.0
-  foreach branch $branches {
-    lassign $branch net arrival x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set estimate [expr {$arrival + 17e-12 + 0.4e-12 * $distance}]
-    set error [expr {abs($estimate - $target) + 0.1e-12 * $distance}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best $net
-    }
-  }
+  set best [nearest_branch $branches $pin_x $pin_y $target]
 
   set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]_clock
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_buffer]
@@ -373,16 +468,18 @@ detailed_placement
 estimate_parasitics -placement
 
 # The port budgets count from the mean arrival of the built tree
-read_constraints
+read_constraints constraints/bromyard_lbt_func.sdc
 
 # ============================================================================
 # Timing repair
 # ============================================================================
 
-# Both corners are repaired in one pass. The hold margin covers the change
-# from placement parasitics to extraction.
+# Both corners are repaired in one pass. Runs 10, 12 and 13 lost about 9 ps
+# of setup from the global-route repair to extraction, so setup is repaired
+# to a margin of 10 ps. The hold margin covers the change from placement
+# parasitics to extraction.
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 detailed_placement
@@ -390,21 +487,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # ============================================================================
-# Database and reports
+# Reports
 # ============================================================================
 
-write_db $stage_dir/bromyard_lbt.odb
-
-# Slack by corner
 set report [open $stage_dir/timing.rpt w]
-foreach corner {ss ff} {
-  set scene [sta::find_scene $corner]
-  foreach {side check} {max setup min hold} {
-    puts $report [format "%-3s %-6s worst %8.1f ps   total %10.1f ps" $corner $check \
-      [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-  }
-}
+write_slack $report "clock tree, repaired"
 
 # Clock arrivals, all registers and port registers
 set port_registers {}
@@ -414,8 +501,11 @@ foreach pin [get_pins [get_fanout -from [all_inputs -no_clocks] -endpoints_only 
 foreach pin [get_pins [get_fanin -to [all_outputs] -startpoints_only -flat]] {
   dict set port_registers [get_full_name [$pin instance]] 1
 }
+# Port registers must arrive within 30 ps of their clock's mean
+set port_skew_limit 30.0
+set misses {}
 puts $report ""
-puts $report [format "%-9s %-3s %6s %8s %8s %8s %10s" clock corner flops mean min max "port skew"]
+puts $report [format "%-9s %-3s %6s %8s %8s %8s %10s  %s" clock corner flops mean min max "port skew" "latest port register"]
 dict for {clock pins} [register_latencies] {
   foreach corner {ss ff} {
     set values {}
@@ -424,16 +514,23 @@ dict for {clock pins} [register_latencies] {
       set latency [expr {[dict get $corners $corner] * 1e12}]
       lappend values $latency
       if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
-        lappend ports $latency
+        lappend ports [get_full_name [$pin instance]] $latency
       }
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set skew 0.0
-    foreach latency $ports {
-      set skew [expr {max($skew, abs($latency - $mean))}]
+    set worst ""
+    foreach {name latency} $ports {
+      if {abs($latency - $mean) > $skew} {
+        set skew [expr {abs($latency - $mean)}]
+        set worst $name
+      }
     }
-    puts $report [format "%-9s %-3s %6d %8.1f %8.1f %8.1f %10.1f" $clock $corner [llength $values] \
-      $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $skew]
+    if {$skew > $port_skew_limit} {
+      lappend misses [format "%s port register %s at %.1f ps from the mean at %s" $clock $worst $skew $corner]
+    }
+    puts $report [format "%-9s %-3s %6d %8.1f %8.1f %8.1f %10.1f  %s" $clock $corner [llength $values] \
+      $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $skew $worst]
   }
 }
 
@@ -488,3 +585,55 @@ puts $report [format "%-14s %8.1f %%" "utilization" [expr {100.0 * $used_area / 
 puts $report [format "%-14s %8.1f %%" "SLVT share" [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]]
 close $report
 
+# Hold buffers by the endpoint class that each chain of them ends at
+proc hold_endpoint_class {buffer} {
+  set nets [list [[$buffer findITerm Y] getNet]]
+  set classes {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]]} {
+      lappend classes "output port"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isBlock]} {
+        lappend classes "SRAM input"
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend classes "scan input"
+      } elseif {[dict exists $::port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
+        lappend classes "port register"
+      } else {
+        lappend classes "other register"
+      }
+    }
+  }
+  return [join [lsort -unique $classes] " and "]
+}
+
+set hold_classes {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict incr hold_classes [hold_endpoint_class $inst]
+  }
+}
+set report [open $stage_dir/hold_buffers.rpt w]
+puts $report "hold buffers by the endpoints that their chain reaches"
+dict for {class count} $hold_classes {
+  puts $report [format "  %6d  %s" $count $class]
+}
+close $report
+
+# ============================================================================
+# Database
+# ============================================================================
+
+# A tree that misses the port-register spread stops here, before routing,
+# and its database is kept under another name to be read.
+if {[llength $misses]} {
+  write_db $stage_dir/bromyard_lbt_missed.odb
+  error "clock tree missed: [join $misses {; }]"
+}
+write_db $stage_dir/bromyard_lbt.odb

@@ -5,15 +5,18 @@
 LAYOUT_SDC := constraints/bromyard_lbt_func.sdc constraints/bromyard_lbt_shift.sdc
 ROUTE_THREADS ?= 12
 
+# Register clock pins over this slew at TT are listed for repair
+CLOCK_SLEW_PS := 54
+
 .PHONY: cts groute route finish eco final views
 
 # ============================================================================
 # Content stamps
 # ============================================================================
 
-$(eval $(call stamp,cts,flow/cts.tcl $(FUNC_SDC)))
-$(eval $(call stamp,groute,flow/groute.tcl $(FUNC_SDC)))
-$(eval $(call stamp,route,flow/route.tcl $(FUNC_SDC)))
+$(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl flow/clock_slew.tcl $(FUNC_SDC)))
+$(eval $(call stamp,groute,flow/common.tcl flow/groute.tcl $(FUNC_SDC)))
+$(eval $(call stamp,route,flow/common.tcl flow/route.tcl $(FUNC_SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl))
 $(eval $(call stamp,final,flow/finish.tcl))
 $(eval $(call stamp,views,flow/views.tcl $(LAYOUT_SDC)))
@@ -30,8 +33,14 @@ eco:    $(FLOW_BUILD)/eco/eco.rpt
 final:  $(FLOW_BUILD)/final/bromyard_lbt.gds
 views:  $(FLOW_BUILD)/views/bromyard_lbt.lef
 
+# The tree's register clock-pin slew is read at TT in a session of its own,
+# and a tree over the limit is kept under another name and stops the flow.
 $(FLOW_BUILD)/cts/bromyard_lbt.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/place/bromyard_lbt.odb
+	rm -f $@ $(@D)/bromyard_lbt_missed.odb
 	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/cts.log flow/cts.tcl
+	LAYOUT_ODB=$@ SLEW_OUT=$(@D)/clock_slew.txt SLEW_THRESHOLD_PS=$(CLOCK_SLEW_PS) SLEW_LIMIT_PS=60 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/clock_slew.log flow/clock_slew.tcl \
+	  || { mv $@ $(@D)/bromyard_lbt_missed.odb; exit 1; }
 
 $(FLOW_BUILD)/groute/bromyard_lbt.odb: $(FLOW_BUILD)/groute/inputs.sha256 $(FLOW_BUILD)/cts/bromyard_lbt.odb
 	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/groute.log flow/groute.tcl
@@ -49,12 +58,11 @@ $(FLOW_BUILD)/finish/bromyard_lbt.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW
 # ECO and again on its result. The ECO swaps Vt flavours, which keeps the
 # routing; its repairs that need new wiring (clock-slew buffers among them)
 # run only with ECO_REROUTE=1. Both settings are part of the stage's stamp.
-CLOCK_SLEW_PS := 54
 ECO_REROUTE   ?= 0
 
 $(FLOW_BUILD)/eco/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/eco.tcl flow/clock_slew.tcl flow/check_wires.tcl $(FUNC_SDC); \
+	@{ sha256sum flow/common.tcl flow/eco.tcl flow/clock_slew.tcl flow/check_wires.tcl $(FUNC_SDC); \
 	   echo '$(ORFS_DONT_USE) ECO_REROUTE=$(ECO_REROUTE) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

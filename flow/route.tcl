@@ -2,76 +2,23 @@
 # route.tcl : detailed routing on the global route, extracted timing
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set flow_build   $::env(FLOW_BUILD)
-set stage_dir    $flow_build/route
-set sram_masters {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64}
+source flow/common.tcl
+set stage_dir $flow_build/route
 
 # ============================================================================
-# Libraries, slow and fast corners
+# Libraries, database and constraints
 # ============================================================================
 
-source $platform_dir/liberty_suppressions.tcl
-suppress_message STA 1111
-suppress_message STA 1140
-
-define_corners ss ff
-foreach corner {ss ff} {
-  set suffix [string toupper $corner]
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                           SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    foreach vt {LVT RVT SLVT} {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$release
-    }
-  }
-  foreach sram $sram_masters {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$sram.lib
-  }
-}
-
-# ============================================================================
-# Database and constraints
-# ============================================================================
-
+read_libraries {ss ff}
 read_db $flow_build/groute/bromyard_lbt.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_dont_use [get_lib_cells {*SEQ_RVT*/* *SEQ_SLVT*/*}]
-
+restrict_cells
 set ::clock_tree_built 1
-utl::teeStringBegin
-read_sdc constraints/bromyard_lbt_func.sdc
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {STA-\d+\] [^\n]* not found} $sdc_messages unmatched]} {
-  error "constraint matches nothing: $unmatched"
-}
+read_constraints constraints/bromyard_lbt_func.sdc
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Slack by corner, in ps, as {corner check worst total}
-proc slack_table {} {
-  set rows {}
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    foreach {side check} {max setup min hold} {
-      lappend rows [list $corner $check \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
-        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-    }
-  }
-  return $rows
-}
-
-proc write_slack {file title} {
-  puts $file $title
-  foreach row [slack_table] {
-    lassign $row corner check worst total
-    puts $file [format "  %-3s %-6s worst %8.1f ps   total %10.1f ps" $corner $check $worst $total]
-  }
-}
 
 set report [open $stage_dir/route.rpt w]
 fconfigure $report -buffering line
