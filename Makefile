@@ -102,9 +102,12 @@ picture: build/flow/final/bromyard_lbt.gds
 # database whatever its outcome, and the command fails if any of them does.
 FINAL_ODB := build/flow/final/bromyard_lbt.odb
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/bromyard_lbt || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bromyard_lbt || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory arrivals || status=1; \
 	$(MAKE) --no-print-directory power CHECK_ODB=$(FINAL_ODB) || status=1; \
