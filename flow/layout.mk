@@ -16,7 +16,8 @@ $(eval $(call stamp,groute,flow/groute.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,flow/route.tcl $(FUNC_SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl))
 $(eval $(call stamp,final,flow/finish.tcl))
-$(eval $(call stamp,views,flow/views.tcl $(LAYOUT_SDC)))
+VIEW_SCRIPTS := flow/views.tcl flow/views_sdc.tcl flow/views_sdc_check.tcl
+$(eval $(call stamp,views,$(VIEW_SCRIPTS) $(LAYOUT_SDC)))
 
 # ============================================================================
 # Stages
@@ -28,7 +29,7 @@ route:  $(FLOW_BUILD)/route/bromyard_lbt.odb
 finish: $(FLOW_BUILD)/finish/bromyard_lbt.gds
 eco:    $(FLOW_BUILD)/eco/eco.rpt
 final:  $(FLOW_BUILD)/final/bromyard_lbt.gds
-views:  $(FLOW_BUILD)/views/bromyard_lbt.lef
+views:  $(FLOW_BUILD)/views/bromyard_lbt_shift.sdc
 
 $(FLOW_BUILD)/cts/bromyard_lbt.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/place/bromyard_lbt.odb
 	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/cts.log flow/cts.tcl
@@ -79,7 +80,15 @@ $(FLOW_BUILD)/final/bromyard_lbt.gds: $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_B
 	  cp $(addprefix $(FLOW_BUILD)/finish/bromyard_lbt.,odb def v gds png) $(@D)/; \
 	fi
 
-# Each timing view is written in a session with its corner alone
-$(FLOW_BUILD)/views/bromyard_lbt.lef: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/final/bromyard_lbt.gds
-	VIEW_CORNER=ff $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/views_ff.log flow/views.tcl
-	VIEW_CORNER=ss $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/views_ss.log flow/views.tcl
+# Each timing model is written in a session with its corner alone, and each
+# mode's SDC in a session of its own, which is then read back in a fresh one.
+VIEW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+$(FLOW_BUILD)/views/bromyard_lbt_shift.sdc: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/final/bromyard_lbt.gds
+	cp $(FLOW_BUILD)/final/bromyard_lbt.gds $(@D)/
+	VIEW_CORNER=ff $(VIEW_OPENROAD) -log $(@D)/views_ff.log flow/views.tcl
+	VIEW_CORNER=ss $(VIEW_OPENROAD) -log $(@D)/views_ss.log flow/views.tcl
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(VIEW_OPENROAD) -log $(@D)/views_sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
+	  VIEW_MODE=$$mode $(VIEW_OPENROAD) -log $(@D)/views_sdc_check_$$mode.log flow/views_sdc_check.tcl || exit 1; \
+	done

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl : abstract, timing models, netlist, SPEF and SDC
+# views.tcl : SPEF, timing model, abstract and netlist of one corner
 # ----------------------------------------------------------------------------
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -14,6 +14,7 @@ set corner       $::env(VIEW_CORNER)
 # With several corners in one session the fast model takes the slow
 # clock-to-output, so each corner is written in a session of its own.
 source $platform_dir/liberty_suppressions.tcl
+define_corners $corner
 set suffix [string toupper $corner]
 foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
                          SEQ 220123.lib SIMPLE 211120.lib.gz} {
@@ -31,7 +32,8 @@ read_db $flow_build/final/bromyard_lbt.odb
 # Parasitics
 # ============================================================================
 
-# ASAP7 has one set of extraction rules, so both corners get the same SPEF
+# ASAP7 has one set of extraction rules, so the SS and FF SPEF hold the same
+# extraction and the corners differ only in their Liberty.
 foreach {layer ohms} {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401
                       M8 0.401 M9 0.401 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8
                       V6 8.2 V7 8.2 V8 6.3} {
@@ -57,24 +59,29 @@ puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $target
 
 set ::clock_tree_built 1
+utl::teeStringBegin
 read_sdc $stage_dir/bromyard_lbt_func_model.sdc
-write_timing_model -library_name bromyard_lbt_$corner -cell_name bromyard_lbt \
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {STA-\d+\] [^\n]* not found} $sdc_messages unmatched]} {
+  error "constraint matches nothing: $unmatched"
+}
+write_timing_model -scene $corner -library_name bromyard_lbt_$corner -cell_name bromyard_lbt \
   $stage_dir/bromyard_lbt_$corner.lib
 
 # ============================================================================
-# Abstract, netlist and constraints
+# Abstract and netlist
 # ============================================================================
 
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-      lappend physical_only [$master getName]
+# Neither depends on the corner, so the slow session alone writes them
+if {$corner eq "ss"} {
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+        lappend physical_only [$master getName]
+      }
     }
   }
-}
-write_verilog -remove_cells $physical_only $stage_dir/bromyard_lbt.v
-write_abstract_lef -bloat_occupied_layers $stage_dir/bromyard_lbt.lef
-foreach mode {func shift} {
-  file copy -force constraints/bromyard_lbt_$mode.sdc $stage_dir/
+  write_verilog -remove_cells $physical_only $stage_dir/bromyard_lbt.v
+  write_abstract_lef -bloat_occupied_layers $stage_dir/bromyard_lbt.lef
 }
