@@ -16,7 +16,8 @@ $(eval $(call stamp,groute,flow/groute.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,flow/route.tcl $(FUNC_SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl))
 $(eval $(call stamp,final,flow/finish.tcl))
-VIEW_SCRIPTS := flow/views.tcl flow/views_sdc.tcl flow/views_sdc_check.tcl
+VIEW_SCRIPTS := flow/views.tcl flow/views_arcs.tcl flow/views_sdc.tcl flow/views_sdc_check.tcl \
+                flow/views_check.tcl flow/port_arcs.tcl
 $(eval $(call stamp,views,$(VIEW_SCRIPTS) $(LAYOUT_SDC)))
 
 # ============================================================================
@@ -29,7 +30,7 @@ route:  $(FLOW_BUILD)/route/bromyard_lbt.odb
 finish: $(FLOW_BUILD)/finish/bromyard_lbt.gds
 eco:    $(FLOW_BUILD)/eco/eco.rpt
 final:  $(FLOW_BUILD)/final/bromyard_lbt.gds
-views:  $(FLOW_BUILD)/views/bromyard_lbt_shift.sdc
+views:  $(FLOW_BUILD)/views/views_check.rpt
 
 $(FLOW_BUILD)/cts/bromyard_lbt.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/place/bromyard_lbt.odb
 	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/cts.log flow/cts.tcl
@@ -81,14 +82,21 @@ $(FLOW_BUILD)/final/bromyard_lbt.gds: $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_B
 	fi
 
 # Each timing model is written in a session with its corner alone, and each
-# mode's SDC in a session of its own, which is then read back in a fresh one.
+# mode's SDC in a session of its own. The checks read the views back in
+# fresh sessions. The model report takes its name only once every arc
+# agrees, so a failed comparison runs again and leaves its table in
+# views_check.rpt.new.
 VIEW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-$(FLOW_BUILD)/views/bromyard_lbt_shift.sdc: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/final/bromyard_lbt.gds
+$(FLOW_BUILD)/views/views_check.rpt: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/final/bromyard_lbt.gds
+	rm -f $@
 	cp $(FLOW_BUILD)/final/bromyard_lbt.gds $(@D)/
 	VIEW_CORNER=ff $(VIEW_OPENROAD) -log $(@D)/views_ff.log flow/views.tcl
 	VIEW_CORNER=ss $(VIEW_OPENROAD) -log $(@D)/views_ss.log flow/views.tcl
+	$(VIEW_OPENROAD) -log $(@D)/views_arcs.log flow/views_arcs.tcl
 	for mode in func shift; do \
 	  VIEW_MODE=$$mode $(VIEW_OPENROAD) -log $(@D)/views_sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
 	  VIEW_MODE=$$mode $(VIEW_OPENROAD) -log $(@D)/views_sdc_check_$$mode.log flow/views_sdc_check.tcl || exit 1; \
 	done
+	VIEW_REPORT=$@.new $(VIEW_OPENROAD) -log $(@D)/views_check.log flow/views_check.tcl
+	mv $@.new $@
