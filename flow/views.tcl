@@ -48,14 +48,15 @@ read_spef $stage_dir/bromyard_lbt_$corner.spef
 # Timing model
 # ============================================================================
 
-# The model counts the port driver into every arc, so it is written from a
-# copy of the functional SDC without set_driving_cell. The top level applies
-# its own drivers.
+# The model counts the port driver into every arc and adds the port load to
+# every load index of its output tables (27 ps at SS on run 13), so it is
+# written from a copy of the functional SDC without set_driving_cell and
+# set_load. The top level applies its own drivers and loads.
 set source [open constraints/bromyard_lbt_func.sdc]
 set lines [split [read $source] \n]
 close $source
 set target [open $stage_dir/bromyard_lbt_func_model.sdc w]
-puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_load)\s}] \n]
 close $target
 
 set ::clock_tree_built 1
