@@ -165,6 +165,7 @@ also needs Debian's `rumur`, which it installs.
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | every stage to the finished GDS before the ECO: synthesis to detailed route, fill, GDS and picture |
 | `make final` | every stage to the final GDS: clock tree, global route, detailed route, finishing, ECO and final finishing; `ECO_REROUTE=1` adds the ECO's repairs that need new wiring |
+| `make views` | hand-off views from the final database: GDS, abstract LEF, netlist, SPEF and Liberty models at SS and FF, and the SDC of each mode standing alone. The SDC files, abstract and models are read back, and the models' arcs compared with the block's (`build/flow/views/views_check.rpt`, 5 ps tolerance) |
 | `make picture` | copies the finishing stage's picture of the final GDS to `doc/images` |
 | `make checks CHECK_ODB=...` | floorplan and outline, SLVT share, clock gating, scan shift through every chain and the four-state run, on a database |
 | `make arrivals` | port-register clock arrivals at SS and FF, by default on the ECO's database and extraction (`ARRIVAL_ODB`, `ARRIVAL_SPEF`) |
