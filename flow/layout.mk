@@ -19,7 +19,9 @@ $(eval $(call stamp,groute,flow/common.tcl flow/groute.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,flow/common.tcl flow/route.tcl $(FUNC_SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl))
 $(eval $(call stamp,final,flow/finish.tcl))
-$(eval $(call stamp,views,flow/views.tcl $(LAYOUT_SDC)))
+VIEW_SCRIPTS := flow/views.tcl flow/views_arcs.tcl flow/views_sdc.tcl flow/views_sdc_check.tcl \
+                flow/views_check.tcl flow/port_arcs.tcl
+$(eval $(call stamp,views,$(VIEW_SCRIPTS) $(LAYOUT_SDC)))
 
 # ============================================================================
 # Stages
@@ -31,7 +33,7 @@ route:  $(FLOW_BUILD)/route/bromyard_lbt.odb
 finish: $(FLOW_BUILD)/finish/bromyard_lbt.gds
 eco:    $(FLOW_BUILD)/eco/eco.rpt
 final:  $(FLOW_BUILD)/final/bromyard_lbt.gds
-views:  $(FLOW_BUILD)/views/bromyard_lbt.lef
+views:  $(FLOW_BUILD)/views/views_check.rpt
 
 # The tree's register clock-pin slew is read at TT in a session of its own,
 # and a tree over the limit is kept under another name and stops the flow.
@@ -87,7 +89,22 @@ $(FLOW_BUILD)/final/bromyard_lbt.gds: $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_B
 	  cp $(addprefix $(FLOW_BUILD)/finish/bromyard_lbt.,odb def v gds png) $(@D)/; \
 	fi
 
-# Each timing view is written in a session with its corner alone
-$(FLOW_BUILD)/views/bromyard_lbt.lef: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/final/bromyard_lbt.gds
-	VIEW_CORNER=ff $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/views_ff.log flow/views.tcl
-	VIEW_CORNER=ss $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/views_ss.log flow/views.tcl
+# Each timing model is written in a session with its corner alone, and each
+# mode's SDC in a session of its own. The checks read the views back in
+# fresh sessions. The model report takes its name only once every arc
+# agrees, so a failed comparison runs again and leaves its table in
+# views_check.rpt.new.
+VIEW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+$(FLOW_BUILD)/views/views_check.rpt: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/final/bromyard_lbt.gds
+	rm -f $@
+	cp $(FLOW_BUILD)/final/bromyard_lbt.gds $(@D)/
+	VIEW_CORNER=ff $(VIEW_OPENROAD) -log $(@D)/views_ff.log flow/views.tcl
+	VIEW_CORNER=ss $(VIEW_OPENROAD) -log $(@D)/views_ss.log flow/views.tcl
+	$(VIEW_OPENROAD) -log $(@D)/views_arcs.log flow/views_arcs.tcl
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(VIEW_OPENROAD) -log $(@D)/views_sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
+	  VIEW_MODE=$$mode $(VIEW_OPENROAD) -log $(@D)/views_sdc_check_$$mode.log flow/views_sdc_check.tcl || exit 1; \
+	done
+	VIEW_REPORT=$@.new $(VIEW_OPENROAD) -log $(@D)/views_check.log flow/views_check.tcl
+	mv $@.new $@
