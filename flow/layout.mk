@@ -19,7 +19,7 @@ $(eval $(call stamp,groute,flow/common.tcl flow/groute.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,flow/common.tcl flow/route.tcl $(FUNC_SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl))
 $(eval $(call stamp,final,flow/finish.tcl))
-VIEW_SCRIPTS := flow/views.tcl flow/views_arcs.tcl flow/views_sdc.tcl flow/views_sdc_check.tcl \
+VIEW_SCRIPTS := flow/common.tcl flow/views.tcl flow/views_arcs.tcl flow/views_sdc.tcl flow/views_sdc_check.tcl \
                 flow/views_check.tcl flow/port_arcs.tcl
 $(eval $(call stamp,views,$(VIEW_SCRIPTS) $(LAYOUT_SDC)))
 

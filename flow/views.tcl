@@ -2,8 +2,7 @@
 # views.tcl : SPEF, timing model, abstract and netlist of one corner
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set flow_build   $::env(FLOW_BUILD)
+source flow/common.tcl
 set stage_dir    $flow_build/views
 set corner       $::env(VIEW_CORNER)
 
@@ -13,18 +12,8 @@ set corner       $::env(VIEW_CORNER)
 
 # With several corners in one session the fast model takes the slow
 # clock-to-output, so each corner is written in a session of its own.
-source $platform_dir/liberty_suppressions.tcl
 define_corners $corner
-set suffix [string toupper $corner]
-foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                         SEQ 220123.lib SIMPLE 211120.lib.gz} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$release
-  }
-}
-foreach sram {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64} {
-  read_liberty $platform_dir/lib/NLDM/$sram.lib
-}
+read_libraries $corner
 
 read_db $flow_build/final/bromyard_lbt.odb
 

@@ -2,8 +2,7 @@
 # views_arcs.tcl : block timing at the named ports, SS and FF
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set flow_build   $::env(FLOW_BUILD)
+source flow/common.tcl
 set stage_dir    $flow_build/views
 
 # ============================================================================
@@ -12,23 +11,7 @@ set stage_dir    $flow_build/views
 
 # Several corners are safe here, since nothing is written from the timing
 # graph but the figures of each scene.
-source $platform_dir/liberty_suppressions.tcl
-suppress_message STA 1111
-suppress_message STA 1140
-
-define_corners ss ff
-foreach corner {ss ff} {
-  set suffix [string toupper $corner]
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                           SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    foreach vt {LVT RVT SLVT} {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$release
-    }
-  }
-  foreach sram {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64} {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$sram.lib
-  }
-}
+read_libraries {ss ff}
 
 # ============================================================================
 # Database and parasitics

@@ -2,8 +2,7 @@
 # views_sdc.tcl : hand-off constraints of one mode
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set flow_build   $::env(FLOW_BUILD)
+source flow/common.tcl
 set stage_dir    $flow_build/views
 set mode         $::env(VIEW_MODE)
 
@@ -13,23 +12,7 @@ set mode         $::env(VIEW_MODE)
 
 # Both corners are loaded so that the reference register of the port
 # budgets is the one nearest its clock's mean arrival at SS and FF alike.
-source $platform_dir/liberty_suppressions.tcl
-suppress_message STA 1111
-suppress_message STA 1140
-
-define_corners ss ff
-foreach corner {ss ff} {
-  set suffix [string toupper $corner]
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                           SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    foreach vt {LVT RVT SLVT} {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$release
-    }
-  }
-  foreach sram {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64} {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$sram.lib
-  }
-}
+read_libraries {ss ff}
 
 # ============================================================================
 # Database, parasitics and constraints

@@ -2,8 +2,7 @@
 # views_sdc_check.tcl : hand-off constraints read back on the netlist
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set flow_build   $::env(FLOW_BUILD)
+source flow/common.tcl
 set stage_dir    $flow_build/views
 set mode         $::env(VIEW_MODE)
 
@@ -34,31 +33,14 @@ close $source
 # Libraries, netlist and parasitics
 # ============================================================================
 
-source $platform_dir/liberty_suppressions.tcl
-suppress_message STA 1111
-suppress_message STA 1140
-
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-
-define_corners ss ff
-foreach corner {ss ff} {
-  set suffix [string toupper $corner]
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                           SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    foreach vt {LVT RVT SLVT} {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$release
-    }
-  }
-}
-foreach sram {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64} {
+foreach sram $sram_masters {
   read_lef $platform_dir/lef/$sram.lef
-  foreach corner {ss ff} {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$sram.lib
-  }
 }
+read_libraries {ss ff}
 
 read_verilog $stage_dir/bromyard_lbt.v
 link_design bromyard_lbt
