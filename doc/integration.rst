@@ -337,25 +337,87 @@ scan outputs are not compared.
 7 Views
 =======
 
-.. note::
+``make views`` builds the hand-off views from the final database into
+``build/flow/views`` and reads each of them back. The views of this section
+were built from the final database of run 13 (not signed off). The
+following table lists the files.
 
-   **Placeholder.** This section is filled in by the change that builds
-   the hand-off views. Until then no view of the release exists, and none
-   of the parts below holds a fact.
+==========================  ==================================================================
+File                        Content
+==========================  ==================================================================
+bromyard_lbt.gds            final layout, with empty SRAM cells (their views are abstracts)
+bromyard_lbt.lef            abstract, 188.325 x 125.550 um, signal pins on M4 and M5,
+                            VDD and VSS on M9
+bromyard_lbt.v              flat netlist without fill, tap and end-cap cells
+bromyard_lbt_ss.spef        extraction with the kit's one set of rules
+bromyard_lbt_ff.spef        the same extraction, written in the FF session
+bromyard_lbt_ss.lib         timing model at SS, written in a session with SS alone
+bromyard_lbt_ff.lib         timing model at FF, written in a session with FF alone
+bromyard_lbt_func.sdc       functional constraints, standing alone
+bromyard_lbt_shift.sdc      scan shift constraints, standing alone
+==========================  ==================================================================
 
-The parts that this section will give are listed in the following table.
+7.1 Constraints
+---------------
 
-==============  ============================================================  ===========
-Part            Content                                                       State
-==============  ============================================================  ===========
-Files           GDS, LEF abstract, Liberty, netlist, SPEF and SDC of the      placeholder
-                release, with the commit and run that built them
-Corners         the corner of each Liberty and SPEF file                      placeholder
-SDC reference   which SDC the models were written against, and how the chip   placeholder
-                reads the budgets against the mean arrival
-Read-back       the models read back against the block's own timing, with     placeholder
-                the figures at each corner
-==============  ============================================================  ===========
+Each mode's SDC is written by ``write_sdc`` on the final database with the
+tree built and both corners' SPEF read, so it sources no other file. Every
+port delay counts from the clock arrival at one register clock pin of its
+clock (``-reference_pin``), the register nearest the clock's mean register
+arrival at SS and FF, which the file's header names. The arrivals include
+the BUFx2 driver that the constraints set on the clock ports. Read back on
+the netlist and SPEF, each file gives the same worst slack as the
+constraints it was written from. The following table gives the reference
+registers of run 13.
+
+=====  =========  ===========  ===========  ====================================================
+Mode   Clock      SS mean      FF mean      Reference pin
+=====  =========  ===========  ===========  ====================================================
+func   core_clk   454.0 ps     266.6 ps     u_corr64.g_channel[12].product_sum[14]/CLK
+func   axi_clk    463.0 ps     276.3 ps     u_axi_regs.lfsr_seed[21]/CLK
+shift  core_clk   450.4 ps     270.6 ps     u_sample_in.run_delayed/CLK
+shift  axi_clk    460.5 ps     282.9 ps     u_axi_regs.wdata_q[14]/CLK
+=====  =========  ===========  ===========  ====================================================
+
+7.2 Timing models
+-----------------
+
+The models are written from the functional SDC without ``set_driving_cell``
+and ``set_load``, since ``write_timing_model`` counts the port driver into
+every arc and the SDC load into every output table. They hold nominal arcs
+without derates or uncertainty. Setup and hold are scalar, each output has
+one clock-to-output table taken from its longest path, and the Liberty area
+is the cell area, not the outline. A top level timed with the models must
+allow the block's own OCV (about 28 ps more input setup at SS and 17 ps more
+input hold at FF on run 13) and its shorter output paths (the shortest
+clock-to-output at FF is about 26 ps below the model's), or be timed flat
+with the netlist, SPEF and SDC.
+
+7.3 Read-back
+-------------
+
+The LEF and both models are read into OpenROAD under a wrapper that holds
+only the block, and a few arcs are timed there and on the final database
+with its extraction, with zero port delays, ideal input edges and 10 fF
+loads on both sides. ``make views`` fails where any arc differs by more
+than 5 ps, which is below the hold uncertainty and above the table
+interpolation error (under 1 ps). The following table gives the arcs of
+run 13.
+
+===============  ===============  ======  ===========  ===========  ==========
+Port             Check            Corner  Model        Block        Difference
+===============  ===============  ======  ===========  ===========  ==========
+mac_req_valid    setup            SS      -191.58 ps   -191.58 ps   0.00 ps
+dfe_i[0]         setup            SS      -199.33 ps   -199.33 ps   0.00 ps
+nav_valid        setup            SS      -210.26 ps   -210.26 ps   0.00 ps
+mac_grant[0]     clock to output  SS      538.98 ps    539.47 ps    -0.49 ps
+s_axi_rdata[0]   clock to output  SS      598.14 ps    598.89 ps    -0.75 ps
+mac_req_valid    hold             FF      178.00 ps    178.00 ps    0.00 ps
+dfe_i[0]         hold             FF      178.64 ps    178.64 ps    0.00 ps
+nav_valid        hold             FF      187.18 ps    187.18 ps    0.00 ps
+mac_grant[0]     clock to output  FF      319.47 ps    319.94 ps    -0.47 ps
+s_axi_rdata[0]   clock to output  FF      347.02 ps    347.69 ps    -0.67 ps
+===============  ===============  ======  ===========  ===========  ==========
 
 8 Estimates
 ===========
