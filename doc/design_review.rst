@@ -143,7 +143,7 @@ or flow run that covers it. Bench runs are named as in ``design.json``.
      - medium
      - Change withdrawn: each enable is a register loaded in every cycle,
        beside its gate.
-     - placed and routed timing, run 12
+     - placed and routed timing, run 12; sign-off slack, run 14
    * - G2
      - The NAV and AXI port registers, loaded only with their valid, sit
        under a gate whose enable comes from their own pin, against the rule
@@ -151,14 +151,14 @@ or flow run that covers it. Bench runs are named as in ``design.json``.
      - low
      - Change withdrawn: port registers load in every cycle (specification,
        section 9).
-     - port-arrival check, run 12
+     - port-arrival check, runs 12 and 14
    * - G3
      - The east output registers, loaded only when a source differs, drive
        a 48-bit comparator inside the east output budget.
      - low
      - Change withdrawn: ``mac_class`` and ``mac_grant`` load in every
        cycle and have no other load.
-     - routed timing, run 12
+     - routed timing, run 12; sign-off slack, run 14
    * - G4
      - A core reset while the engine clock is stopped leaves no trace in the
        bench, so a unit gate enable without its reset term is not caught
@@ -174,4 +174,12 @@ or flow run that covers it. Bench runs are named as in ``design.json``.
      - low
      - Only the group generates below the top bit, each of which feeds a
        sum bit, are kept.
-     - equivalence of RTL and netlists, run 12
+     - equivalence of RTL and netlists, runs 12 and 14
+
+2 Result
+========
+
+Run 14, one ``make signoff`` from a clean checkout of commit 687ecdc,
+gave SIGNOFF PASS with every project check met, so every case above that
+names a bench run or the sign-off run is covered on the signed-off layout
+(run record layout-run14).

@@ -191,6 +191,18 @@ last column give the cause and the fix.
      - 9,946.5
      - 54.41% at the floorplan, 61.0% after the tree
      - layout-run13
+   * - 14
+     - 482a9d0 RTL, frozen outline
+     - final layout after the ECO, extracted; one make signoff from a clean clone of 687ecdc
+     - 68,048 with fillers left out
+     - +1.4
+     - 0.000
+     - +14.6 SS, +2.1 FF
+     - none
+     - 0
+     - 9,963.5
+     - 54.41% at the floorplan, 61.1% after the tree
+     - layout-run14
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
@@ -245,4 +257,5 @@ layout-run10      clean rebuild, routing, power and the recorded sign-off run
 idle-gating       clock gates on the idle units, power at the clock tree
 layout-run12      idle clock gates and prefix adder, routed, sign-off run, ECO trials
 layout-run13      frozen outline, routed, ECO by Vt swaps, recorded sign-off run
+layout-run14      clock-tree trials, one clean make signoff, SIGNOFF PASS
 ================  ============================================================
