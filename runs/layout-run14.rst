@@ -122,3 +122,138 @@ range). The flow therefore keeps the ``func`` repair. In ``shift``, clock
 gates are held open, and OpenSTA passes no edge through a gate held open,
 so the flow's own session could not time the gated registers' shift paths
 anyway; the sign-off run times them.
+
+3 Stages
+========
+
+The following table gives the stage results of run 14; times are
+wall-clock, from the stage files' dates.
+
+================  ===========  ==========  ==========  ===========================
+Stage             Time         SS setup    Hold        Cells, utilization
+================  ===========  ==========  ==========  ===========================
+synthesis         2 min                                netlist equal to run 12's
+placement         6 min        0.0 ps                  58,886, 8.8% SLVT
+clock tree        6 min        +9.8 ps     +9.7 FF     67,473, 61.1%, 8.2% SLVT
+global route      7 min        +2.9 ps     +9.9 FF     no overflow, 504,791 um
+detailed route    2 h 26 min   +1.4 ps     -0.1 FF     0 violations, 387,694 um
+ECO               4 min        +1.4 ps     +2.1 FF     1 Vt swap, routing kept
+final finishing   3 min                                fill, GDS and picture
+================  ===========  ==========  ==========  ===========================
+
+The clock tree is that of trial B to the cell (its report equals the
+trial's line for line)::
+
+   clock     corner  flops     mean      min      max  port skew  latest port register
+   core_clk  ss    8901    473.2    457.0    492.7       17.6  u_corr64.g_lag64_history.bank_address[23]
+   core_clk  ff    8901    275.8    264.4    291.2       15.3  u_backoff.mac_class[6]
+   axi_clk   ss     767    466.9    458.9    476.8        6.2  u_axi_regs.s_axi_bvalid
+   axi_clk   ff     767    278.1    271.2    284.8        6.7  u_axi_regs.read_word[6]
+
+   summary 0 of 9675 register clock pins over 54 ps, worst 36.05 ps at
+   u_backoff.mac_class[6]$_SDFF_PP1_/CLK
+
+Detailed routing on M2 to M7 ended clean after 7 iterations (20,857,
+2,813, 1,758, 38, 11, 1 and 0 violations) in 2 h 22 min at 12 threads,
+26.8 GB at its peak (run 13: 2 h 43 min, 26.7 GB). After extraction the
+design met setup at SS (+1.4 ps) before the ECO, and FF hold missed by
+0.1 ps at one endpoint. The ECO stage made one Vt swap and kept the
+routing::
+
+   clock-pin slew at TT before the ECO: 0 of 9675 register clock pins over 54 ps,
+     worst 37.09 ps at u_corr64.g_channel[4].product_sum[29]$_DFF_P_/CLK
+   hold by Vt: u_corr16.g_lag16_history.read_enable[0]$_DFF_P_ SDFHx1_ASAP7_75t_L to
+     SDFHx1_ASAP7_75t_R, hold at u_corr16.g_lag16_history.u_lag16_mem[0].u_macro/ren_in
+     from -0.14 to 6.69 ps
+   no net changed, routing kept
+   after ECO, extracted
+     ss  setup  worst      1.4 ps   total        0.0 ps
+     ss  hold   worst     14.6 ps   total        0.0 ps
+     ff  setup  worst    184.0 ps   total        0.0 ps
+     ff  hold   worst      2.1 ps   total        0.0 ps
+
+The setup margin of 10 ps carried 1.4 ps through detailed routing, against
+run 13's -10.8 ps, so the ECO served only the last hold picoseconds. Its
+margin is thin: the extracted setup and hold slack are 1.4 and 2.1 ps.
+
+4 Sign-off run and DRC draws
+============================
+
+The sign-off step of the same ``make signoff`` ran ``signoff run
+signoff/bromyard_lbt.toml -j 8 --record`` on the final layout, with an
+empty pending list, in 17 min (``runs/signoff-run14.txt``)::
+
+   PASS  slack        36 of 36 items passed, 178 s
+   PASS  clocks       16 of 16 items passed, 632 s
+   PASS  drc          3 of 3 items passed, 912 s
+           note: the deck ran on 50 of the die's 247 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1039 s
+   SIGNOFF PASS bromyard_lbt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures give setup slack +1.44 ps, hold slack +2.11 ps, clock slew at
+TT 37.09 ps, port skew 20.9 ps, IR drop 2.547% and 387,694 um of wire.
+The drc check was then run alone on the same final layout with four other
+draws of windows, each with its own output folder (``signoff run
+signoff/bromyard_lbt.toml -j 4 --only drc --seed N``, output in
+``runs/drc-seeds-run14.txt``). The following table gives the results.
+
+=====  ======  ===============  ===============================================
+Seed   Result  Windows          Markers in rules that stock blocks break too
+=====  ======  ===============  ===============================================
+none   PASS    50 of 247        27,380 in 17 rules, not judged
+1      PASS    50 of 247        29,057 in 16 rules, not judged
+2      PASS    50 of 247        27,910 in 16 rules, not judged
+3      PASS    50 of 247        27,652 in 17 rules, not judged
+4      PASS    50 of 247        27,171 in 17 rules, not judged
+=====  ======  ===============  ===============================================
+
+5 Project checks
+================
+
+``make signoff`` then ran every project check on the final database and
+extraction. All passed::
+
+   floorplan and scan targets met
+   PASS  SLVT share 8.34% of 68048 cells is within 25.0%
+   PASS  97.29% of 9668 flops are behind a clock gate, at least 90.0%
+   PASS  24 chains shift, the longest holds 405 flops (limit 500), each on one clock
+   PASS  no control output is unknown in 40317 core_clk and 20157 axi_clk cycles after reset
+   PASS  every port register lies within 20.9 ps of its clock's mean, limit 30 ps
+   standard cells        25.516    3.072      16.455    12.0       64.5
+
+The last line is standard-cell power at TT in mW for full load, idle and 4
+of 16 channels, with the idle and quarter ratios in percent (limits 15 and
+70). Each check also failed on its bad input in the same run (``make
+checks-bad``).
+
+6 Before and after
+==================
+
+The following table compares run 13's final layout with run 14's.
+
+==================================  =================  =================
+Figure                              Run 13             Run 14
+==================================  =================  =================
+port-register spread, tree, SS/FF   31.4 / 38.7 ps     17.6 / 15.3 ps
+setup after global-route repair     -1.8 ps            +2.9 ps
+setup after extraction              -10.8 ps           +1.4 ps
+ECO Vt swaps                        4 setup, 1 hold    1 hold
+setup, sign-off                     +5.8 ps            +1.4 ps
+hold at FF, sign-off                +4.6 ps            +2.1 ps
+clock slew at TT, worst             106.25 ps          37.09 ps
+port-register arrival, worst        31.9 ps (FF)       20.9 ps
+detailed route                      2 h 43 min         2 h 22 min
+verdict                             SIGNOFF OPEN       SIGNOFF PASS
+==================================  =================  =================
+
+7 Not run or not checked
+========================
+
+- The drc check judges sampled windows only, five draws of 50 windows that
+  may overlap, so parts of the die were never checked by the deck.
+- The final margins are thin (+1.4 ps setup, +2.1 ps hold). The ECO stage
+  adds no setup margin where setup is met.
+- A repair under the ``shift`` constraints in the flow was not achieved
+  (section 2.4).
+- The SRAM-clock trial of section 2.3 was not run, since 31 of the 3,940
+  hold buffers sit at SRAM inputs.
