@@ -17,14 +17,21 @@ routing on M2 to M7 and the power grid to M9.
 
 ## Status
 
-The block is **signed off**. Run 14 is one `make signoff JOBS=8
+**Release 1.0.** The block is **signed off**. Run 14 is one `make signoff JOBS=8
 SIGNOFF_FLAGS=--record` from a clean clone of commit 687ecdc with an
 empty build folder: synthesis to the final GDS, the ECO stage, the whole
 sign-off run and every project check, in 3 h 25 min. Its sign-off run
 (`runs/signoff-run14.txt`, recorded in `runs/signoff.csv`) gave **SIGNOFF
 PASS**, 28 checks passed and none open, and every project check passed.
 The whole design is this one flat block, so its timing is flat timing: no
-other level exists. The pending list (`signoff/pending`) is empty.
+other level exists. The pending list (`signoff/pending`) is empty. On the
+same final layout, `signoff run --release` (the release bars, with nothing
+open) gave SIGNOFF PASS, 29 checks passed (`runs/signoff-release.txt`),
+from the checkout of commit 786cc78, whose stage scripts, constraints, RTL
+and sign-off configuration equal those of 687ecdc. Release 1.0 is this
+commit's tree: the RTL, the flow that rebuilds the signed-off layout with
+`make signoff`, and the hand-off views that `make views` builds from it
+(not committed; `doc/integration.rst`, section 7).
 
 The RTL was frozen at commit 16ec400 with the outline of the
 specification (die 188.325 x 125.550 um, core 183.978 x 121.230 um), and
