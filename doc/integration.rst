@@ -12,28 +12,33 @@ edge, and its signal pins are on the north, west and east edges. The
 function is given in the block specification, and the ports, registers and
 transfer rules in the interface specification.
 
-The release is not signed off. The recorded sign-off run on the final
-layout of run 13 is SIGNOFF OPEN with 27 checks passed and one open, the
-register clock slew at TT (section 9).
+The block is signed off by run 14, the closure run. The recorded sign-off
+run on its final layout gives SIGNOFF PASS with 28 checks passed. Six
+checks had nothing to judge (frozen, antenna, rebuilt, levels, faults and
+record). The project checks, the port-register arrivals and the power
+estimate that the same ``make signoff`` runs after it all pass. The run was
+recorded (``--record``) and was not run with the release bars
+(``--release``).
 
 1.1 Source of the figures
 -------------------------
 
-Every figure in this note comes from run 13 or from a rerun on its final
-database, and the tables name its source by one of the labels in the
-following table. The figures will
-be renewed from the closure run, which replaces these rows.
+Every figure in this note comes from run 14, and the tables name its
+source by one of the labels in the following table. Run 14 is one
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` from a clean clone. Its RTL
+is the same as that of run 13. Every figure of run 13 has been renewed, so
+none is kept.
 
 =================  ==========================================================  ===========
 Label              What was run                                                Commit
 =================  ==========================================================  ===========
-run 13 layout      netlist of the RTL of 482a9d0 from floorplan to finishing   d573ced
-                   at the frozen outline
-run 13 ECO         Vt swaps on the routed database, routing kept, then the     26a0667,
-                   final finishing stage (``make final``)                      595cbd2
-run 13 sign-off    whole ``signoff run`` on the final layout, recorded         595cbd2
-run 13 checks      project checks and power estimate on the final database     595cbd2
-power rerun        ``scripts/power_estimate.py`` again on the same database    118b24e
+run 14 layout      ``make signoff`` from a clean clone, stages synthesis to    687ecdc
+                   final finishing, the ECO included
+run 14 sign-off    whole ``signoff run`` on the final layout, recorded,        687ecdc
+                   SIGNOFF PASS
+run 14 checks      project checks, port-register arrivals and power estimate   687ecdc
+                   run by the same ``make signoff``
+run 14 views       ``make views`` on the run 14 final database                 ba4c32a
 =================  ==========================================================  ===========
 
 2 Outline and pins
@@ -56,8 +61,8 @@ The frozen outline is given in the following table.
 =====  ==========  ===========  ==========  ====================================
 Area   Width (um)  Height (um)  Area (um2)  Source
 =====  ==========  ===========  ==========  ====================================
-Die    188.325     125.550      23,644.2    block specification, run 13 sign-off
-Core   183.978     121.230      22,303.7    block specification, run 13 sign-off
+Die    188.325     125.550      23,644.2    block specification, run 14 sign-off
+Core   183.978     121.230      22,303.7    block specification, run 14 sign-off
 =====  ==========  ===========  ==========  ====================================
 
 The core is 2.16 um inside the die on every side and holds 449 rows of
@@ -75,27 +80,28 @@ freeze and can move in a new run, so the chip must take them from the
 abstract of the release.
 
 The following table gives each group with its region and its position in
-run 13. Positions run from the west end of the north edge and from the south
-end of the west and east edges.
+run 14, measured at the pin centres. Positions run from the west end of the
+north edge and from the south end of the west and east edges. Every group
+lies where it lay in run 13.
 
 =====  ===============================  =====  =====  ==================  ==================  ===============
-Edge   Group                            Pins   Layer  Region (um)         Run 13 (um)         Source
+Edge   Group                            Pins   Layer  Region (um)         Run 14 (um)         Source
 =====  ===============================  =====  =====  ==================  ==================  ===============
-North  scan_en, scan_in, scan_out       49     M5     5.650 to 37.665     5.676 to 37.644     run 13 ECO
-North  s_axi_* inputs                   65     M5     37.665 to 84.746    78.540 to 84.684    run 13 ECO
-North  core_clk, axi_clk, core_rst_n,   5      M5     84.746 to 103.579   103.116 to 103.500  run 13 ECO
+North  scan_en, scan_in, scan_out       49     M5     5.650 to 37.665     5.676 to 37.644     run 14 layout
+North  s_axi_* inputs                   65     M5     37.665 to 84.746    78.540 to 84.684    run 14 layout
+North  core_clk, axi_clk, core_rst_n,   5      M5     84.746 to 103.579   103.116 to 103.500  run 14 layout
        axi_rst_n, tick_1us
-North  s_axi_* outputs                  41     M5     103.579 to 131.828  103.596 to 129.132  run 13 ECO
-North  nav_valid, nav_duration,         22     M5     131.828 to 182.675  152.076 to 182.604  run 13 ECO
+North  s_axi_* outputs                  41     M5     103.579 to 131.828  103.596 to 129.132  run 14 layout
+North  nav_valid, nav_duration,         22     M5     131.828 to 182.675  152.076 to 182.604  run 14 layout
        nav_channel, nav_bss
-West   dfe_valid, dfe_i, dfe_q          25     M4     49.160 to 120.550   100.620 to 112.812  run 13 ECO
-East   mac_req_valid, mac_req           33     M4     49.160 to 120.550   49.164 to 102.348   run 13 ECO
-East   mac_grant, mac_class             48     M4     49.160 to 120.550   67.596 to 103.308   run 13 ECO
+West   dfe_valid, dfe_i, dfe_q          25     M4     49.160 to 120.550   100.620 to 112.812  run 14 layout
+East   mac_req_valid, mac_req           33     M4     49.160 to 120.550   49.164 to 102.348   run 14 layout
+East   mac_grant, mac_class             48     M4     49.160 to 120.550   67.596 to 103.308   run 14 layout
 =====  ===============================  =====  =====  ==================  ==================  ===============
 
 The west and east regions start 5 um above the SRAM row and end 5 um below
 the north edge. The clock pins are placed at x = 103.116 um (``core_clk``)
-and 103.212 um (``axi_clk``) in run 13.
+and 103.212 um (``axi_clk``) in run 14.
 
 3 Clocks
 ========
@@ -135,10 +141,10 @@ spread is the difference between the earliest and latest port register.
 =========  ======  =====  =========  ========  ========  ================  ==============
 Clock      Corner  Flops  Mean (ps)  Min (ps)  Max (ps)  Port spread (ps)  Source
 =========  ======  =====  =========  ========  ========  ================  ==============
-core_clk   SS      8901   473.0      457.0     504.4     31.4              run 13 layout
-core_clk   FF      8901   275.7      264.4     314.4     38.7              run 13 layout
-axi_clk    SS      767    466.9      458.9     476.8     6.2               run 13 layout
-axi_clk    FF      767    278.1      271.2     284.8     6.7               run 13 layout
+core_clk   SS      8901   473.2      457.0     492.7     17.6              run 14 layout
+core_clk   FF      8901   275.8      264.4     291.2     15.3              run 14 layout
+axi_clk    SS      767    466.9      458.9     476.8     6.2               run 14 layout
+axi_clk    FF      767    278.1      271.2     284.8     6.7               run 14 layout
 =========  ======  =====  =========  ========  ========  ================  ==============
 
 On the final layout, with extracted parasitics, the sign-off run measured
@@ -150,17 +156,21 @@ budgets count from.
 Clock      Corner  Mean (ps)  Farthest port         Project limit  Source
                               register (ps)         (ps)
 =========  ======  =========  ====================  =============  ================
-core_clk   SS      454.0      24.8                  30             run 13 sign-off
-core_clk   TT      333.7      29.1                  30             run 13 sign-off
-core_clk   FF      266.6      31.9                  30             run 13 sign-off
-axi_clk    SS      463.0      6.6                   30             run 13 sign-off
-axi_clk    TT      343.4      6.2                   30             run 13 sign-off
-axi_clk    FF      276.3      8.6                   30             run 13 sign-off
+core_clk   SS      452.7      17.5                  30             run 14 sign-off
+core_clk   TT      332.7      19.6                  30             run 14 sign-off
+core_clk   FF      265.9      20.9                  30             run 14 sign-off
+axi_clk    SS      461.7      7.0                   30             run 14 sign-off
+axi_clk    TT      342.4      6.6                   30             run 14 sign-off
+axi_clk    FF      275.4      9.7                   30             run 14 sign-off
 =========  ======  =========  ====================  =============  ================
 
 The sign-off command allows 5% of the period from the mean and passes all
-six rows. The project's own limit of 30 ps is missed at FF by one register
-(section 9).
+six rows. Every row also meets the project's own limit of 30 ps. The
+project's port-register check, which reads the ECO database with its
+extraction at SS and FF, gives the same means and spreads to 0.1 ps and
+passes with the farthest register 20.9 ps from its clock's mean
+(``u_corr64.g_lag64_history.bank_write[0]``, ``core_clk`` at FF, run 14
+checks).
 
 3.3 Port budgets
 ----------------
@@ -182,9 +192,9 @@ North  scan_in, scan_out                                 both      500          
 
 The setup uncertainty of 30 ps and the hold uncertainty of 8 ps are taken
 inside the block. The port driver is BUFx2_ASAP7_75t_L and the load 10 fF.
-On the final layout the worst output setup slack was +155.8 ps at SS
-(``mac_class[19]``) and the worst output hold slack +43.9 ps at FF
-(``scan_out[2]``), from the run 13 sign-off.
+On the final layout the worst output setup slack was +140.8 ps at SS
+(``mac_class[19]``) and the worst output hold slack +41.8 ps at FF
+(``scan_out[2]``), from the run 14 sign-off.
 
 The SDC files (``constraints/bromyard_lbt_func.sdc`` and
 ``constraints/bromyard_lbt_shift.sdc``) give every budget against the mean
@@ -192,14 +202,14 @@ arrival of its clock at the block's registers, not against the clock pin.
 Once the tree is built, the sign-off command's ``at_mean_arrival`` adds a
 reference pin for that mean at each corner. An outside budget therefore
 starts when the edge reaches the block's registers, which is the pin edge
-plus the mean insertion delay of section 3.2 (454.0 ps at SS and 266.6 ps
-at FF for ``core_clk`` in run 13).
+plus the mean insertion delay of section 3.2 (452.7 ps at SS and 265.9 ps
+at FF for ``core_clk`` in the run 14 sign-off).
 
 The chip must time the port paths with that latency on the block's clock
 pins, for example by balancing its own registers at the far end of each
 port path to the block's register arrival rather than to its pin. If it
 balances to the pin instead, every output of the block launches one
-insertion delay late, which leaves about 196 ps of the 650 ps east-edge
+insertion delay late, which leaves about 197 ps of the 650 ps east-edge
 output budget at SS, and every input is captured one insertion delay late,
 which costs hold margin. The insertion delay changes by about 187 ps
 between SS and FF, and the chip's tree must follow it across corners.
@@ -245,12 +255,12 @@ The block has one supply pair, VDD and VSS. Their pins are the M9 straps
 of the grid, which run the height of the core (y = 2.151 to 123.399 um).
 The following table gives them.
 
-=====  =====  ======  ==========  ==========  ==================  ==========
+=====  =====  ======  ==========  ==========  ==================  =============
 Net    Layer  Straps  Width (um)  Pitch (um)  First strap x (um)  Source
-=====  =====  ======  ==========  ==========  ==================  ==========
-VDD    M9     9       1.6         21.6        8.96                run 13 ECO
-VSS    M9     9       1.6         21.6        5.36                run 13 ECO
-=====  =====  ======  ==========  ==========  ==================  ==========
+=====  =====  ======  ==========  ==========  ==================  =============
+VDD    M9     9       1.6         21.6        8.96                run 14 layout
+VSS    M9     9       1.6         21.6        5.36                run 14 layout
+=====  =====  ======  ==========  ==========  ==================  =============
 
 Below the pins the grid has an M8 mesh (1.6 um at 10.8 um pitch), M7 straps
 only where M6 must reach M8, M5 and M6 straps at 5.4 um pitch, and M1 and
@@ -269,8 +279,8 @@ that limit that the block uses.
 =====  ========  =========  ========  ==============  ===========================  ===============
 Rail   Drop (%)  Drop (mV)  Limit     Share of limit  Worst point                  Source
 =====  ========  =========  ========  ==============  ===========================  ===============
-VDD    2.547     17.8       3%        84.9%           ``u_nav.u_nav_mem``          run 13 sign-off
-VSS    2.369     16.6       3%        79.0%           ``u_lag16_mem[0]``           run 13 sign-off
+VDD    2.547     17.8       3%        84.9%           ``u_nav.u_nav_mem``          run 14 sign-off
+VSS    2.370     16.6       3%        79.0%           ``u_lag16_mem[0]``           run 14 sign-off
 =====  ========  =========  ========  ==============  ===========================  ===============
 
 The analysis is static at TT (0.7 V) with ideal supplies at the 9 M9 pins
@@ -296,23 +306,21 @@ The following table gives the three cases.
 Case        Standard cells    Ratio to      Limit      SRAMs, assumed  Total       Source
             (mW)              full load                (mW)            (mW)
 ==========  ================  ============  =========  ==============  ==========  ==========================
-Full load   25.434            100%                     12.5            37.9        run 13 checks, power rerun
-Quarter     16.393            64.5%         70%        12.5            28.9        run 13 checks, power rerun
-Idle        3.024             11.9%         15%        12.5            15.5        run 13 checks, power rerun
+Full load   25.516            100%                     12.5            38.0        run 14 checks
+Quarter     16.455            64.5%         70%        12.5            29.0        run 14 checks
+Idle        3.072             12.0%         15%        12.5            15.6        run 14 checks
 ==========  ================  ============  =========  ==============  ==========  ==========================
 
-The standard-cell figures are those of the run 13 checks. The rerun at
-commit 118b24e, with the same script on the same database at two threads,
-took 8 min 35 s and gave the same summary to the last digit, bench
-verdicts and activity windows included.
+The bench passed on the placed netlist in all three runs (run 14 checks).
 
 Every figure in the table is an estimate. The SRAM column and the totals
 rest on the specification's assumed figures, and the activity comes from a
 simulation without cell delays, so glitch power is left out. The SRAMs' own
 Liberty views, which are the kit's fake macro views, give 27.8 mW for the
-seven macros at TT in each case. The table leaves that figure out in favour
-of the specification's. The sign-off run's own power check gave 65.8 mW at
-TT on the workload run, of which it attributes 40.4 mW to the SRAMs.
+seven macros at TT in each case (run 14 checks). The table leaves that
+figure out in favour of the specification's. The sign-off run's own power
+check gave 65.9 mW at TT on the workload run, of which it attributes
+40.4 mW to the SRAMs (run 14 sign-off).
 
 6 Scan
 ======
@@ -323,8 +331,8 @@ clocks.
 =========  ========  ======  ===============  ==============
 Chains     Clock     Count   Flops per chain  Source
 =========  ========  ======  ===============  ==============
-0 to 21    core_clk  22      404 or 405       run 13 checks
-22, 23     axi_clk   2       383, 384         run 13 checks
+0 to 21    core_clk  22      404 or 405       run 14 checks
+22, 23     axi_clk   2       383, 384         run 14 checks
 =========  ========  ======  ===============  ==============
 
 The limit is 500 flops per chain. Every flop is SDFHx1_ASAP7_75t_L, which
@@ -339,7 +347,7 @@ scan outputs are not compared.
 
 ``make views`` builds the hand-off views from the final database into
 ``build/flow/views`` and reads each of them back. The views of this section
-were built from the final database of run 13 (not signed off). The
+were built from the signed-off final database of run 14 (run 14 views). The
 following table lists the files.
 
 ==========================  ==================================================================
@@ -366,17 +374,17 @@ port delay counts from the clock arrival at one register clock pin of its
 clock (``-reference_pin``), the register nearest the clock's mean register
 arrival at SS and FF, which the file's header names. The arrivals include
 the BUFx2 driver that the constraints set on the clock ports. Read back on
-the netlist and SPEF, each file gives the same worst slack as the
-constraints it was written from. The following table gives the reference
-registers of run 13.
+the netlist and SPEF, each file gives the same worst setup and hold slack
+as the constraints it was written from, at SS and at FF. The following
+table gives the reference registers of the run 14 views.
 
 =====  =========  ===========  ===========  ====================================================
 Mode   Clock      SS mean      FF mean      Reference pin
 =====  =========  ===========  ===========  ====================================================
-func   core_clk   454.0 ps     266.6 ps     u_corr64.g_channel[12].product_sum[14]/CLK
-func   axi_clk    463.0 ps     276.3 ps     u_axi_regs.lfsr_seed[21]/CLK
-shift  core_clk   450.4 ps     270.6 ps     u_sample_in.run_delayed/CLK
-shift  axi_clk    460.5 ps     282.9 ps     u_axi_regs.wdata_q[14]/CLK
+func   core_clk   452.7 ps     265.9 ps     u_pfb.rail_sum[0][49]$_DFF_P_/CLK
+func   axi_clk    461.7 ps     275.4 ps     u_axi_regs.timebase_value[20]$_DFF_P_/CLK
+shift  core_clk   455.7 ps     274.3 ps     u_backoff.mac_grant[7]$_SDFF_PP0_/CLK
+shift  axi_clk    460.0 ps     282.4 ps     u_axi_regs.wdata_q[3]$_DFF_P_/CLK
 =====  =========  ===========  ===========  ====================================================
 
 7.2 Timing models
@@ -388,10 +396,11 @@ every arc and the SDC load into every output table. They hold nominal arcs
 without derates or uncertainty. Setup and hold are scalar, each output has
 one clock-to-output table taken from its longest path, and the Liberty area
 is the cell area, not the outline. A top level timed with the models must
-allow the block's own OCV (about 28 ps more input setup at SS and 17 ps more
-input hold at FF on run 13) and its shorter output paths (the shortest
-clock-to-output at FF is about 26 ps below the model's), or be timed flat
-with the netlist, SPEF and SDC.
+allow the block's own OCV and its shorter output paths, or be timed flat
+with the netlist, SPEF and SDC. In the run 14 views the OCV adds up to
+29 ps of input setup at SS and 17 ps of input hold at FF. The shortest
+clock-to-output is up to 25 ps below the model's at SS and 11 ps below it
+at FF, and with the OCV up to 53 ps and 28 ps below it.
 
 7.3 Read-back
 -------------
@@ -402,22 +411,27 @@ with its extraction, with zero port delays, ideal input edges and 10 fF
 loads on both sides. ``make views`` fails where any arc differs by more
 than 5 ps, which is below the hold uncertainty and above the table
 interpolation error (under 1 ps). The following table gives the arcs of
-run 13.
+the run 14 views.
 
 ===============  ===============  ======  ===========  ===========  ==========
 Port             Check            Corner  Model        Block        Difference
 ===============  ===============  ======  ===========  ===========  ==========
-mac_req_valid    setup            SS      -191.58 ps   -191.58 ps   0.00 ps
-dfe_i[0]         setup            SS      -199.33 ps   -199.33 ps   0.00 ps
-nav_valid        setup            SS      -210.26 ps   -210.26 ps   0.00 ps
-mac_grant[0]     clock to output  SS      538.98 ps    539.47 ps    -0.49 ps
-s_axi_rdata[0]   clock to output  SS      598.14 ps    598.89 ps    -0.75 ps
-mac_req_valid    hold             FF      178.00 ps    178.00 ps    0.00 ps
-dfe_i[0]         hold             FF      178.64 ps    178.64 ps    0.00 ps
-nav_valid        hold             FF      187.18 ps    187.18 ps    0.00 ps
-mac_grant[0]     clock to output  FF      319.47 ps    319.94 ps    -0.47 ps
-s_axi_rdata[0]   clock to output  FF      347.02 ps    347.69 ps    -0.67 ps
+mac_req_valid    setup            SS      -199.04 ps   -199.04 ps   0.00 ps
+dfe_i[0]         setup            SS      -198.44 ps   -198.44 ps   0.00 ps
+nav_valid        setup            SS      -194.57 ps   -194.57 ps   0.00 ps
+mac_grant[0]     clock to output  SS      543.61 ps    544.10 ps    -0.49 ps
+s_axi_rdata[0]   clock to output  SS      600.67 ps    601.31 ps    -0.64 ps
+mac_req_valid    hold             FF      182.19 ps    182.19 ps    0.00 ps
+dfe_i[0]         hold             FF      177.75 ps    177.75 ps    0.00 ps
+nav_valid        hold             FF      180.97 ps    180.97 ps    0.00 ps
+mac_grant[0]     clock to output  FF      322.56 ps    323.03 ps    -0.47 ps
+s_axi_rdata[0]   clock to output  FF      347.48 ps    348.06 ps    -0.58 ps
 ===============  ===============  ======  ===========  ===========  ==========
+
+The read-back compared 16 arcs and found none over 5 ps. The six that the
+table leaves out, input hold at SS and input setup at FF, differ by
+0.00 ps. The abstract, the netlist and both models agree on all 288 signal
+pins.
 
 8 Estimates
 ===========
@@ -438,29 +452,38 @@ LVS                    ASAP7 has no LVS deck, so metal and vias were traced to t
 Equivalence            2 of 29,898 compare points on 20,000 random cycles, not a proof
 =====================  ==================================================================
 
-The DRC run on the sampled windows found no violation and 27,611 markers in
-17 rules that stock blocks break too, which are not judged (run 13
-sign-off).
+The DRC run on the sampled windows found no violation and 27,380 markers in
+17 rules that stock blocks break too, which are not judged (run 14
+sign-off). Further seeds, which draw other windows, are run separately
+from run 14, and no figure of theirs is given here. The two equivalence
+points that rest on random cycles are ``u_energy.im_high_square[15]`` and
+``u_energy.re_high_square[15]`` (run 14 sign-off).
 
 9 Known limits
 ==============
 
-The release has the following known limits, from run 13.
+The block is signed off by run 14, and the two misses of run 13 are
+closed. The register clock slew at TT is 37.1 ps at worst against the
+60 ps limit, with no pin over it (run 14 sign-off). Every port register
+lies within 20.9 ps of its clock's mean, against the project's limit of
+30 ps (run 14 checks). The release has the following known limits, from
+run 14.
 
-* The block is not signed off. The register clock slew at TT is open.
-  6 of 9,668 register clock pins are over the 60 ps limit, the worst
-  (``u_corr16.g_lag16_history.read_enable[0]``) at 106.25 ps. They are the
-  far sinks of two leaf nets of the register tree, about 100 um long, to
-  flops beside the lag-16 SRAMs. The same register arrives 31.9 ps from
-  the ``core_clk`` mean at FF, against the project's limit of 30 ps.
+* The timing margins after the ECO are thin. With extracted parasitics,
+  setup is +1.4 ps at SS in ``func`` and hold is +2.1 ps at FF in both
+  modes (run 14 sign-off). The routed database was 0.1 ps short of hold
+  at FF, and one Vt swap in the ECO brought it to +2.1 ps with the routing
+  kept (run 14 layout).
+* Every path through an SRAM rests on its typical-only view (section 8).
+* DRC was run on 50 of the die's 247 windows. Other windows are checked
+  by further seeds, which are run separately (section 8).
+* Equivalence is not a full proof, because 2 of 29,898 compare points
+  rest on 20,000 random cycles (section 8).
 * The pin positions inside their regions are not frozen (section 2.2).
-* No hand-off view has been built (section 7).
-* The margins are small, with setup at +5.8 ps at SS and hold at +4.6 ps
-  at FF in both modes (run 13 sign-off). Every path through an SRAM rests
-  on its typical-only view (section 8).
-* The SDC files source the sign-off command's ``sdc.tcl``
-  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so they can be read
-  only where that file is installed.
-* Synthesis maps 64.8% of the cells to RVT, so LVT is not the default that
-  the block specification gives (section 9). SLVT is 8.32% of 67,894 cells
-  against its limit of 25%.
+* The constraint files of the repository source the sign-off command's
+  ``sdc.tcl`` (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so they
+  can be read only where that file is installed. The hand-off SDC of
+  section 7.1 stands alone.
+* 64.6% of the cells on the final layout are RVT, so LVT is not the
+  default that the block specification gives (section 9). SLVT is 8.34%
+  of 68,048 cells against its limit of 25% (run 14 checks).
