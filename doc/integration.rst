@@ -16,9 +16,7 @@ The block is signed off by run 14, the closure run. The recorded sign-off
 run on its final layout gives SIGNOFF PASS with 28 checks passed. Six
 checks had nothing to judge (frozen, antenna, rebuilt, levels, faults and
 record). The project checks, the port-register arrivals and the power
-estimate that the same ``make signoff`` runs after it all pass. The run was
-recorded (``--record``) and was not run with the release bars
-(``--release``).
+estimate that the same ``make signoff`` runs after it all pass.
 
 1.1 Source of the figures
 -------------------------
