@@ -16,7 +16,9 @@ The block is signed off by run 14, the closure run. The recorded sign-off
 run on its final layout gives SIGNOFF PASS with 28 checks passed. Six
 checks had nothing to judge (frozen, antenna, rebuilt, levels, faults and
 record). The project checks, the port-register arrivals and the power
-estimate that the same ``make signoff`` runs after it all pass.
+estimate that the same ``make signoff`` runs after it all pass. This is
+release 1.0, and the sign-off run with the release bars on the same
+final layout also gives SIGNOFF PASS (run record layout-run14).
 
 1.1 Source of the figures
 -------------------------
@@ -452,8 +454,11 @@ Equivalence            2 of 29,898 compare points on 20,000 random cycles, not a
 
 The DRC run on the sampled windows found no violation and 27,380 markers in
 17 rules that stock blocks break too, which are not judged (run 14
-sign-off). Further seeds, which draw other windows, are run separately
-from run 14, and no figure of theirs is given here. The two equivalence
+sign-off). The drc check alone, run again on the same final layout with
+four other draws of windows (seeds 1 to 4), passed each time, with 27,171
+to 29,057 markers in the rules that are not judged (run record
+layout-run14, section 4). The draws may overlap, so the deck has not
+covered the whole die. The two equivalence
 points that rest on random cycles are ``u_energy.im_high_square[15]`` and
 ``u_energy.re_high_square[15]`` (run 14 sign-off).
 
@@ -473,8 +478,8 @@ run 14.
   at FF, and one Vt swap in the ECO brought it to +2.1 ps with the routing
   kept (run 14 layout).
 * Every path through an SRAM rests on its typical-only view (section 8).
-* DRC was run on 50 of the die's 247 windows. Other windows are checked
-  by further seeds, which are run separately (section 8).
+* DRC was judged on five draws of 50 of the die's 247 windows, the
+  sign-off run's and four further seeds, each clean (section 8).
 * Equivalence is not a full proof, because 2 of 29,898 compare points
   rest on 20,000 random cycles (section 8).
 * The pin positions inside their regions are not frozen (section 2.2).
