@@ -207,6 +207,12 @@ none   PASS    50 of 247        27,380 in 17 rules, not judged
 4      PASS    50 of 247        27,171 in 17 rules, not judged
 =====  ======  ===============  ===============================================
 
+On the same final layout, ``signoff run signoff/bromyard_lbt.toml -j 6
+--release`` (the release bars, an open item failing) gave SIGNOFF PASS
+with 29 checks passed, the record check among them, from the checkout of
+commit 786cc78, whose stage scripts, constraints, RTL and sign-off
+configuration equal those of 687ecdc (``runs/signoff-release.txt``).
+
 5 Project checks
 ================
 
