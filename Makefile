@@ -74,7 +74,8 @@ BAD_INPUTS := \
   1:scripts/scan_shift_sim.py:tests/cases/checks/scan_shift_stuck.v \
   1:scripts/four_state_sim.py:tests/cases/checks/four_state_x_grant.sv \
   1:scripts/check_port_arrivals.py:tests/cases/checks/port_arrivals_skewed.txt \
-  1:scripts/check_floorplan.py:tests/cases/checks/floorplan_square.def,tests/cases/checks/floorplan_square.def
+  1:scripts/check_floorplan.py:tests/cases/checks/floorplan_square.def,tests/cases/checks/floorplan_square.def \
+  1:scripts/check_floorplan.py:--spares,tests/cases/checks/floorplan_no_spares.def
 
 checks-bad:
 	@for entry in $(BAD_INPUTS); do \

@@ -604,6 +604,57 @@ South  none (macro row)
 
 Signals route on M2 to M7. M8 and M9 carry power only.
 
+8.1 Spare cells
+---------------
+
+Spare cells let a later change be made in metal alone. They stand in
+groups at the centre of each square of a 12 x 5 grid over the logic area,
+which is the core above the SRAM row and its halo (183.978 x 77.07 um from
+y = 46.32 um). A square measures 15.33 x 15.41 um, so any point of the
+logic area away from its edge has four groups within 15.4 um (Manhattan).
+None stands over or beside an SRAM, its pins or its channel, and the north
+row of squares covers the AXI registers. The following table lists a
+group.
+
+==========  =====================  =========  ======
+Kind        Cell                   Per group  Total
+==========  =====================  =========  ======
+NAND2       NAND2x1_ASAP7_75t_L    1          60
+NOR2        NOR2x1_ASAP7_75t_L     1          60
+AOI21       AOI21x1_ASAP7_75t_L    1          60
+OAI21       OAI21x1_ASAP7_75t_L    1          60
+XOR2        XOR2x1_ASAP7_75t_L     1          60
+Inverter    INVx1_ASAP7_75t_L      1          60
+Buffer      BUFx2_ASAP7_75t_L      2          120
+Scan flop   SDFHx1_ASAP7_75t_L     1          60
+Tie         TIELOx1_ASAP7_75t_L    1          60
+==========  =====================  =========  ======
+
+The 600 cells are about 0.9% of the placed cells. The count follows from a
+change of the size of the first metal-only change (two flops, their set and
+clear logic, one read-data bit and the ID byte). Its logic falls in two
+places, the AXI registers and the core status bits, and each needs one flop,
+about ten gates and hold delay for the two new shift links of its flop. The
+four groups within 15.4 um of a place hold four flops, 28 gates and eight
+buffers, so each half of such a change is built within 15 um, where the
+wire adds about 6 ps at SS. The two buffers of a group give one hold delay
+for each shift link of its flop. Every spare is LVT, the flavour of the
+cells on repaired paths, because the paths that such a change makes run
+between AXI and core status registers with most of a cycle to spare.
+
+Every input of a group is tied low through its own TIELOx1, and every output
+is open. The scan flop has its clock, data, scan input and scan enable
+tied, so that neither the tree builder nor the chain stitching sees it. The
+gates and the tie cell carry dont_touch, so that no repair resizes, moves or
+removes them. The flop does not, because the tree builder stops on a
+dont_touch flop. The gates are placed after global placement and the flops
+after scan stitching, both ahead of the timing repairs, so that the repairs,
+the clock tree and legalization work around them. Spare instances are named
+``spare_cCC_rRR_KIND`` by column and row. The chain, clock-gating and scan
+shift checks leave out a spare flop by that name until it is stitched into a
+chain or clocked, and the floorplan check fails where a square of the grid
+lacks a whole group.
+
 9 Clock tree, gating, scan and threshold voltage
 ================================================
 

@@ -14,7 +14,7 @@ set threshold $::env(SLEW_THRESHOLD_PS)
 read_libraries tt
 read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/bromyard_lbt_func.sdc
+read_constraints constraints/bromyard_lbt_func.sdc
 
 # Before routing, the clock wires are estimated on M5 as in the clock-tree
 # stage

@@ -63,6 +63,37 @@ proc read_constraints {sdc} {
 }
 
 # ============================================================================
+# Sink groups
+# ============================================================================
+
+# Groups of items that hold their x and y at x_index and the next index,
+# west to east: each group takes the first item left and every other item
+# left within the half-width of a square around it
+proc square_groups {items x_index half_width} {
+  set y_index [expr {$x_index + 1}]
+  set groups {}
+  set left [lsort -integer -index $x_index $items]
+  while {[llength $left]} {
+    set x0 [lindex $left 0 $x_index]
+    set y0 [lindex $left 0 $y_index]
+    set group {}
+    set rest {}
+    foreach item $left {
+      set x [lindex $item $x_index]
+      set y [lindex $item $y_index]
+      if {abs($x - $x0) <= $half_width && abs($y - $y0) <= $half_width} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    lappend groups $group
+    set left $rest
+  }
+  return $groups
+}
+
+# ============================================================================
 # Slack reports
 # ============================================================================
 
@@ -73,6 +104,16 @@ proc scene_slack {corner side} {
 
 proc scene_total {corner side} {
   return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side] * 1e12}]
+}
+
+# Slack of the worst path of a side to a pin at a corner, in ps
+proc path_slack {side corner end_name} {
+  set ends [find_timing_paths -path_delay $side -scenes $corner -to [sta::find_pin $end_name] \
+              -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no $side path to $end_name at $corner"
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
 # Slack by corner, in ps, as {corner check worst total}

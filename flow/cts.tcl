@@ -260,8 +260,7 @@ foreach net [$block getNets] {
 }
 
 # Far sinks, clock and gating of each leaf, found before any buffer is added
-# since the arrivals are read from the timer
-sta::worst_slack_cmd max
+# since the arrivals are read from the timer (updated by free_branches)
 set far_leaves {}
 foreach net $leaf_nets {
   set driver [net_driver $net]
@@ -295,20 +294,7 @@ foreach net $leaf_nets {
 set far_count 0
 foreach leaf $far_leaves {
   lassign $leaf net driver far timer_pins gated clock
-  while {[llength $far]} {
-    lassign [lindex $far 0] - first_x first_y
-    set group {}
-    set rest {}
-    foreach sink $far {
-      lassign $sink iterm x y
-      if {abs($x - $first_x) <= $far_square && abs($y - $first_y) <= $far_square} {
-        lappend group $sink
-      } else {
-        lappend rest $sink
-      }
-    }
-    set far $rest
-
+  foreach group [square_groups $far 1 $far_square] {
     set sum_x 0
     set sum_y 0
     set loads {}
@@ -552,7 +538,7 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew cap 
   -digits 1 > $stage_dir/hold_ff.rpt
 
 # Cell summary
-set counts [dict create cells 0 flops 0 clock_gates 0 clock_buffers 0 LVT 0 RVT 0 SLVT 0]
+set counts [dict create cells 0 flops 0 clock_gates 0 clock_buffers 0 spares 0 LVT 0 RVT 0 SLVT 0]
 set cell_area 0.0
 set used_area 0.0
 foreach inst [$block getInsts] {
@@ -565,7 +551,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   regexp {_(L|R|SL)$} $name -> vt
   dict incr counts [dict get {L LVT R RVT SL SLVT} $vt]
-  if {[string match SDFH* $name]} { dict incr counts flops }
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
+  } elseif {[string match SDFH* $name]} {
+    dict incr counts flops
+  }
   if {[string match ICG* $name]} { dict incr counts clock_gates }
   if {$name eq $clock_buffer} {
     set output [[$inst findITerm Y] getNet]

@@ -126,14 +126,6 @@ proc vt_step {master step} {
 # replace_cell outside any global-route session: repair_timing's Vt swaps
 # inside an incremental global route (needed there, else it crashed on run
 # 10's database) left two nets of run 12's database without wires.
-proc path_slack {side corner end_name} {
-  set ends [find_timing_paths -path_delay $side -scenes $corner -to [sta::find_pin $end_name] \
-              -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
-    error "no $side path to $end_name at $corner"
-  }
-  return [expr {[[lindex $ends 0] slack] * 1e12}]
-}
 
 # The cells of the worst path's data part, from its endpoint to its start
 proc path_cells {path_end} {
@@ -335,29 +327,6 @@ proc find_iterm {block name} {
   return $iterm
 }
 
-# Groups of sinks {name slew net x y}: each group holds the first sink left
-# and every other sink left within the half-width of a square around it
-proc sink_groups {sinks half_width} {
-  set groups {}
-  set left [lsort -integer -index 3 $sinks]
-  while {[llength $left]} {
-    lassign [lindex $left 0] - - - x0 y0
-    set group {}
-    set rest {}
-    foreach sink $left {
-      lassign $sink - - - x y
-      if {abs($x - $x0) <= $half_width && abs($y - $y0) <= $half_width} {
-        lappend group $sink
-      } else {
-        lappend rest $sink
-      }
-    }
-    lappend groups $group
-    set left $rest
-  }
-  return $groups
-}
-
 # The next larger master of a clock gate or buffer, in the same Vt, or ""
 proc larger_master {master} {
   foreach family {{ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
@@ -372,7 +341,6 @@ proc larger_master {master} {
   return ""
 }
 
-set units [$block getDbUnitsPerMicron]
 set clock_buffers 0
 dict for {net_name sinks} $slew_sinks {
   if {![dict exists $slew_drivers $net_name]} {
@@ -392,7 +360,7 @@ dict for {net_name sinks} $slew_sinks {
     set iterm [sta::sta_to_db_pin $pin]
     dict set net_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
   }
-  foreach group [sink_groups $sinks [expr {30 * $units}]] {
+  foreach group [square_groups $sinks 3 [expr {30 * $dbu}]] {
     set x 0
     set y 0
     set loads {}
@@ -405,8 +373,8 @@ dict for {net_name sinks} $slew_sinks {
       lappend loads [dict get $net_pins [lindex $sink 0]]
     }
     set count [llength $group]
-    set x [expr {double($x) / $count / $units}]
-    set y [expr {double($y) / $count / $units}]
+    set x [expr {double($x) / $count / $dbu}]
+    set y [expr {double($y) / $count / $dbu}]
     incr clock_buffers
     insert_buffer -buffer_cell $driver_master -net [get_nets -of_objects [lindex $loads 0]] \
       -load_pins $loads -location [list $x $y] \

@@ -38,7 +38,7 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) design.json flow/config.mk flow/synth.tcl $(FUNC_SDC)))
 $(eval $(call stamp,floorplan,flow/load.tcl flow/floorplan.tcl flow/pins.tcl $(FUNC_SDC)))
 $(eval $(call stamp,pdn,flow/load.tcl flow/pdn.tcl $(FUNC_SDC)))
-$(eval $(call stamp,place,flow/load.tcl flow/place.tcl flow/pins.tcl $(FUNC_SDC)))
+$(eval $(call stamp,place,flow/load.tcl flow/place.tcl flow/spares.tcl flow/pins.tcl $(FUNC_SDC)))
 
 # ============================================================================
 # Stages

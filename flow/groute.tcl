@@ -41,21 +41,23 @@ global_route -congestion_iterations 30 -congestion_report_file $stage_dir/conges
 estimate_parasitics -global_routing
 write_slack $report "global route"
 
-# Repair on global-route parasitics, then legalize and reroute what changed
-global_route -start_incremental
-
+# Repair on global-route parasitics, then legalize and reroute what changed.
 # Run 10's extraction put 16 long clock-gate enable nets up to 12% over the
-# slew limit that global-route parasitics had met, so this repair keeps a
-# fifth in hand.
-# Setup keeps the clock-tree stage's margin of 10 ps for detailed routing.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+# slew limit that global-route parasitics had met, so the repair keeps a
+# fifth in hand. Setup keeps the clock-tree stage's margin of 10 ps for
+# detailed routing. In run 14 legalization and the reroute left +2.9 ps of
+# that margin, so a second round repairs on the legalized placement.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_$round.rpt
 
-estimate_parasitics -global_routing
-write_slack $report "global route, repaired"
+  estimate_parasitics -global_routing
+  write_slack $report "global route, repair round $round"
+}
 
 # Detailed routing takes hours, so a layout that is far from closing stops
 # here, before its database is written.

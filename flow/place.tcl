@@ -22,6 +22,13 @@ place_pins -hor_layers M4 -ver_layers M5
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ============================================================================
+# Spare gates
+# ============================================================================
+
+source flow/spares.tcl
+set spare_cells [add_spares gates]
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
@@ -164,6 +171,14 @@ foreach chain $chains {
 close $report
 
 # ============================================================================
+# Spare flops
+# ============================================================================
+
+# Spare flops go in after stitching, so that the chains and their clock
+# tracing never meet them
+incr spare_cells [add_spares flops]
+
+# ============================================================================
 # Port buffers and port registers
 # ============================================================================
 
@@ -248,7 +263,19 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
+# global_connect skips dont_touch cells, so the spare gates are released
+# for it
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $stage_dir/$net.grid.rpt
 }
@@ -270,7 +297,7 @@ puts $report "output registers that also feed logic inside: $kept_inside"
 close $report
 
 # Cell summary
-set counts [dict create cells 0 flops 0 clock_gates 0 buffers 0 LVT 0 RVT 0 SLVT 0]
+set counts [dict create cells 0 flops 0 clock_gates 0 buffers 0 spares 0 LVT 0 RVT 0 SLVT 0]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -280,7 +307,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   regexp {_(L|R|SL)$} $name -> vt
   dict incr counts [dict get {L LVT R RVT SL SLVT} $vt]
-  if {[string match SDFH* $name]} { dict incr counts flops }
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
+  } elseif {[string match SDFH* $name]} {
+    dict incr counts flops
+  }
   if {[string match ICG* $name]} { dict incr counts clock_gates }
   if {[regexp {^(BUF|HB)} $name]} { dict incr counts buffers }
 }

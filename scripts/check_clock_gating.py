@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import lbt_netlist  # noqa: E402
 
 GATED_TARGET_PCT = 90.0
+SPARE_PREFIX = "spare_"
 
 
 def main(arguments):
@@ -31,15 +32,19 @@ def main(arguments):
             raise lbt_netlist.InputError(f"clock ports {missing} are not inputs of the netlist")
 
         # Trace every flop clock back to its port
+        # A spare flop is left out while its clock is still tied
         flops, gated = collections.Counter(), collections.Counter()
-        untraced, ungated = [], []
+        untraced, ungated, spares = [], [], 0
         for name in netlist.instances:
             if not connectivity.is_flop(name):
                 continue
-            unit = lbt_netlist.unit_of(name)
-            flops[unit] += 1
             net = connectivity.pin_net(name, connectivity.clock_pin(name))
             port, gates, _ = connectivity.clock_source(net)
+            if name.lstrip("\\").startswith(SPARE_PREFIX) and port not in clocks:
+                spares += 1
+                continue
+            unit = lbt_netlist.unit_of(name)
+            flops[unit] += 1
             if port not in clocks:
                 untraced.append(name)
             elif gates:
@@ -60,6 +65,7 @@ def main(arguments):
     print(f"FIGURE gated_flops {sum(gated.values())}")
     print(f"FIGURE ungated_flops {len(ungated)}")
     print(f"FIGURE untraced_flops {len(untraced)}")
+    print(f"FIGURE unused_spare_flops {spares}")
     print(f"FIGURE gated_share_pct {share:.2f}")
     for unit in sorted(flops):
         print(f"FIGURE gated_share_pct.{unit} {100.0 * gated[unit] / flops[unit]:.2f}")

@@ -3,10 +3,12 @@
 # check_floorplan.py : floorplan, pin, layer and scan chain targets
 # ----------------------------------------------------------------------------
 """Usage: check_floorplan.py FLOORPLAN PLACED
+       check_floorplan.py --spares PLACED
 
 FLOORPLAN and PLACED are OpenDB databases (.odb) or DEF files (.def) of the
-floorplan and of the placed design. Exits 1 on any violation, 2 on an input
-that cannot be read."""
+floorplan and of the placed design. With --spares only the spare groups of
+PLACED are counted. Exits 1 on any violation, 2 on an input that cannot be
+read."""
 
 import os
 import re
@@ -41,6 +43,12 @@ SUPPLY_LAYER = "M9"
 CHAINS = 24
 CHAIN_LIMIT = 450
 CLOCKS = ("core_clk", "axi_clk")
+# Spare groups (specification, section 8.1): one in each square of a 12 x 5
+# grid over the logic area above the SRAM row and its halo
+SPARE_PREFIX = "spare_"
+SPARE_GROUP = {"NAND2x1": 1, "NOR2x1": 1, "AOI21x1": 1, "OAI21x1": 1, "XOR2x1": 1, "INVx1": 1, "BUFx2": 2,
+               "SDFHx1": 1, "TIELOx1": 1}
+SPARE_GRID = (12, 5)
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEFS = ["lef/asap7_tech_1x_201209.lef"] + [f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")] + [
@@ -279,7 +287,10 @@ def downstream(net):
 
 
 def check_chains(block):
-    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    # A spare flop counts once it is stitched into a chain
+    spares = {inst.getName() for inst in block.getInsts() if inst.getName().startswith(SPARE_PREFIX)}
+    flops = {inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("SDFH") and inst.getName() not in spares}
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
              and not re.match(r"(SDFH|ICG)", inst.getMaster().getName())]
@@ -318,7 +329,44 @@ def check_chains(block):
     check(not broken, f"each chain runs from scan_in[N] through its flops to scan_out[N] ({len(broken)} do not: {broken[:3]})")
     check(not long, f"each chain holds at most {CHAIN_LIMIT} flops ({long[:3]})")
     check(not mixed, f"each chain is clocked by one of {', '.join(CLOCKS)} alone ({mixed[:3]})")
-    check(chained == flops, f"every scan flop is on a chain ({len(flops - chained)} of {len(flops)} are not)")
+    check(flops <= chained, f"every scan flop is on a chain ({len(flops - chained)} of {len(flops)} are not)")
+    stitched = sorted(chained & spares)
+    print(f"      spare flops on a chain: {len(stitched)} {' '.join(stitched)}")
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+def check_spares(block):
+    core = block.getCoreArea()
+    srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if not srams:
+        raise ValueError("no SRAM found, so the logic area is not known")
+    logic_yl = max(inst.getBBox().yMax() + (inst.getHalo().yMax() if inst.getHalo() else 0) for inst in srams)
+    columns, rows = SPARE_GRID
+    width, height = core.xMax() - core.xMin(), core.yMax() - logic_yl
+    counts = {}
+    outside = 0
+    for inst in block.getInsts():
+        if not inst.getName().startswith(SPARE_PREFIX):
+            continue
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        column, row = int((x - core.xMin()) * columns // width), int((y - logic_yl) * rows // height)
+        if not (0 <= column < columns and 0 <= row < rows):
+            outside += 1
+            continue
+        kind = inst.getMaster().getName().split("_")[0]
+        counts.setdefault((column, row), {}).setdefault(kind, 0)
+        counts[(column, row)][kind] += 1
+    short = [f"({column}, {row})" for row in range(rows) for column in range(columns)
+             if any(counts.get((column, row), {}).get(kind, 0) < need for kind, need in SPARE_GROUP.items())]
+    total = sum(sum(kinds.values()) for kinds in counts.values())
+    print(f"      spare cells {total} in the logic area, {outside} outside it")
+    check(not short, f"each of the {columns} x {rows} squares of the logic area holds a whole spare group "
+          f"({len(short)} do not: {' '.join(short[:4])})")
+    check(not outside, f"no spare cell lies outside the logic area ({outside} do)")
 
 
 # ============================================================================
@@ -326,7 +374,10 @@ def check_chains(block):
 # ============================================================================
 
 def main(arguments):
-    if len(arguments) != 2:
+    spares_only = arguments[:1] == ["--spares"]
+    if spares_only:
+        arguments = arguments[1:] * 2
+    if len(arguments) != 2 or (spares_only and arguments[0] != arguments[1]):
         print(__doc__)
         return 2
     try:
@@ -334,16 +385,21 @@ def main(arguments):
     except ImportError:
         os.execvp("openroad", ["openroad", "-no_splash", "-exit", "-python", os.path.abspath(__file__), *arguments])
     try:
-        floorplan, placed = (load(path) for path in arguments)
+        if spares_only:
+            floorplan = placed = load(arguments[0])
+        else:
+            floorplan, placed = (load(path) for path in arguments)
     except OSError as error:
         print(f"FAIL  cannot read the input: {error}")
         return 2
     try:
-        check_outline(floorplan)
-        check_srams(placed)
-        check_pins(placed)
-        check_layers(placed)
-        check_chains(placed)
+        if not spares_only:
+            check_outline(floorplan)
+            check_srams(placed)
+            check_pins(placed)
+            check_layers(placed)
+            check_chains(placed)
+        check_spares(placed)
     except Exception as error:
         print(f"FAIL  cannot read the design: {type(error).__name__}: {error}")
         return 2

@@ -152,8 +152,10 @@ def main(arguments):
         return 2
 
     # Stitching
-    scan_flops = {name for name in netlist.instances if connectivity.is_flop(name) and "SI" in netlist.instances[name][1]}
+    # Spare flops count once they are stitched into a chain
     chained = {flop for flops, _, _, _ in traces for flop in flops}
+    scan_flops = {name for name in netlist.instances if connectivity.is_flop(name) and "SI" in netlist.instances[name][1]
+                  and (name in chained or not name.lstrip("\\").startswith("spare_"))}
     print(f"FIGURE chains {len(ports)}")
     print(f"FIGURE scan_flops {len(scan_flops)}")
     print(f"FIGURE scan_flops_off_chain {len(scan_flops - chained)}")
