@@ -7,7 +7,8 @@ SIGNOFF := signoff
 JOBS    ?= 8
 PYTHON  ?= python3
 
-.PHONY: all cases bench mutants coverage ci ci-function checks checks-bad arrivals power picture signoff model clean
+.PHONY: all cases bench mutants coverage ci ci-function checks checks-eco1 checks-bad arrivals power picture \
+        signoff signoff-eco1 model clean
 
 all: bench
 
@@ -54,14 +55,26 @@ checks: $(CHECK_ODB) build/flow/floorplan/bromyard_lbt.odb
 	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_ODB)
 	$(PYTHON) scripts/four_state_sim.py
 
-# The port-register arrivals are read on the ECO's database and extraction
+# ECO 1's checks: its database, and the four-state run on its patched RTL
+ECO1_ODB := build/eco1/final/bromyard_lbt.odb
+
+checks-eco1: $(ECO1_ODB) build/flow/floorplan/bromyard_lbt.odb
+	$(PYTHON) scripts/check_floorplan.py build/flow/floorplan/bromyard_lbt.odb $(ECO1_ODB)
+	$(PYTHON) scripts/check_vt_share.py $(ECO1_ODB)
+	$(PYTHON) scripts/check_clock_gating.py $(ECO1_ODB)
+	$(PYTHON) scripts/scan_shift_sim.py $(ECO1_ODB)
+	$(PYTHON) build/eco1/src/scripts/four_state_sim.py
+
+# The port-register arrivals are read on the timing ECO's database and
+# extraction
 ARRIVAL_ODB  ?= build/flow/eco/bromyard_lbt.odb
 ARRIVAL_SPEF ?= build/flow/eco/bromyard_lbt.spef
+ARRIVAL_OUT  ?= build/arrivals
 
 arrivals: $(ARRIVAL_ODB)
-	mkdir -p build/arrivals
+	mkdir -p $(ARRIVAL_OUT)
 	$(PYTHON) scripts/check_port_arrivals.py --odb $(ARRIVAL_ODB) --spef-ss $(ARRIVAL_SPEF) \
-	  --spef-ff $(ARRIVAL_SPEF) build/arrivals/arrivals.txt
+	  --spef-ff $(ARRIVAL_SPEF) $(ARRIVAL_OUT)/arrivals.txt
 
 # Each check is run on a bad input of its own and must fail on it: exit 1
 # for a missed target, 2 for an input that cannot be judged. A check that
@@ -87,8 +100,11 @@ checks-bad:
 	    echo "PASS  $$script fails on $$input (exit $$status)"; \
 	done
 
+POWER_CASES ?= tests/cases
+POWER_OUT   ?= build/power/make
+
 power: $(CHECK_ODB)
-	$(PYTHON) scripts/power_estimate.py --odb $(CHECK_ODB) --case-dir tests/cases --out build/power/make --threads 4
+	$(PYTHON) scripts/power_estimate.py --odb $(CHECK_ODB) --case-dir $(POWER_CASES) --out $(POWER_OUT) --threads 4
 
 # The committed layout picture is the one that the finishing stage draws
 # from the final GDS with KLayout (flow/finish.tcl)
@@ -99,8 +115,9 @@ picture: build/flow/final/bromyard_lbt.gds
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
-# The sign-off run goes first; the project's own checks then run on the final
-# database whatever its outcome, and the command fails if any of them does.
+# The base is signed off first, then ECO 1 is made on its final layout and
+# signed off. The project's own checks run on each database whatever the
+# sign-off's outcome, and the command fails if any of them does.
 FINAL_ODB := build/flow/final/bromyard_lbt.odb
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
@@ -113,6 +130,17 @@ signoff: final
 	$(MAKE) --no-print-directory arrivals || status=1; \
 	$(MAKE) --no-print-directory power CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-eco1: eco1
+	status=0; \
+	$(SIGNOFF) run signoff/bromyard_lbt_eco1.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bromyard_lbt_eco1 || status=1; \
+	$(MAKE) --no-print-directory checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory arrivals ARRIVAL_ODB=$(ECO1_ODB) ARRIVAL_SPEF=build/eco1/route/bromyard_lbt.spef \
+	  ARRIVAL_OUT=build/eco1/arrivals || status=1; \
+	$(MAKE) --no-print-directory power CHECK_ODB=$(ECO1_ODB) POWER_CASES=build/eco1/src/tests/cases \
+	  POWER_OUT=build/power/eco1 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -136,3 +164,4 @@ clean:
 
 include flow/flow.mk
 include flow/layout.mk
+include flow/eco1.mk

@@ -176,7 +176,70 @@ or flow run that covers it. Bench runs are named as in ``design.json``.
        sum bit, are kept.
      - equivalence of RTL and netlists, runs 12 and 14
 
-2 Result
+2 Spare cells and ECO 1
+=======================
+
+The plan for spare cells and the first metal-only change was reviewed in
+the same way, by reading only, against the requirements, the plan and the
+released specification and RTL, with cases worked through it. The table
+below gives each finding with its fix and the run that covers it. The bench
+runs are those of the patched bench in ``eco/eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A write of 0x4 cannot clear STATUS bit 2, because the clear is raised
+       only for data bits 1:0 and the clear mask holds two bits.
+     - high
+     - Mask bit 2 on a spare flop of the AXI register clock, bit 2 in the
+       clear condition and the read word (interface 3.2).
+     - discard_w1c (writes of 0x4 and 0x5)
+   * - E2
+     - No gated branch near the bit is open at every set and clear edge: a
+       clear with no NAV traffic or a request with every channel disabled
+       is lost.
+     - high
+     - The bit's flop is clocked from an ungated ``core_clk`` leaf.
+     - discard_set (set with every channel disabled), discard_w1c (clear
+       with no NAV traffic)
+   * - E3
+     - A dont_touch spare flop stops the tree builder, and a spare flop off
+       every chain fails the chain check.
+     - high
+     - Spare flops go in after stitching without dont_touch, and the chain,
+       gating and scan checks leave out unused spares by name
+       (specification 8.1).
+     - run 15, base layout through the tree and the checks
+   * - E4
+     - A detailed route over the routed database does not converge, and a
+       full reroute moves slack by more than the margins.
+     - high
+     - Only the ECO's nets are rerouted, and every other net keeps its
+       wiring.
+     - run 15, ECO 1 (nets_rerouted, base_layers and drc)
+   * - E5
+     - An ECO flop stitched between flops of another clock leaf misses
+       shift hold by about 30 ps.
+     - high
+     - Each ECO flop joins its chain between two flops of its own leaf,
+       with spare buffers for hold on its two links.
+     - run 15, ECO 1 scan shift simulation and shift-mode hold
+   * - E6
+     - A set window taken from the clearing flag misses R0 + 258, and one
+       taken as out of reset and not ready sets the bit at L and L + 1.
+     - low
+     - The window is R0 + 2 to R0 + 258 after a full reset, and R0 + 259
+       and L to L + 2 never set the bit (specification 2.2).
+     - discard_set (R0 + 258, R0 + 259, L to L + 2)
+
+3 Result
 ========
 
 Run 14, one ``make signoff`` from a clean checkout of commit 687ecdc,

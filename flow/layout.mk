@@ -8,7 +8,7 @@ ROUTE_THREADS ?= 12
 # Register clock pins over this slew at TT are listed for repair
 CLOCK_SLEW_PS := 54
 
-.PHONY: cts groute route finish eco final views
+.PHONY: cts groute route finish eco final views views-base
 
 # ============================================================================
 # Content stamps
@@ -21,7 +21,6 @@ $(eval $(call stamp,finish,flow/finish.tcl))
 $(eval $(call stamp,final,flow/finish.tcl))
 VIEW_SCRIPTS := flow/common.tcl flow/views.tcl flow/views_arcs.tcl flow/views_sdc.tcl flow/views_sdc_check.tcl \
                 flow/views_check.tcl flow/port_arcs.tcl
-$(eval $(call stamp,views,$(VIEW_SCRIPTS) $(LAYOUT_SDC)))
 
 # ============================================================================
 # Stages
@@ -33,7 +32,8 @@ route:  $(FLOW_BUILD)/route/bromyard_lbt.odb
 finish: $(FLOW_BUILD)/finish/bromyard_lbt.gds
 eco:    $(FLOW_BUILD)/eco/eco.rpt
 final:  $(FLOW_BUILD)/final/bromyard_lbt.gds
-views:  $(FLOW_BUILD)/views/views_check.rpt
+views:  build/eco1/views/views_check.rpt
+views-base: $(FLOW_BUILD)/views/views_check.rpt
 
 # The tree's register clock-pin slew is read at TT in a session of its own,
 # and a tree over the limit is kept under another name and stops the flow.
@@ -94,17 +94,30 @@ $(FLOW_BUILD)/final/bromyard_lbt.gds: $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_B
 # fresh sessions. The model report takes its name only once every arc
 # agrees, so a failed comparison runs again and leaves its table in
 # views_check.rpt.new.
+# The hand-off views are those of the last layout, ECO 1's (make views);
+# make views-base builds the base layout's.
 VIEW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-$(FLOW_BUILD)/views/views_check.rpt: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/final/bromyard_lbt.gds
-	rm -f $@
-	cp $(FLOW_BUILD)/final/bromyard_lbt.gds $(@D)/
-	VIEW_CORNER=ff $(VIEW_OPENROAD) -log $(@D)/views_ff.log flow/views.tcl
-	VIEW_CORNER=ss $(VIEW_OPENROAD) -log $(@D)/views_ss.log flow/views.tcl
-	$(VIEW_OPENROAD) -log $(@D)/views_arcs.log flow/views_arcs.tcl
+# $(1) build folder whose final/ holds the layout
+define view_rules
+$(1)/views/inputs.sha256: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(VIEW_SCRIPTS) $(LAYOUT_SDC); echo '$$(ORFS_DONT_USE)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/views/views_check.rpt: $(1)/views/inputs.sha256 $(1)/final/bromyard_lbt.gds
+	rm -f $$@
+	cp $(1)/final/bromyard_lbt.gds $$(@D)/
+	FLOW_BUILD=$(1) VIEW_CORNER=ff $$(VIEW_OPENROAD) -log $$(@D)/views_ff.log flow/views.tcl
+	FLOW_BUILD=$(1) VIEW_CORNER=ss $$(VIEW_OPENROAD) -log $$(@D)/views_ss.log flow/views.tcl
+	FLOW_BUILD=$(1) $$(VIEW_OPENROAD) -log $$(@D)/views_arcs.log flow/views_arcs.tcl
 	for mode in func shift; do \
-	  VIEW_MODE=$$mode $(VIEW_OPENROAD) -log $(@D)/views_sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
-	  VIEW_MODE=$$mode $(VIEW_OPENROAD) -log $(@D)/views_sdc_check_$$mode.log flow/views_sdc_check.tcl || exit 1; \
+	  FLOW_BUILD=$(1) VIEW_MODE=$$$$mode $$(VIEW_OPENROAD) -log $$(@D)/views_sdc_$$$$mode.log flow/views_sdc.tcl || exit 1; \
+	  FLOW_BUILD=$(1) VIEW_MODE=$$$$mode $$(VIEW_OPENROAD) -log $$(@D)/views_sdc_check_$$$$mode.log flow/views_sdc_check.tcl || exit 1; \
 	done
-	VIEW_REPORT=$@.new $(VIEW_OPENROAD) -log $(@D)/views_check.log flow/views_check.tcl
-	mv $@.new $@
+	FLOW_BUILD=$(1) VIEW_REPORT=$$@.new $$(VIEW_OPENROAD) -log $$(@D)/views_check.log flow/views_check.tcl
+	mv $$@.new $$@
+endef
+
+$(eval $(call view_rules,$(FLOW_BUILD)))
+$(eval $(call view_rules,build/eco1))
