@@ -342,7 +342,7 @@ def check_spares(block):
     core = block.getCoreArea()
     srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if not srams:
-        raise ValueError("no SRAM found, so the logic area is not known")
+        return check(False, "spare groups stand above the SRAM row (no SRAM is placed, so there is no logic area)")
     logic_yl = max(inst.getBBox().yMax() + (inst.getHalo().yMax() if inst.getHalo() else 0) for inst in srams)
     columns, rows = SPARE_GRID
     width, height = core.xMax() - core.xMin(), core.yMax() - logic_yl
