@@ -139,7 +139,8 @@ estimate.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis script and the block's own Tcl stages |
 | `scripts/` | project checks that the sign-off command does not make, and the power estimate |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/eco1/` | ECO 1's patches of the specification, interface, RTL, model, cases, design file and bench, applied in that order to a copy in the build folder |
+| `signoff/` | sign-off configurations of the base and of ECO 1, locked limits, pending items |
 | `runs/` | table of runs and run records |
 
 ## Tools
@@ -161,13 +162,14 @@ model` also needs Debian's `rumur`, which it installs.
 | `make bench` | signoff lock, design and bench |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | every stage to the finished GDS before the ECO: synthesis to detailed route, fill, GDS and picture |
-| `make final` | every stage to the final GDS: clock tree, global route, detailed route, finishing, ECO and final finishing; `ECO_REROUTE=1` adds the ECO's repairs that need new wiring |
-| `make views` | hand-off views from the final database: GDS, abstract LEF, netlist, SPEF and Liberty models at SS and FF, and the SDC of each mode standing alone. The SDC files, abstract and models are read back, and the models' arcs compared with the block's (`build/flow/views/views_check.rpt`, 5 ps tolerance) |
+| `make final` | every stage to the final base GDS: clock tree, global route, detailed route, finishing, the timing ECO and final finishing; `ECO_REROUTE=1` adds the timing ECO's repairs that need new wiring |
+| `make eco1` | ECO 1 on the final base layout: the patched copy in `build/eco1/src` (patches of `eco/eco1` in order, cases regenerated and compared), synthesis of the patched RTL, the change from spare cells (`flow/eco1.tcl`) and the route of its nets alone (`flow/eco1_route.tcl`), then finishing |
+| `make views` | hand-off views from ECO 1's final database (`make views-base` for the base layout's): GDS, abstract LEF, netlist, SPEF and Liberty models at SS and FF, and the SDC of each mode standing alone. The SDC files, abstract and models are read back, and the models' arcs compared with the block's (`build/eco1/views/views_check.rpt`, 5 ps tolerance) |
 | `make picture` | copies the finishing stage's picture of the final GDS to `doc/images` |
 | `make checks CHECK_ODB=...` | floorplan and outline, SLVT share, clock gating, scan shift through every chain and the four-state run, on a database |
 | `make arrivals` | port-register clock arrivals at SS and FF, by default on the ECO's database and extraction (`ARRIVAL_ODB`, `ARRIVAL_SPEF`) |
 | `make power CHECK_ODB=...` | standard-cell power at TT in the three load cases, from a database's netlist |
-| `make signoff` | `make final`, the whole sign-off run on the final layout, then every project check on it; one command from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | `make final`, the whole sign-off run on the base layout and every project check on it, then `make signoff-eco1`: ECO 1 and its own sign-off run (`signoff/bromyard_lbt_eco1.toml`) with every project check on its database; one command from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both) |
 | `make model` | model-checks the NAV record protocol (outside CI) |
 
 `signoff run signoff/bromyard_lbt.toml -j 8 --record` renews
