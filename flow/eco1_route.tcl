@@ -120,8 +120,38 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -verbose
 detailed_route -output_drc $stage_dir/route_drc.rpt -no_pin_access -droute_end_iter 20 -verbose 1
-set violations [detailed_route_num_drvs]
-puts $report "detailed route violations $violations"
+
+# The router also counts markers between held wires, which it cannot move.
+# Only markers on a changed net stop the stage; the others are listed, and
+# the sign-off deck judges the layout as a whole.
+proc marker_nets {file} {
+  set markers {}
+  set source [open $file]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      lappend markers [list $type {}]
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources] && [llength $markers]} {
+      set nets [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]
+      lset markers end 1 $nets
+    }
+  }
+  close $source
+  return $markers
+}
+set markers [marker_nets $stage_dir/route_drc.rpt]
+if {[llength $markers] != [detailed_route_num_drvs]} {
+  error "route_drc.rpt holds [llength $markers] markers, the router counted [detailed_route_num_drvs]"
+}
+set violations 0
+foreach marker $markers {
+  lassign $marker type nets
+  set ours [llength [lmap net $nets {expr {[dict exists $changed $net] ? $net : [continue]}}]]
+  if {$ours || ![llength $nets]} {
+    incr violations
+  }
+  puts $report "marker: $type on [expr {[llength $nets] ? $nets : {no net}}][expr {$ours ? {, a changed net} : {}}]"
+}
+puts $report "detailed route markers [llength $markers], on changed nets or on no net $violations"
 
 # ============================================================================
 # Held nets restored
