@@ -241,7 +241,7 @@ for {set round 0} {$round < 40} {incr round} {
 # faster flavour, at most two steps, while setup and hold keep their slack.
 proc slew_violators {} {
   utl::teeStringBegin
-  report_check_types -max_slew -violators -scenes ss
+  report_check_types -max_slew -violators -scenes {ss ff}
   set text [utl::teeStringEnd]
   set pins {}
   foreach line [split $text \n] {
