@@ -184,7 +184,14 @@ proc source_net {source} {
   switch $kind {
     gate    { return [[[dict get $::eco_gates $name] findITerm Y] getNet] }
     net     { return $name }
-    qn      { return [output_net [find_cell $name] QN] }
+    qn      {
+      set net [output_net [find_cell $name] QN]
+      set copy [quietest_copy $net]
+      if {$copy ne $net} {
+        puts $::report "output of $name taken from its buffered copy [$copy getName]"
+      }
+      return $copy
+    }
     default { error "unknown operand $source" }
   }
 }
@@ -330,6 +337,61 @@ set mask_flop   [take_flop $mask_0]
 set status_name [$status_flop getName]
 set mask_name   [$mask_flop getName]
 puts $report "STATUS bit 2 flop $status_name, clear mask bit 2 flop $mask_name"
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+# The base extraction is read over placement estimates, so that the new
+# nets have estimates and the others their extracted values
+set ::clock_tree_built 1
+read_constraints constraints/bromyard_lbt_func.sdc
+source $platform_dir/setRC.tcl
+proc update_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::flow_build/eco/bromyard_lbt.spef
+  }
+}
+update_parasitics
+
+# Worst setup slack at SS of the paths through a net's driver, in ps
+proc slack_through {net} {
+  set driver [driver_of $net]
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set ends [find_timing_paths -path_delay max -scenes ss -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return 1e6
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# Of a net and its copies through buffers, the one whose driver's paths keep
+# the most setup slack, so that a new load falls where the base has time to
+# spare. The core reset fans out through a buffer tree whose first stages
+# lie on clock-gate enable paths, and a spare on the flop's own net took
+# 7 ps from one of them in the first trial on run 15's database.
+proc quietest_copy {net} {
+  set best $net
+  set best_slack [slack_through $net]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set copy [[$inst findITerm Y] getNet]
+      if {$copy eq "NULL"} continue
+      lappend nets $copy
+      set slack [slack_through $copy]
+      if {$slack > $best_slack} {
+        set best $copy
+        set best_slack $slack
+      }
+    }
+  }
+  return $best
+}
 
 # ============================================================================
 # Logic
@@ -478,19 +540,6 @@ puts $report "$mask_name: leaf [$leaf getName] (under $register_gate), chain [[l
 # ============================================================================
 # Timing and shift hold
 # ============================================================================
-
-# The base extraction is read over placement estimates, so that the new
-# nets have estimates and the others their extracted values
-set ::clock_tree_built 1
-read_constraints constraints/bromyard_lbt_func.sdc
-source $platform_dir/setRC.tcl
-proc update_parasitics {} {
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::flow_build/eco/bromyard_lbt.spef
-  }
-}
-update_parasitics
 
 # Each ECO flop's data pin and each new shift link takes spare buffers ahead
 # of the pin until its FF hold slack reaches the margin, two at most, since
