@@ -98,5 +98,7 @@ reason = "every AXI4-Lite response is OKAY"
 # Power
 # ----------------------------------------------------------------------------
 
+# The patched design file gives every run +case_dir, which the run's name
+# keeps
 [power]
-workload = "test=workload"
+workload = "test=workload,case_dir=cases"
