@@ -118,10 +118,10 @@ puts $report "changed nets [dict size $changed], held nets [llength $held]"
 
 # The router keeps the corner and end-of-line spacing of the LEF to its own
 # wires but not to special ones: in the first ECO 1 run the sign-off deck
-# found 28 corner-spacing and 2 M4 spacing errors between changed nets and
+# found 26 corner-spacing and 2 M4 spacing errors between changed nets and
 # held wires, none of which the router had counted. The changed nets are
 # therefore routed at twice the spacing.
-create_ndr -name eco1_spacing -spacing {*:2*}
+create_ndr -name eco1_spacing -spacing *2
 set spacing_rule [$block findNonDefaultRule eco1_spacing]
 if {$spacing_rule eq "NULL"} {
   error "non-default rule eco1_spacing was not made"
