@@ -116,20 +116,6 @@ puts $report "changed nets [dict size $changed], held nets [llength $held]"
 # Routing of the changed nets
 # ============================================================================
 
-# The router keeps the corner and end-of-line spacing of the LEF to its own
-# wires but not to special ones: in the first ECO 1 run the sign-off deck
-# found 26 corner-spacing and 2 M4 spacing errors between changed nets and
-# held wires, none of which the router had counted. The changed nets are
-# therefore routed at twice the spacing.
-create_ndr -name eco1_spacing -spacing *2
-set spacing_rule [$block findNonDefaultRule eco1_spacing]
-if {$spacing_rule eq "NULL"} {
-  error "non-default rule eco1_spacing was not made"
-}
-dict for {name net} $changed {
-  $net setNonDefaultRule $spacing_rule
-}
-
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -verbose
