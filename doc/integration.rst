@@ -12,22 +12,29 @@ edge, and its signal pins are on the north, west and east edges. The
 function is given in the block specification, and the ports, registers and
 transfer rules in the interface specification.
 
-The block is signed off by run 14, the closure run. The recorded sign-off
-run on its final layout gives SIGNOFF PASS with 28 checks passed. Six
-checks had nothing to judge (frozen, antenna, rebuilt, levels, faults and
-record). The project checks, the port-register arrivals and the power
-estimate that the same ``make signoff`` runs after it all pass. This is
-release 1.0, and the sign-off run with the release bars on the same
-final layout also gives SIGNOFF PASS (run record layout-run14).
+Release 1.1 is ECO 1 on the base layout with spare cells, both built by
+run 15 (run record layout-run15). The base layout is signed off
+(SIGNOFF PASS with every project check met). ECO 1 is not: its sign-off
+run passed every check of function, timing and the frozen base, and failed
+routing and drc on spacing between its rerouted nets and their
+neighbours, which stand open in ``signoff/pending``. Release 1.1 is
+therefore not complete, and release 1.0 (run 14) remains the last
+signed-off hand-off.
 
 1.1 Source of the figures
 -------------------------
 
-Every figure in this note comes from run 14, and the tables name its
-source by one of the labels in the following table. Run 14 is one
-``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` from a clean clone. Its RTL
-is the same as that of run 13. Every figure of run 13 has been renewed, so
-none is kept.
+The figures of release 1.1 are given in section 1.3, from run 15, and the
+ECO's changes at the interface and the spare cells in sections 1.2 and 2.3.
+The detailed tables of sections 2 to 9 give release 1.0's figures from
+run 14 and were not renewed for release 1.1, so each of them names run 14
+as its source. ECO 1 changes no base layer, so the outline, pins, supply
+grid and clock tree of those tables stand for release 1.1 too, but their
+measured figures (arrivals, slack, IR drop, power and the views) moved by
+the amounts that section 1.3 gives.
+
+Run 14 is one ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` from a clean
+clone, and its labels are given in the following table.
 
 =================  ==========================================================  ===========
 Label              What was run                                                Commit
@@ -40,6 +47,56 @@ run 14 checks      project checks, port-register arrivals and power estimate   6
                    run by the same ``make signoff``
 run 14 views       ``make views`` on the run 14 final database                 ba4c32a
 =================  ==========================================================  ===========
+
+1.2 Release 1.1
+---------------
+
+Release 1.1 is ECO 1 on the base layout with spare cells. ECO 1 is the
+block's first metal-only change, metal revision 2, and the following table
+gives what it changes at the interface (interface specification, section
+3.2, as patched in ``eco/eco1``).
+
+==========  ==============================  ==============================================
+Register    Release 1.0                     Release 1.1
+==========  ==============================  ==============================================
+ID          0x4C425401                      0x4C425402, bits 7:0 count metal revisions
+STATUS      bits 0 and 1, W1C, a write      bit 2 added: a MAC request or NAV update
+            clears when data bits 1:0 are   offered after a core reset before the core
+            not both 0                      accepts transfers, W1C like bits 0 and 1. A
+                                            write clears when any of data bits 2:0 is 1
+==========  ==============================  ==============================================
+
+STATUS bit 2 is set by a transfer sampled at edge R0 + 2 to R0 + 258 after a
+core reset held low for at least three edges, and never by one sampled at
+the first accepting edge R0 + 259 or at the edges L to L + 2 of a core reset
+(block specification, section 2.2, as patched). A core reset clears it, and
+an AXI reset alone leaves it. A write of 0x4 clears bit 2 alone and a write
+of 0x5 clears bits 0 and 2. Every base layer of release 1.1 equals that of
+the base layout, so the masks below metal are those of the base.
+
+1.3 Release 1.1 figures
+-----------------------
+
+The following table gives the main figures of the base layout and of
+ECO 1 from run 15 (run record layout-run15), each from the sign-off run or
+the project checks of its configuration.
+
+============================  ====================  ====================
+Figure                        Base (run 15)         ECO 1 (run 15)
+============================  ====================  ====================
+Sign-off verdict              SIGNOFF PASS          SIGNOFF FAIL: routing,
+                                                    drc (open)
+Setup at SS, both modes       +1.08 ps              +1.03 ps
+Hold at FF, both modes        +2.55 ps              +2.60 ps
+Clock slew at TT              34.93 ps              34.95 ps
+Port skew (sign-off)          24.3 ps               24.0 ps
+IR drop, VDD and VSS          2.547%, 2.370%        2.547%, 2.370%
+Cells, final                  68,653                68,653
+Frozen base                                         0 added, 0 moved,
+                                                    73 nets rerouted
+Routing                       no violation          61 spacing markers
+DRC, sampled windows          no error              28 errors
+============================  ====================  ====================
 
 2 Outline and pins
 ==================
@@ -102,6 +159,36 @@ East   mac_grant, mac_class             48     M4     49.160 to 120.550   67.596
 The west and east regions start 5 um above the SRAM row and end 5 um below
 the north edge. The clock pins are placed at x = 103.116 um (``core_clk``)
 and 103.212 um (``axi_clk``) in run 14.
+
+2.3 Spare cells
+---------------
+
+Sixty groups of spare cells stand on a 12 x 5 grid over the logic area
+above the SRAM row (block specification, section 8.1), one group in each
+square of about 15 um, none over or beside an SRAM. A group holds a NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, XOR2x1, INVx1, two BUFx2 and an SDFHx1, all LVT,
+with every input tied low through its own TIELOx1 and every output open.
+The instances are named ``spare_cCC_rRR_KIND`` by column and row. ECO 1 used
+33 of them (30 gates, one buffer and two flops, in ten groups near the
+AXI registers and the core reset logic), so the following spares are left for later changes.
+
+=========  =====================  =========  ========
+Kind       Cell                   Placed     Left
+=========  =====================  =========  ========
+NAND2      NAND2x1_ASAP7_75t_L    60         53
+NOR2       NOR2x1_ASAP7_75t_L     60         53
+AOI21      AOI21x1_ASAP7_75t_L    60         52
+OAI21      OAI21x1_ASAP7_75t_L    60         56
+XOR2       XOR2x1_ASAP7_75t_L     60         60
+Inverter   INVx1_ASAP7_75t_L      60         56
+Buffer     BUFx2_ASAP7_75t_L      120        119
+Scan flop  SDFHx1_ASAP7_75t_L     60         58
+=========  =====================  =========  ========
+
+The tie cells stay, one for each group, since the unused spares still
+hang on them. A NOR2 can also be built from an AOI21 and a NAND2 from an
+OAI21 with two inputs joined, and an inverter from any two-input inverting
+gate, which ECO 1 did (run 15 ECO 1 layout).
 
 3 Clocks
 ========

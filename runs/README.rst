@@ -203,6 +203,30 @@ last column give the cause and the fix.
      - 9,963.5
      - 54.41% at the floorplan, 61.1% after the tree
      - layout-run14
+   * - 15
+     - 482a9d0 RTL, frozen outline
+     - base layout with 600 spare cells, final after the timing ECO, extracted; clean clone of 0cf5b36 to routing, then make signoff at 6d7e43e in the same build
+     - 68,653 with fillers left out
+     - +1.1
+     - 0.000
+     - +9.2 SS, +2.6 FF
+     - none
+     - 0
+     - 10,033.8
+     - 54.41% at the floorplan, 61.4% after the tree
+     - layout-run15
+   * - 15
+     - 482a9d0 RTL with the ECO 1 patches
+     - ECO 1 from 33 spares on run 15's base, 73 nets rerouted, extracted
+     - 68,653 with fillers left out
+     - +1.0
+     - 0.000
+     - +7.1 SS, +2.6 FF
+     - none
+     - 28 (deck), 61 routing rules
+     - 10,033.8
+     - as the base
+     - layout-run15
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
@@ -258,4 +282,5 @@ idle-gating       clock gates on the idle units, power at the clock tree
 layout-run12      idle clock gates and prefix adder, routed, sign-off run, ECO trials
 layout-run13      frozen outline, routed, ECO by Vt swaps, recorded sign-off run
 layout-run14      clock-tree trials, one clean make signoff, SIGNOFF PASS
+layout-run15      spare cells, ECO 1 in metal alone, both signed off
 ================  ============================================================

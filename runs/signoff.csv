@@ -1,15 +1,28 @@
 name,figure,value
 bromyard_lbt,bench_nav_grant_cycles,3
 bromyard_lbt,bench_throughput_msps,333.3
-bromyard_lbt,cell_area_um2,9963.49
+bromyard_lbt,cell_area_um2,10033.8
 bromyard_lbt,core_area_um2,22303.7
 bromyard_lbt,die_area_um2,23644.2
 bromyard_lbt,excepted_endpoints,0
 bromyard_lbt,exceptions,2
-bromyard_lbt,hold_slack_ns,0.002108
+bromyard_lbt,hold_slack_ns,0.002552
 bromyard_lbt,period_ns,1
-bromyard_lbt,power_mw,65.8844
-bromyard_lbt,setup_slack_ns,0.00144
+bromyard_lbt,power_mw,65.8822
+bromyard_lbt,setup_slack_ns,0.001078
 bromyard_lbt,synth_cells,59791
 bromyard_lbt,timed_endpoints,40536
-bromyard_lbt,wire_length_um,387694
+bromyard_lbt,wire_length_um,387579
+bromyard_lbt-eco1,bench_nav_grant_cycles,3
+bromyard_lbt-eco1,bench_throughput_msps,333.3
+bromyard_lbt-eco1,cell_area_um2,10033.8
+bromyard_lbt-eco1,core_area_um2,22303.7
+bromyard_lbt-eco1,die_area_um2,23644.2
+bromyard_lbt-eco1,excepted_endpoints,0
+bromyard_lbt-eco1,exceptions,2
+bromyard_lbt-eco1,hold_slack_ns,0.002604
+bromyard_lbt-eco1,period_ns,1
+bromyard_lbt-eco1,setup_slack_ns,0.001029
+bromyard_lbt-eco1,synth_cells,59589
+bromyard_lbt-eco1,timed_endpoints,40544
+bromyard_lbt-eco1,wire_length_um,388655

@@ -8,124 +8,143 @@ receiver, and runs 16 Category-4 backoff engines that grant channels to the
 MAC slot scheduler. It is hardened flat on ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C) with seven SRAMs.
 
-![Final layout of run 14: SRAM row along the south edge, logic above, power grid to M9](doc/images/bromyard_lbt_routed.png)
+![Final layout of release 1.1: SRAM row along the south edge, logic above, power grid to M9](doc/images/bromyard_lbt_routed.png)
 
-The picture is the final layout of run 14 (`runs/layout-run14.rst`),
-drawn by the final finishing stage from its GDS with KLayout: the seven
-SRAMs in one row along the south edge, the standard cells above, signal
-routing on M2 to M7 and the power grid to M9.
+The picture is the final layout of release 1.1, ECO 1 on run 15's base
+layout (`runs/layout-run15.rst`), drawn by the finishing stage from its GDS
+with KLayout: the seven SRAMs in one row along the south edge, the standard
+cells above, signal routing on M2 to M7 and the power grid to M9.
 
 ## Status
 
-**Release 1.0.** The block is **signed off**. Run 14 is one `make signoff JOBS=8
-SIGNOFF_FLAGS=--record` from a clean clone of commit 687ecdc with an
-empty build folder: synthesis to the final GDS, the ECO stage, the whole
-sign-off run and every project check, in 3 h 25 min. Its sign-off run
-(`runs/signoff-run14.txt`, recorded in `runs/signoff.csv`) gave **SIGNOFF
-PASS**, 28 checks passed and none open, and every project check passed.
-The whole design is this one flat block, so its timing is flat timing: no
-other level exists. The pending list (`signoff/pending`) is empty. On the
-same final layout, `signoff run --release` (the release bars, with nothing
-open) gave SIGNOFF PASS, 29 checks passed (`runs/signoff-release.txt`),
-from the checkout of commit 786cc78, whose stage scripts, constraints, RTL
-and sign-off configuration equal those of 687ecdc. Release 1.0 is this
-commit's tree: the RTL, the flow that rebuilds the signed-off layout with
-`make signoff`, and the hand-off views that `make views` builds from it
-(not committed; `doc/integration.rst`, section 7).
+**Release 1.1, not complete.** The base layout with spare cells is **signed off**: SIGNOFF
+PASS with every project check met. **ECO 1 is not signed off**: its
+sign-off run passed every check that judges function, timing and the
+frozen base (equivalence with the patched RTL, the bench on its netlist,
+setup, hold, slew, clock slew, port skew, frozen base layers with no cell
+added or moved), but failed routing and drc on corner-spacing and
+end-of-line spacing between its rerouted nets and their neighbours (61
+router-rule markers, 28 deck errors), which stand in `signoff/pending`.
+Release 1.1 is therefore not complete, and no `signoff run --release` was
+made for it.
 
-The RTL was frozen at commit 16ec400 with the outline of the
-specification (die 188.325 x 125.550 um, core 183.978 x 121.230 um), and
-changed twice since, each with a reason from a report (specification,
-section 12): unit clock gates for idle power, and kept prefix-adder nodes
-for the accumulator setup path. Run 14 built the RTL of commit 482a9d0,
-unchanged since.
+Run 15 built both layouts (`runs/layout-run15.rst`). Its base part is one
+`make signoff JOBS=8 SIGNOFF_FLAGS=--record` from a clean clone of commit
+0cf5b36 with an empty build folder, to the final layout in 4 h 0 min. Its
+first sign-off run failed electrical on five pins at FF (0.3213 ns against
+0.32), which the timing ECO stage had read at SS only. With that stage
+mended, `make signoff` at commit 6d7e43e went on in the same build folder:
+make found every stage up to detailed routing unchanged by its content
+stamps, and redid the timing ECO, final finishing, the base sign-off and
+its checks, then ECO 1 and its sign-off and checks. One `make signoff`
+from a clean checkout of the final commit, in a single pass, has not been
+run yet; that is the open item of this release.
+
+**Base layout with spare cells.** Sixty groups of ten spare cells
+(NAND2, NOR2, AOI21, OAI21, XOR2, INV, two BUFx2, a scan flop and a tie
+cell) stand on a 12 x 5 grid over the logic area (specification, section
+8.1). The base sign-off run (`runs/signoff-run15.txt`) gave **SIGNOFF
+PASS**, 27 checks passed, and every project check passed. Its lock check
+was N/A because the clone lay where the lock is not reachable; `signoff
+lock` passes on the same commit here.
+
+**ECO 1**, metal revision 2, adds STATUS bit 2 (a MAC request or NAV update
+offered while the core is clearing after a reset, W1C) and sets the ID to
+0x4C425402 (`eco/eco1`, patches of the specification, interface, RTL,
+model, cases, design file and bench, applied by make to a copy).
+`flow/eco1.tcl` builds it from 33 spares (30 gates, one buffer, two flops) on the final base database,
+and `flow/eco1_route.tcl` routes only its 73 changed nets with
+every other net held as fixed metal. Its sign-off run (`runs/signoff-run15-eco1.txt`) rerouted
+exactly those 73 nets and gave SIGNOFF FAIL on routing and drc only, with
+power and IR drop run again after a naming fault of the configuration
+(below).
+
+Release 1.0 (commit 8ed95a0, run 14) is rebuilt by `git checkout 8ed95a0`
+and `make signoff JOBS=8` in a clean checkout with an empty build folder.
+One such rebuild on another machine gave SIGNOFF PASS with 29 checks passed
+and every project check met in 3 h 56 min. Its figures equalled run 14's
+at global route (+2.9 ps) and in every project check, but detailed routing
+did not repeat exactly across machines at the same thread count: setup
++2.95 ps against +1.44, hold +1.99 ps against +2.11, clock slew at TT
+36.22 ps against 37.09. A rebuild's routed figures can therefore move by a
+few picoseconds of slack and about 1 ps of clock slew, and a rebuild is
+judged by its own sign-off run, not by equality with the recorded one.
 
 Closed:
 - Specification, interface and design review (`doc/`), with the Python
-  reference model and Murphi models of the NAV record protocol.
-- RTL of every unit, with all seven SRAMs, TAPS = 3.
+  reference model and Murphi models of the NAV record protocol. The review
+  table holds E1 to E6 for the spare cells and ECO 1.
+- RTL of every unit, with all seven SRAMs, TAPS = 3, locked at release 1.0;
+  ECO 1's function is in `eco/eco1`.
 - Self-checking bench, 12 runs; signoff `bench`, `mutants` and `coverage`
-  in CI. The mutants check leaves four survivors, each listed with the
-  reasoning why no run catches it (`tests/cases/README.rst`, section 3).
-- Layout stages to the final GDS. The clock-tree stage gives far flops of
-  a clock leaf a buffer fed from the free branch nearest the clock's mean,
-  and stops a tree whose port registers spread over 30 ps or whose
-  register clock pins exceed 60 ps of slew at TT (read in a TT session on
-  estimated wires), so run 13's clock-slew and port-arrival misses cannot
-  reach routing. Setup is repaired to a 10 ps margin at the tree and global
-  route, and run 14 met setup after extraction (+1.4 ps) before the ECO
-  stage, which made one Vt swap for hold and kept the routing.
-- Hand-off views (`make views`): GDS, abstract, netlist, SPEF, Liberty
-  models at SS and FF and the SDC of each mode standing alone, each read
-  back; on run 14's final database 16 model arcs agree with the block's
-  own timing within 0.64 ps. The integration notes are in
-  `doc/integration.rst`.
+  in CI. ECO 1's patched bench carries two new cases (`discard_set`,
+  `discard_w1c`) after two short base runs, so it keeps twelve runs.
+- Layout stages with spare cells to the final GDS, and ECO 1's stages on
+  it. The clock-tree far-sink groups and the timing ECO's clock-slew
+  buffers share one proc, and the global-route repair runs in two rounds.
+- Hand-off views (`make views`) of ECO 1's layout, read back
+  (on ECO 1's first layout, 16 model arcs agree with the block within 0.76 ps). The integration notes are in `doc/integration.rst`.
 - Project checks for the targets that sign-off does not measure, each seen
-  to fail on a bad input of its own (`make checks-bad`, in CI); all met on
-  run 14.
-- DRC on further windows: the sign-off run's deck covers 50 of the die's
-  247 windows, and four more draws (`--seed` 1 to 4) on run 14's final
-  layout each passed (`runs/layout-run14.rst`, section 4).
+  to fail on a bad input of its own (`make checks-bad`, in CI), the spare
+  count among them.
 
 Open and known weaknesses:
-- The extracted margins are thin: +1.4 ps setup at SS and +2.1 ps hold at
-  FF after the ECO.
-- DRC is judged on sampled windows: five draws of 50 of the die's 247
-  windows (the sign-off run's and four seeds), which may overlap, not the
-  whole die.
-- The timing of every SRAM path, and the power and IR drop of the SRAMs,
-  rest on typical-only SRAM views and are estimates.
-- Two compare points of the RTL equivalence (`u_energy.im_high_square[15]`
-  and `re_high_square[15]`) rest on 20,000 random cycles, not on a proof.
-- Detailed routing takes 2 h 22 min at 12 threads and 27 GB. A detailed
-  route over the routed database has not converged on this block, so the
-  ECO's repairs that need new wiring (`ECO_REROUTE=1`) are off and
-  unproven.
-- The flow repairs hold under the `func` constraints only. Shift hold is
-  repaired there too, since the SI hold checks stay timed with
-  `scan_en` at 0 (about 2,900 of the hold buffers end at SI pins); a
-  repair under the `shift` constraints in the same session stopped on an
-  assertion (`runs/layout-run14.rst`, section 2.4).
-- The ECO's Vt swaps are greedy, one endpoint at a time. The project
-  checks' own scripts (`scripts/port_arrivals.tcl`,
-  `scripts/power_estimate.tcl`) still load the libraries in their own
-  copies of the loop that the flow stages share in `flow/common.tcl`.
-- Synthesis maps to LVT, RVT and SLVT (65% RVT), not the plan's LVT
-  default; an LVT-only trial missed by 78 ps (`runs/vt-mix.rst`).
-- Size: about 68,000 placed cells and 9,668 flops against a plan of about
+- ECO 1's routing: 61 corner-spacing and end-of-line markers (signoff
+  `routing`) and 28 deck errors (`drc`, M2.S.6, M3.S.6, M4.S.2) between its
+  rerouted nets and held wires. The router, with the held nets as special
+  wires, kept the basic spacing but not these rules. Routing the changed
+  nets at twice the spacing did not converge (3,111 router markers after
+  one iteration) and was stopped. Both rows stand in `signoff/pending`.
+- ECO 1's power and IR-drop checks did not run in its recorded sign-off
+  run, because the configuration named the workload run without the
+  `+case_dir` that the patched design file adds; they were run again with
+  the name mended (`runs/layout-run15.rst`, section 6).
+- No `signoff run --release` for release 1.1, since ECO 1 is open.
+- One clean, single-pass `make signoff` of the final commit (above).
+- The extracted margins stay thin: +1.08 ps setup at SS and +2.55 ps hold
+  at FF on the base. The second global-route repair round held +9.3 ps to
+  global route, and detailed routing took it back; the cause was not found.
+- DRC is judged on sampled windows (50 of the die's 247 per run).
+- SRAM timing, power and IR drop rest on typical-only SRAM views and are
+  estimates.
+- The timing ECO's Vt swaps are greedy, and its repairs that need new
+  wiring (`ECO_REROUTE=1`) are off and unproven. ECO 1 routes its own nets
+  alone, so a later metal-only fix has a working method.
+- Synthesis maps to LVT, RVT and SLVT (64% RVT), not the plan's LVT
+  default (`runs/vt-mix.rst`).
+- Size: about 68,700 placed cells and 9,668 flops against a plan of about
   52,000 cells and 7,700 flops.
 
 ## Targets and measured results
 
-Every figure comes from run 14 (`runs/layout-run14.rst`), the one `make
-signoff` from a clean clone of commit 687ecdc; `signoff` means its
-recorded sign-off run (`runs/signoff-run14.txt`). All timing rests on the
-typical-only SRAM views, so it is an estimate.
+The base column comes from run 15's base sign-off and checks, the ECO 1
+column from its ECO 1 sign-off and checks (`runs/layout-run15.rst`). All
+timing rests on the typical-only SRAM views, so it is an estimate.
 
-| Target | Limit | Measured | Source |
-|--------|-------|----------|--------|
-| Setup, SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +1.4 ps, both modes | run 14, signoff |
-| Hold at SS and FF | 8 ps uncertainty | +2.1 ps (FF) | run 14, signoff |
-| Slew, capacitance at SS | 0.32 ns, Liberty | no pin over | run 14, signoff |
-| Clock slew at TT | 60 ps | 37.09 ps at worst, 9,668 clock pins | run 14, signoff |
-| Port-register clock arrivals | within 30 ps of the mean | 20.9 ps at worst | run 14, `check_port_arrivals.py` |
-| NAV update to grant drop | at most 6 cycles | 3 cycles | run 14, signoff bench |
-| Throughput | at least 320 Msps | 333.3 Msps | run 14, signoff bench |
-| Outline | frozen 188.325 x 125.550 um | equal (die 23,644 um2, goal met) | run 14, signoff and `check_floorplan.py` |
-| Routing | signals M2 to M7 over M1 pins, power to M9 | no violation after 7 iterations, 387,694 um | run 14 |
-| Global route overflow | none | none | run 14 |
-| Static IR drop | 3% a rail | 2.547% | run 14, signoff |
-| SLVT share | at most 25% of cells | 8.34% of 68,048 cells | run 14, `check_vt_share.py` |
-| Clock gating | at least 90% of flops | 97.29% of 9,668 | run 14, `check_clock_gating.py` |
-| Scan chains | at most 500 flops, one clock each | 24 chains, at most 405 flops, each shifts without error | run 14, `scan_shift_sim.py` |
-| Control outputs after reset | never unknown | none unknown in 40,317 core_clk cycles (Icarus, four-state) | run 14, `four_state_sim.py` |
-| Idle power, TT | at most 15% of full load | 12.0% (3.072 of 25.516 mW) | run 14, `power_estimate.py` |
-| 4 of 16 channels, TT | at most 70% of full load | 64.5% (16.455 mW) | run 14, `power_estimate.py` |
+| Target | Limit | Base (run 15) | ECO 1 (run 15) |
+|--------|-------|---------------|----------------|
+| Setup, SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +1.08 ps, both modes | +1.03 ps, both modes |
+| Hold at SS and FF | 8 ps uncertainty | +2.55 ps (FF) | +2.60 ps (FF) |
+| Slew, capacitance | 0.32 ns, Liberty | no pin over | no pin over |
+| Clock slew at TT | 60 ps | 34.93 ps | 34.95 ps |
+| Port-register clock arrivals | within 30 ps of the mean | 24.3 ps | 24.0 ps |
+| NAV update to grant drop | at most 6 cycles | 3 cycles | 3 cycles, patched bench |
+| Throughput | at least 320 Msps | 333.3 Msps | 333.3 Msps |
+| Outline | frozen 188.325 x 125.550 um | equal (die 23,644 um2) | equal, frozen base |
+| Routing | signals M2 to M7, power to M9 | no violation, 387,578 um | 73 nets rerouted, 61 spacing markers (open) |
+| Static IR drop | 3% a rail | 2.547% | 2.547% (run again, see Open) |
+| SLVT share | at most 25% of cells | 8.26% of 68,653 | 8.26% of 68,653 |
+| Clock gating | at least 90% of flops | 97.29% of 9,668 | 97.28% of 9,670 |
+| Scan chains | at most 500 flops, one clock each | 24 shift, at most 405 | 24 shift, at most 406, both ECO flops stitched |
+| Control outputs after reset | never unknown | none unknown | none unknown (patched RTL) |
+| Idle power, TT | at most 15% of full load | 12.0% (3.072 of 25.506 mW) | 12.1% (3.074 of 25.507 mW) |
+| 4 of 16 channels, TT | at most 70% of full load | 64.5% (16.455 mW) | 64.5% (16.457 mW) |
+| Spare cells | a whole group in each of 60 squares | 60 of 60 | 60 of 60, 33 used |
+| ECO 1 frozen base | no cell added or moved | | 0 added, 0 moved, 0 resized, base layers equal |
 
-The power figures are standard-cell power at TT from the final netlist and
-the bench's activity. The SRAMs add about 12.5 mW on the specification's
-assumption (1.5 mW for each 1R1W macro, 2.0 mW for each 256x64), an
-estimate.
+The power figures are standard-cell power at TT from the netlist and the
+bench's activity. The SRAMs add about 12.5 mW on the specification's
+assumption, an estimate.
 
 ## Repository
 
