@@ -10,8 +10,8 @@ MAC slot scheduler. It is hardened flat on ASAP7 at 1.0 GHz (SS, 0.63 V,
 
 ![Final layout of release 1.1: SRAM row along the south edge, logic above, power grid to M9](doc/images/bromyard_lbt_routed.png)
 
-The picture is the final layout of release 1.1, ECO 1 on run 15's base
-layout (`runs/layout-run15.rst`), drawn by the finishing stage from its GDS
+The picture is ECO 1's layout on run 15's base layout (not signed off,
+see below) (`runs/layout-run15.rst`), drawn by the finishing stage from its GDS
 with KLayout: the seven SRAMs in one row along the south edge, the standard
 cells above, signal routing on M2 to M7 and the power grid to M9.
 
@@ -36,9 +36,10 @@ first sign-off run failed electrical on five pins at FF (0.3213 ns against
 mended, `make signoff` at commit 6d7e43e went on in the same build folder:
 make found every stage up to detailed routing unchanged by its content
 stamps, and redid the timing ECO, final finishing, the base sign-off and
-its checks, then ECO 1 and its sign-off and checks. One `make signoff`
-from a clean checkout of the final commit, in a single pass, has not been
-run yet; that is the open item of this release.
+its checks, then ECO 1 and its sign-off. That make was stopped for a
+second ECO route try, and ECO 1's project checks were run by their make
+targets on the recorded ECO 1 layout. One `make signoff` from a clean
+checkout of the final commit, in a single pass, has not been run yet.
 
 **Base layout with spare cells.** Sixty groups of ten spare cells
 (NAND2, NOR2, AOI21, OAI21, XOR2, INV, two BUFx2, a scan flop and a tie
