@@ -118,9 +118,13 @@ Open and known weaknesses:
 
 ## Targets and measured results
 
-The base column comes from run 15's base sign-off and checks, the ECO 1
-column from its ECO 1 sign-off and checks (`runs/layout-run15.rst`). All
-timing rests on the typical-only SRAM views, so it is an estimate.
+The base column comes from run 15's base sign-off and project checks, run
+by `make signoff` at commit 6d7e43e on the layout built from 0cf5b36 with
+the timing ECO of 6d7e43e. The ECO 1 column comes from its sign-off run at
+6d7e43e, and from its power and IR-drop checks and project checks run
+again on the same layout at f6ac081 (`runs/layout-run15.rst`). Routing and
+drc of ECO 1 are open; every other row of both columns is met. All timing
+rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Base (run 15) | ECO 1 (run 15) |
 |--------|-------|---------------|----------------|
