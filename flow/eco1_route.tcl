@@ -4,15 +4,33 @@
 
 # A detailed route over the whole routed database does not converge on this
 # block, so every net that the change left alone is held as fixed metal and
-# only the changed nets are routed. The step runs in two sessions
-# (ROUTE_STEP access, then route): the router keeps its own copy of the
-# design from pin access on and would not see nets made special later, and
-# pin access itself stops once signal nets are special.
+# only the changed nets are routed. The router keeps its own copy of the
+# design from pin access on, and pin access stops once signal nets are
+# special, so the work is split into sessions, each a ROUTE_STEP:
+#
+#   access   pin access of the changed nets, on the edited database
+#   route    one round (ROUTE_ROUND 1, 2, ...): the other nets held as
+#            special wires, the nets of the round routed, the held nets
+#            restored
+#   check    the router's rule check over the changed nets' area, with
+#            every net an ordinary wire again
+#   finish   the last checks, the database, extraction and timing
+#
+# The router keeps the basic spacing to a held wire, but not the corner and
+# end-of-line spacing whose corner or line end lies on the held wire (run
+# 15: 61 such markers). Each later round routes again the changed nets that
+# the last check named, with an obstruction over each marker found so far.
+# At a pin-access pad, which no round can move, the pad's track is blocked
+# on both sides instead, so that the net leaves the pad by a stacked via;
+# where the markers stay even so, the held nets beside that pad are
+# released and routed with it. The rounds stop when no marker lies between
+# a changed or released net and another net.
 
 source flow/common.tcl
 set eco_build build/eco1
 set stage_dir $eco_build/route
 set step $::env(ROUTE_STEP)
+set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 0}]
 
 proc changed_nets {block} {
   set nets [dict create]
@@ -34,6 +52,77 @@ proc changed_nets {block} {
   return $nets
 }
 
+# Held nets that a round released to be routed again, as the last resort at
+# a pin-access pad
+proc released_nets {block} {
+  set nets [dict create]
+  set file $::stage_dir/released.txt
+  if {[file exists $file]} {
+    set source [open $file]
+    foreach name [split [string trim [read $source]] "\n"] {
+      if {$name eq ""} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "released net $name is not in the database"
+      }
+      dict set nets $name $net
+    }
+    close $source
+  }
+  return $nets
+}
+
+# Markers of a report written by the detailed router or its check: a list
+# of {type layer {x0 y0 x1 y1} nets}, coordinates in um
+proc read_markers {file} {
+  set markers {}
+  set source [open $file]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      lappend markers [list $type {} {} {}]
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources] && [llength $markers]} {
+      set nets [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]
+      lset markers end 3 $nets
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer] && [llength $markers]} {
+      lset markers end 1 $layer
+      lset markers end 2 [list $x0 $y0 $x1 $y1]
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*(comment|cell|srcs|bbox)} $line]} {
+      error "$file: line not understood: $line"
+    }
+  }
+  close $source
+  foreach marker $markers {
+    if {[lindex $marker 1] eq ""} {
+      error "$file: a marker without a box: $marker"
+    }
+  }
+  return $markers
+}
+
+# Names of the changed nets among a marker's nets
+proc ours {nets changed} {
+  return [lmap net $nets {expr {[dict exists $changed $net] ? $net : [continue]}}]
+}
+
+# Markers of the rounds so far, a line each in markers.txt:
+# "round kind layer x0 y0 x1 y1 changed nets | other nets", where kind is
+# wire (the marker's box) or pad (the pad's box)
+proc read_marker_log {} {
+  set entries {}
+  set file $::stage_dir/markers.txt
+  if {[file exists $file]} {
+    set source [open $file]
+    foreach line [split [string trim [read $source]] "\n"] {
+      if {$line ne ""} {
+        lappend entries $line
+      }
+    }
+    close $source
+  }
+  return $entries
+}
+
 # ============================================================================
 # Pin access
 # ============================================================================
@@ -49,131 +138,358 @@ if {$step eq "access"} {
     $net clearGuides
   }
   pin_access
+  file delete -force $stage_dir/markers.txt $stage_dir/released.txt
   write_db $stage_dir/access.odb
   exit
 }
 
 # ============================================================================
-# Held nets
+# Check: the router's rule check with every net an ordinary wire
 # ============================================================================
 
+if {$step eq "check"} {
+  read_db $stage_dir/round$round.odb
+  set block [ord::get_db_block]
+  set changed [dict merge [changed_nets $block] [released_nets $block]]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # The box holds every changed net's wire with a margin of 2 um, so that
+  # no changed net meets its edge.
+  set box {}
+  set path    [odb::new_dbWirePath]
+  set segment [odb::new_dbWirePathShape]
+  set paths   [odb::new_dbWirePathItr]
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $segment]} {
+        set shape [odb::dbWirePathShape_shape_get $segment]
+        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {$box eq {}} {
+          set box $rect
+        } else {
+          set box [list [expr {min([lindex $box 0], [lindex $rect 0])}] [expr {min([lindex $box 1], [lindex $rect 1])}] \
+                        [expr {max([lindex $box 2], [lindex $rect 2])}] [expr {max([lindex $box 3], [lindex $rect 3])}]]
+        }
+      }
+    }
+  }
+  if {$box eq {}} {
+    error "no changed net has a wire"
+  }
+  set margin [expr {2 * $dbu}]
+  lassign $box x0 y0 x1 y1
+  set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  set file $stage_dir/check$round.rpt
+  file delete -force $file
+  drt::check_drc -box $box -output_file $file -marker_name eco1_check
+  if {![file exists $file]} {
+    error "the rule check wrote no report"
+  }
+  set markers [read_markers $file]
+  set counted [[$block findMarkerCategory eco1_check] getMarkerCount]
+  if {[llength $markers] != $counted} {
+    error "$file holds [llength $markers] markers, the check counted $counted"
+  }
+
+  # Pads of the changed nets' pin accesses (the M2 shapes of their VIA12s),
+  # which no later round can move
+  set pads {}
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $segment]} {
+        set shape [odb::dbWirePathShape_shape_get $segment]
+        if {![$shape isVia] || [set via [$shape getTechVia]] eq "NULL" || [$via getName] ne "VIA12"} continue
+        lassign [$shape getViaXY] x y
+        foreach via_box [$via getBoxes] {
+          if {[[$via_box getTechLayer] getName] ne "M2"} continue
+          lappend pads [list $name [expr {double($x + [$via_box xMin]) / $dbu}] [expr {double($y + [$via_box yMin]) / $dbu}] \
+                                   [expr {double($x + [$via_box xMax]) / $dbu}] [expr {double($y + [$via_box yMax]) / $dbu}]]
+        }
+      }
+    }
+  }
+
+  set log [open $stage_dir/markers.txt a]
+  set report [open $stage_dir/check$round.txt w]
+  puts $report "round $round: check box [lmap v $box {expr {double($v) / $dbu}}] um, markers [llength $markers]"
+  # A marker counts when it names a changed net and another net, or no net
+  # at all. A marker on one net alone is the check's own cut: the check
+  # works in tiles, and a wire cut at a tile's edge shows a line end there
+  # (such markers run along the tile edges on held nets too), while the
+  # router has checked each changed net's own shapes.
+  set found 0
+  foreach marker $markers {
+    lassign $marker type layer rect nets
+    set nets [lsort -unique $nets]
+    set names [ours $nets $changed]
+    if {([llength $names] && [llength $nets] > 1) || ![llength $nets]} {
+      incr found
+      set kind wire
+      set where $rect
+      if {$layer eq "M2"} {
+        lassign $rect x0 y0 x1 y1
+        foreach pad $pads {
+          lassign $pad name px0 py0 px1 py1
+          if {$name in $names && $px0 - 0.025 <= $x1 && $x0 <= $px1 + 0.025 &&
+              $py0 - 0.025 <= $y1 && $y0 <= $py1 + 0.025} {
+            set kind pad
+            set where [list $px0 $py0 $px1 $py1]
+            break
+          }
+        }
+      }
+      set others [lmap net $nets {expr {$net in $names ? [continue] : $net}}]
+      puts $log "$round $kind $layer $where $names | $others"
+      puts $report "between a changed net and another: $type/$layer at $rect: $nets"
+    } elseif {[llength $names]} {
+      puts $report "on a changed net alone: $type/$layer at $rect: $nets"
+    } else {
+      puts $report "on held nets: $type/$layer at $rect: $nets"
+    }
+  }
+  puts $report "markers between a changed net and another net, or on no net: $found"
+  close $report
+  close $log
+  exit
+}
+
+# ============================================================================
+# Route: one round
+# ============================================================================
+
+if {$step eq "route"} {
+  read_libraries {ss ff}
+  read_db [expr {$round == 1 ? "$stage_dir/access.odb" : "$stage_dir/round[expr {$round - 1}].odb"}]
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::clock_tree_built 1
+  read_constraints constraints/bromyard_lbt_func.sdc
+  set changed [dict merge [changed_nets $block] [released_nets $block]]
+
+  # Round 1 routes every changed net; a later round the changed nets named
+  # by the markers of the rounds before it that are still open, with an
+  # obstruction over every marker found so far.
+  set to_route [dict create]
+  set obstructions {}
+  if {$round == 1} {
+    set to_route $changed
+  } else {
+    # A pad that markers name again after its track was blocked cannot be
+    # mended by the changed net alone, so every held net of its markers is
+    # released and routed again with it.
+    set pad_rounds [dict create]
+    set pad_nets [dict create]
+    foreach entry [read_marker_log] {
+      lassign [split $entry |] head others
+      set names [lassign $head found kind layer x0 y0 x1 y1]
+      if {$kind ne "pad"} continue
+      set key [list $layer $x0 $y0 $x1 $y1]
+      dict lappend pad_rounds $key $found
+      foreach name $others {
+        dict lappend pad_nets $key $name
+      }
+    }
+    set released [released_nets $block]
+    dict for {key rounds} $pad_rounds {
+      if {[lindex $rounds end] == $round - 1 && [lindex $rounds 0] < $round - 1} {
+        foreach name [lsort -unique [dict get $pad_nets $key]] {
+          set net [$block findNet $name]
+          if {$net eq "NULL" || [$net isSpecial]} {
+            error "pad $key: net $name cannot be released"
+          }
+          dict set released $name $net
+          dict set changed $name $net
+          dict set to_route $name $net
+        }
+      }
+    }
+    set file [open $stage_dir/released.txt w]
+    puts $file [join [lsort [dict keys $released]] "\n"]
+    close $file
+
+    foreach entry [read_marker_log] {
+      lassign [split $entry |] head others
+      set names [lassign $head found kind layer x0 y0 x1 y1]
+      if {$kind eq "pad" && [llength [dict get $pad_rounds [list $layer $x0 $y0 $x1 $y1]]] > 1} {
+        set kind released
+      }
+      set layer_db [$tech findLayer $layer]
+      if {$layer_db eq "NULL"} {
+        error "marker on unknown layer $layer"
+      }
+
+      # A marker at a pin-access pad cannot be routed away from, since the
+      # pad stays. Blocking the pad's track on both sides makes the router
+      # leave the pad by a stacked via, as the base layout does at such pins.
+      if {$kind eq "pad"} {
+        set gap 0.032
+        set length 0.06
+        set boxes [list [list [expr {$x0 - $gap - $length}] $y0 [expr {$x0 - $gap}] $y1] \
+                        [list [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $length}] $y1]]
+      } elseif {$kind eq "wire"} {
+        set boxes [list [list $x0 $y0 $x1 $y1]]
+      } elseif {$kind eq "released"} {
+        set boxes {}
+      } else {
+        error "marker of unknown kind $kind"
+      }
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        lappend obstructions [odb::dbObstruction_create $block $layer_db \
+          [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]]
+      }
+      if {$found == $round - 1} {
+        foreach name $names {
+          dict set to_route $name [dict get $changed $name]
+        }
+      }
+    }
+    if {![dict size $to_route]} {
+      error "round $round: the last check named no changed net"
+    }
+  }
+  dict for {name net} $to_route {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+
+  # Every other routed net becomes special with a copy of its shapes as
+  # special wires, which both routers take as fixed metal. Its own wire is
+  # detached and attached again afterwards, never re-encoded, and its guides
+  # are kept aside, since the detailed router stops on the guides of a
+  # special net (DRT-0218).
+  set held {}
+  set path    [odb::new_dbWirePath]
+  set segment [odb::new_dbWirePathShape]
+  set paths   [odb::new_dbWirePathItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $to_route [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $segment]} {
+        set shape [odb::dbWirePathShape_shape_get $segment]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $special_wire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $special_wire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $special_wire $guides]
+  }
+
+  set report [open $stage_dir/round$round.rpt w]
+  fconfigure $report -buffering line
+  puts $report "round $round: nets routed [dict size $to_route], held nets [llength $held],\
+    obstructions [llength $obstructions]"
+  puts $report "nets routed: [lsort [dict keys $to_route]]"
+
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -verbose
+  detailed_route -output_drc $stage_dir/route_drc$round.rpt -no_pin_access -droute_end_iter 20 -verbose 1
+
+  # The router's markers are listed. Those against an obstruction vanish
+  # with it, so the check step, with every net an ordinary wire again,
+  # decides whether another round is needed.
+  set markers [read_markers $stage_dir/route_drc$round.rpt]
+  if {[llength $markers] != [detailed_route_num_drvs]} {
+    error "route_drc$round.rpt holds [llength $markers] markers, the router counted [detailed_route_num_drvs]"
+  }
+  set violations 0
+  foreach marker $markers {
+    lassign $marker type layer rect nets
+    set names [ours $nets $changed]
+    if {[llength $names] || ![llength $nets]} {
+      incr violations
+    }
+    puts $report "router marker: $type/$layer on [expr {[llength $nets] ? $nets : {no net}}][expr {[llength $names] ? {, a changed net} : {}}]"
+  }
+  puts $report "router markers [llength $markers], on changed nets or on no net $violations"
+
+  # Held nets restored, obstructions removed
+  foreach entry $held {
+    lassign $entry net wire special_wire guides
+    odb::dbSWire_destroy $special_wire
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper connected
+      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $connected
+    }
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  close $report
+  write_db $stage_dir/round$round.odb
+  exit
+}
+
+# ============================================================================
+# Finish: checks, database, extraction and timing
+# ============================================================================
+
+if {$step ne "finish"} {
+  error "unknown ROUTE_STEP $step"
+}
 read_libraries {ss ff}
-read_db $stage_dir/access.odb
+read_db $stage_dir/round$round.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/bromyard_lbt_func.sdc
 set changed [changed_nets $block]
 
-# Every other routed net becomes special with a copy of its shapes as
-# special wires, which both routers take as fixed metal. Its own wire is
-# detached and attached again afterwards, never re-encoded, and its guides
-# are kept aside, since the detailed router stops on the guides of a
-# special net (DRT-0218).
-set held {}
-set path    [odb::new_dbWirePath]
-set segment [odb::new_dbWirePathShape]
-set paths   [odb::new_dbWirePathItr]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-
-  set special_wire [odb::dbSWire_create $net ROUTED]
-  odb::dbWirePathItr_begin $paths $wire
-  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
-    while {[odb::dbWirePathItr_getNextShape $paths $segment]} {
-      set shape [odb::dbWirePathShape_shape_get $segment]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $special_wire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $special_wire [$shape getTechLayer] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-  $wire detach
-  $net setSpecial
-  lappend held [list $net $wire $special_wire $guides]
+# The last check must have found no marker on a changed net
+set last [lindex [split [string trim [read [set source [open $stage_dir/check$round.txt]]]] "\n"] end]
+close $source
+if {![regexp {^markers between a changed net and another net, or on no net: (\d+)$} $last -> found]} {
+  error "check$round.txt does not end in its count of markers"
+}
+if {$found > 0} {
+  error "round $round left $found markers on changed nets"
 }
 
 set report [open $stage_dir/eco1_route.rpt w]
 fconfigure $report -buffering line
-puts $report "changed nets [dict size $changed], held nets [llength $held]"
-
-# ============================================================================
-# Routing of the changed nets
-# ============================================================================
-
-source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -verbose
-detailed_route -output_drc $stage_dir/route_drc.rpt -no_pin_access -droute_end_iter 20 -verbose 1
-
-# The router also counts markers between held wires, which it cannot move.
-# Only markers on a changed net stop the stage; the others are listed, and
-# the sign-off deck judges the layout as a whole.
-proc marker_nets {file} {
-  set markers {}
-  set source [open $file]
-  foreach line [split [read $source] "\n"] {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      lappend markers [list $type {}]
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources] && [llength $markers]} {
-      set nets [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]
-      lset markers end 1 $nets
-    }
-  }
-  close $source
-  return $markers
+puts $report "changed nets [dict size $changed], rounds $round, markers found and mended [llength [read_marker_log]]"
+foreach entry [read_marker_log] {
+  puts $report "marker of round [lindex $entry 0]: [lrange $entry 1 end]"
 }
-set markers [marker_nets $stage_dir/route_drc.rpt]
-if {[llength $markers] != [detailed_route_num_drvs]} {
-  error "route_drc.rpt holds [llength $markers] markers, the router counted [detailed_route_num_drvs]"
-}
+set released [released_nets $block]
+puts $report "held nets released at pin-access pads [dict size $released]: [lsort [dict keys $released]]"
+
 set violations 0
-foreach marker $markers {
-  lassign $marker type nets
-  set ours [llength [lmap net $nets {expr {[dict exists $changed $net] ? $net : [continue]}}]]
-  if {$ours || ![llength $nets]} {
-    incr violations
-  }
-  puts $report "marker: $type on [expr {[llength $nets] ? $nets : {no net}}][expr {$ours ? {, a changed net} : {}}]"
-}
-puts $report "detailed route markers [llength $markers], on changed nets or on no net $violations"
-
-# ============================================================================
-# Held nets restored
-# ============================================================================
-
-foreach entry $held {
-  lassign $entry net wire special_wire guides
-  odb::dbSWire_destroy $special_wire
-  $net clearSpecial
-  $wire attach $net
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested jumper connected
-    set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $copy setIsJumper $jumper
-    $copy setIsConnectedToTerm $connected
-  }
-}
-
-# ============================================================================
-# Checks and database
-# ============================================================================
-
 set antenna_nets 0
 dict for {name net} $changed {
   if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
@@ -190,10 +506,6 @@ if {$violations > 0 || $antenna_nets > 0} {
   error "the routing of the changed nets is not clean, see $stage_dir/eco1_route.rpt"
 }
 write_db $stage_dir/bromyard_lbt.odb
-
-# ============================================================================
-# Extraction and timing
-# ============================================================================
 
 # The sign-off resistances, as in the routing and timing ECO stages
 foreach {layer ohms} {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401
