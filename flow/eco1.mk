@@ -68,27 +68,30 @@ $(ECO1_BUILD)/edit/bromyard_lbt.odb: $(ECO1_BUILD)/edit/inputs.sha256 $(FLOW_BUI
 	rm -f $@
 	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/eco1.log flow/eco1.tcl
 
-# Only the nets that the change touched are routed again: pin access, then
-# rounds of routing and checking until no rule marker lies between a
-# changed net and another net, then the last checks and extraction.
+# Only the nets that the change touched are routed again: pin access, the
+# first route, then rounds until the rule check finds no marker between a
+# changed net and another net. A round after a check that found corner
+# spacing extends line ends (patch); other markers take a route round.
 ECO1_ROUTE_ROUNDS ?= 8
 ECO1_ROUTE = $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 $(ECO1_BUILD)/route/bromyard_lbt.odb: $(ECO1_BUILD)/route/inputs.sha256 $(ECO1_BUILD)/edit/bromyard_lbt.odb
-	rm -f $@ $(@D)/round*.odb $(@D)/check*.txt $(@D)/markers.txt $(@D)/released.txt
+	rm -f $@ $(@D)/round*.odb $(@D)/round*.rpt $(@D)/check*.txt $(@D)/check*.rpt $(@D)/route_drc*.rpt \
+	  $(@D)/markers.txt $(@D)/released.txt
 	ROUTE_STEP=access $(ECO1_ROUTE) -log $(@D)/eco1_access.log flow/eco1_route.tcl
-	round=1; while :; do \
-	  ROUTE_STEP=route ROUTE_ROUND=$$round $(ECO1_ROUTE) -log $(@D)/eco1_round$$round.log flow/eco1_route.tcl || exit 1; \
+	round=1; step=route; while :; do \
+	  ROUTE_STEP=$$step ROUTE_ROUND=$$round $(ECO1_ROUTE) -log $(@D)/eco1_$$step$$round.log flow/eco1_route.tcl || exit 1; \
 	  ROUTE_STEP=check ROUTE_ROUND=$$round $(ECO1_ROUTE) -log $(@D)/eco1_check$$round.log flow/eco1_route.tcl || exit 1; \
 	  found=$$(sed -n 's/^markers between a changed net and another net, or on no net: //p' $(@D)/check$$round.txt); \
 	  case "$$found" in \
 	    0) break ;; \
-	    [1-9]*) echo "ECO 1 route round $$round: $$found markers" ;; \
+	    [1-9]*) echo "ECO 1 route round $$round ($$step): $$found markers" ;; \
 	    *) echo "ECO 1 route round $$round: check$$round.txt has no count of markers"; exit 1 ;; \
 	  esac; \
 	  if [ $$round -ge $(ECO1_ROUTE_ROUNDS) ]; then \
 	    echo "ECO 1 route: markers left after $$round rounds, see $(@D)/check$$round.txt"; exit 1; \
 	  fi; \
+	  if grep -q "^$$round corner " $(@D)/markers.txt; then step=patch; else step=route; fi; \
 	  round=$$((round + 1)); \
 	done; \
 	ROUTE_STEP=finish ROUTE_ROUND=$$round $(ECO1_ROUTE) -log $(@D)/eco1_route.log flow/eco1_route.tcl

@@ -9,22 +9,23 @@
 # special, so the work is split into sessions, each a ROUTE_STEP:
 #
 #   access   pin access of the changed nets, on the edited database
-#   route    one round (ROUTE_ROUND 1, 2, ...): the other nets held as
-#            special wires, the nets of the round routed, the held nets
-#            restored
+#   route    a round (ROUTE_ROUND 1, 2, ...) that routes nets: the other
+#            nets held as special wires, then restored
+#   patch    a round that extends line ends of changed nets
 #   check    the router's rule check over the changed nets' area, with
 #            every net an ordinary wire again
 #   finish   the last checks, the database, extraction and timing
 #
 # The router keeps the basic spacing to a held wire, but not the corner and
 # end-of-line spacing whose corner or line end lies on the held wire (run
-# 15: 61 such markers). Each later round routes again the changed nets that
-# the last check named, with an obstruction over each marker found so far.
-# At a pin-access pad, which no round can move, the pad's track is blocked
-# on both sides instead, so that the net leaves the pad by a stacked via;
-# where the markers stay even so, the held nets beside that pad are
-# released and routed with it. The rounds stop when no marker lies between
-# a changed or released net and another net.
+# 15: 61 such markers). A check that finds corner spacing is followed by a
+# patch round. A check with other markers alone is followed by a route
+# round, which routes again the changed nets that the check named, with an
+# obstruction over each marker found so far. At a pin-access pad, which no
+# round can move, the pad's track is blocked on both sides instead, and
+# where markers stay even so, the held nets beside that pad are released
+# and routed with it. The rounds stop when no marker lies between a changed
+# or released net and another net.
 
 source flow/common.tcl
 set eco_build build/eco1
@@ -230,9 +231,9 @@ if {$step eq "check"} {
     set names [ours $nets $changed]
     if {([llength $names] && [llength $nets] > 1) || ![llength $nets]} {
       incr found
-      set kind wire
+      set kind [expr {$type eq "Corner Spacing" ? "corner" : "wire"}]
       set where $rect
-      if {$layer eq "M2"} {
+      if {$layer eq "M2" && $kind ne "corner"} {
         lassign $rect x0 y0 x1 y1
         foreach pad $pads {
           lassign $pad name px0 py0 px1 py1
@@ -256,6 +257,136 @@ if {$step eq "check"} {
   puts $report "markers between a changed net and another net, or on no net: $found"
   close $report
   close $log
+  exit
+}
+
+# ============================================================================
+# Patch: corner spacing mended by extending line ends
+# ============================================================================
+
+# A corner-spacing marker lies between two line ends on neighbouring tracks
+# that are staggered by less than the corner spacing. The changed net's end
+# is extended along its track past the other end by 10 nm, so that the two
+# wires run side by side at the ordinary spacing. Markers of other kinds
+# are left to a route round.
+if {$step eq "patch"} {
+  read_db $stage_dir/round[expr {$round - 1}].odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed [dict merge [changed_nets $block] [released_nets $block]]
+  set path    [odb::new_dbWirePath]
+  set segment [odb::new_dbWirePathShape]
+  set paths   [odb::new_dbWirePathItr]
+
+  # Shapes of a net on a layer, wires and via enclosures, in dbu
+  proc layer_shapes {net layer_name} {
+    set shapes {}
+    odb::dbWirePathItr_begin $::paths [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $::paths $::path]} {
+      while {[odb::dbWirePathItr_getNextShape $::paths $::segment]} {
+        set shape [odb::dbWirePathShape_shape_get $::segment]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} continue
+          lassign [$shape getViaXY] x y
+          foreach via_box [$via getBoxes] {
+            if {[[$via_box getTechLayer] getName] eq $layer_name} {
+              lappend shapes [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                                   [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
+          }
+        } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
+          lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    return $shapes
+  }
+
+  set report [open $stage_dir/round$round.rpt w]
+  set encoder [odb::new_dbWireEncoder]
+  set patched 0
+  set skipped 0
+  foreach entry [read_marker_log] {
+    lassign [split $entry |] head others
+    set names [lassign $head found kind layer x0 y0 x1 y1]
+    if {$found != $round - 1 || $kind ne "corner"} continue
+    set net [dict get $changed [lindex $names 0]]
+    set other [expr {[llength $others] ? [$block findNet [lindex $others 0]] : [dict get $changed [lindex $names end]]}]
+    set layer_db [$tech findLayer $layer]
+    set width [$layer_db getWidth]
+    set margin [expr {round(0.010 * $dbu)}]
+    set touch [expr {round(0.002 * $dbu)}]
+    set reach [expr {round(0.100 * $dbu)}]
+
+    # Along and across the layer's tracks, in dbu
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    if {[$layer_db getDirection] eq "HORIZONTAL"} {
+      set along {0 2}
+      set across {1 3}
+    } else {
+      set along {1 3}
+      set across {0 2}
+    }
+    lassign [lmap i $along {lindex $box $i}] a0 a1
+    lassign [lmap i $across {lindex $box $i}] c0 c1
+
+    # The ends on the tracks each side of the gap
+    set ends {}
+    foreach item [list $net $other] {
+      set low {}
+      set high {}
+      set center {}
+      foreach shape [layer_shapes $item $layer] {
+        lassign [lmap i $along {lindex $shape $i}] s0 s1
+        lassign [lmap i $across {lindex $shape $i}] t0 t1
+        if {abs($t1 - $c0) > $touch && abs($t0 - $c1) > $touch} continue
+        if {$s1 < $a0 - $reach || $s0 > $a1 + $reach} continue
+        set low  [expr {$low eq {} ? $s0 : min($low, $s0)}]
+        set high [expr {$high eq {} ? $s1 : max($high, $s1)}]
+        set center [expr {($t0 + $t1) / 2}]
+      }
+      lappend ends [list $low $high $center]
+    }
+    lassign $ends own neighbour
+    lassign $own low high center
+    lassign $neighbour other_low other_high
+    if {$low eq {} || $other_low eq {}} {
+      puts $report "not patched: [lindex $names 0] at $layer $x0 $y0 $x1 $y1, a line end was not found"
+      incr skipped
+      continue
+    }
+
+    # Extend towards the other end and past it
+    if {$low >= $other_high - $touch} {
+      set from [expr {$low + $width / 2}]
+      set to   [expr {$other_high - $margin + $width / 2}]
+    } elseif {$high <= $other_low + $touch} {
+      set from [expr {$high - $width / 2}]
+      set to   [expr {$other_low + $margin - $width / 2}]
+    } else {
+      puts $report "not patched: [lindex $names 0] at $layer $x0 $y0 $x1 $y1, the ends overlap"
+      incr skipped
+      continue
+    }
+    odb::dbWireEncoder_append $encoder [$net getWire]
+    odb::dbWireEncoder_newPath $encoder $layer_db ROUTED
+    if {$along eq {0 2}} {
+      odb::dbWireEncoder_addPoint $encoder $from $center
+      odb::dbWireEncoder_addPoint $encoder $to $center
+    } else {
+      odb::dbWireEncoder_addPoint $encoder $center $from
+      odb::dbWireEncoder_addPoint $encoder $center $to
+    }
+    odb::dbWireEncoder_end $encoder
+    puts $report "patched: [$net getName] on $layer from [expr {double($from) / $dbu}] to [expr {double($to) / $dbu}]\
+      at [expr {double($center) / $dbu}], beside [$other getName]"
+    incr patched
+  }
+  puts $report "line ends extended $patched, not patched $skipped"
+  close $report
+  write_db $stage_dir/round$round.odb
   exit
 }
 
@@ -333,7 +464,7 @@ if {$step eq "route"} {
         set length 0.06
         set boxes [list [list [expr {$x0 - $gap - $length}] $y0 [expr {$x0 - $gap}] $y1] \
                         [list [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $length}] $y1]]
-      } elseif {$kind eq "wire"} {
+      } elseif {$kind in {wire corner}} {
         set boxes [list [list $x0 $y0 $x1 $y1]]
       } elseif {$kind eq "released"} {
         set boxes {}
