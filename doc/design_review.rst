@@ -222,15 +222,20 @@ runs are those of the patched bench in ``eco/eco1``.
        full reroute moves slack by more than the margins.
      - high
      - Only the ECO's nets are rerouted, and every other net keeps its
-       wiring.
-     - run 15, ECO 1 (nets_rerouted, base_layers and drc)
+       wiring. The router misses corner and end-of-line spacing against a
+       held wire, so the route stage checks the changed nets' area with the
+       router's rule check and mends each marker by a patch (a line end
+       extended) or a further route round of the nets it names.
+     - run 15, ECO 1 (nets_rerouted, base_layers; routing and drc failed
+       on 61 markers); run 16, ECO 1 routed in rounds (nets_rerouted,
+       base_layers, routing and drc)
    * - E5
      - An ECO flop stitched between flops of another clock leaf misses
        shift hold by about 30 ps.
      - high
      - Each ECO flop joins its chain between two flops of its own leaf,
        with spare buffers for hold on its two links.
-     - run 15, ECO 1 scan shift simulation and shift-mode hold
+     - runs 15 and 16, ECO 1 scan shift simulation and shift-mode hold
    * - E6
      - A set window taken from the clearing flag misses R0 + 258, and one
        taken as out of reset and not ready sets the bit at L and L + 1.
@@ -246,3 +251,11 @@ Run 14, one ``make signoff`` from a clean checkout of commit 687ecdc,
 gave SIGNOFF PASS with every project check met, so every case above that
 names a bench run or the sign-off run is covered on the signed-off layout
 (run record layout-run14).
+
+For section 2, run 15's base layout gave SIGNOFF PASS with every project
+check met, and ECO 1 on it, routed in rounds by run 16, gave SIGNOFF PASS
+with every project check met on its own configuration, with no cell added
+or moved and only its 73 changed nets rerouted, so E1 to E6 are covered on
+signed-off layouts (run records layout-run15 and layout-run16). The two
+layouts come from separate make runs, not from one ``make signoff`` of a
+clean checkout.

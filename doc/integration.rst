@@ -12,41 +12,91 @@ edge, and its signal pins are on the north, west and east edges. The
 function is given in the block specification, and the ports, registers and
 transfer rules in the interface specification.
 
-Release 1.1 is ECO 1 on the base layout with spare cells, both built by
-run 15 (run record layout-run15). The base layout is signed off
-(SIGNOFF PASS with every project check met). ECO 1 is not: its sign-off
-run passed every check of function, timing and the frozen base, and failed
-routing and drc on spacing between its rerouted nets and their
-neighbours, which stand open in ``signoff/pending``. Release 1.1 is
-therefore not complete, and release 1.0 (run 14) remains the last
-signed-off hand-off.
+Release 1.1 is ECO 1 on the base layout with spare cells. The base layout
+was built by run 15 (run record layout-run15), and ECO 1 was rebuilt on
+that same base layout by run 16 with a new route of its changed nets. Both
+layouts are signed off. Each sign-off run gave SIGNOFF PASS with every
+project check met, and ``signoff run --release`` passed on each of the two
+configurations. Release 1.1 follows release 1.0 (run 14) as the hand-off.
 
 1.1 Source of the figures
 -------------------------
 
-The figures of release 1.1 are given in section 1.3, from run 15, and the
-ECO's changes at the interface and the spare cells in sections 1.2 and 2.3.
-The detailed tables of sections 2 to 9 give release 1.0's figures from
-run 14 and were not renewed for release 1.1, so each of them names run 14
-as its source. ECO 1 changes no base layer, so the outline, pins, supply
-grid and clock tree of those tables stand for release 1.1 too, but their
-measured figures (arrivals, slack, IR drop, power and the views) moved by
-the amounts that section 1.3 gives.
+The measured figures of sections 2 to 9 come from runs 15 and 16, and each
+names its source by a label of the following table. The hand-off of
+release 1.1 is ECO 1's layout of run 16, so the figures of timing, IR drop,
+power, scan and the views are ECO 1's from run 16. The outline, the pin
+positions, the supply grid and the clock tree at the layout stage belong
+to base layers that ECO 1 did not change, so they are given from the base
+layout of run 15, and their labels say so. Section 1.3 compares the main
+figures of the two layouts, and sections 1.2 and 2.3 give ECO 1's changes
+at the interface and the spare cells. The one figure kept from run 14 is
+that of the further DRC draws in section 8, because no further windows
+were drawn on either layout of release 1.1.
 
-Run 14 is one ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` from a clean
-clone, and its labels are given in the following table.
+The base layout of run 15 was built by one ``make signoff JOBS=8
+SIGNOFF_FLAGS=--record`` from a clean clone of 0cf5b36 with an empty build
+folder, up to detailed routing. A second ``make signoff`` in the same build
+folder, at 6d7e43e, redid the timing ECO and final finishing and ran the
+base sign-off and its checks (run record layout-run15, sections 1 and 6).
+Run 15 also built a first ECO 1, whose sign-off run failed routing and drc
+on spacing between its rerouted nets and their neighbours. No figure of
+that ECO 1 is used here.
 
-=================  ==========================================================  ===========
-Label              What was run                                                Commit
-=================  ==========================================================  ===========
-run 14 layout      ``make signoff`` from a clean clone, stages synthesis to    687ecdc
-                   final finishing, the ECO included
-run 14 sign-off    whole ``signoff run`` on the final layout, recorded,        687ecdc
-                   SIGNOFF PASS
-run 14 checks      project checks, port-register arrivals and power estimate   687ecdc
-                   run by the same ``make signoff``
-run 14 views       ``make views`` on the run 14 final database                 ba4c32a
-=================  ==========================================================  ===========
+Run 16 rebuilt ECO 1 with the route of the changed nets from b3d1a2f.
+``make signoff-eco1`` ran in a build folder that held a copy of run 15's
+base stages, so ECO 1 stands on the same base layout. It made the patched
+copy, its synthesis and the ECO edit, and routed the 73 changed nets in
+four rounds (route, patch, route, patch). The router's own check of the
+changed nets' area found 61, 13, 4 and 0 markers between a changed net and
+another after the four rounds. The patch rounds extended 52 and then 4
+line ends by 10 nm, and the second route round routed 3 nets again. The
+same make then ran final finishing, ECO 1's project checks, the
+port-register arrivals and the power estimate. Its own sign-off run failed
+routing and drc only because ``signoff/pending`` still held rows for them
+with nothing failing under them. Commit 6a3148f empties that list and
+changes no other file. At 6a3148f, ``make views`` was run on the new final
+database, and the recorded sign-off run of ECO 1's configuration gave
+SIGNOFF PASS with 29 checks passed, its power and ir checks included.
+
+``signoff run --release`` gave SIGNOFF PASS on both configurations, with 30
+checks passed on ECO 1 at 6a3148f and 29 on the base (run 15's base layout,
+at b3d1a2f, lock check passed). One ``make signoff`` from a clean checkout
+of the final commit, in a single pass, has not been run. A clean rebuild of
+the base started at 8b707b1 was stopped in detailed routing when the
+machine ran out of memory while an ECO route trial ran beside it. Release
+1.1's base layout is therefore run 15's, built from 0cf5b36 with the timing
+ECO redone at 6d7e43e, and ECO 1's layout is run 16's. Run 14 (release 1.0)
+is one ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` from a clean clone.
+The labels of the three runs are given in the following table.
+
+=====================  ==========================================================  ===========
+Label                  What was run                                                Commit
+=====================  ==========================================================  ===========
+run 14 layout          ``make signoff`` from a clean clone, stages synthesis to    687ecdc
+                       final finishing, the ECO included
+run 14 sign-off        whole ``signoff run`` on the final layout, recorded,        687ecdc
+                       SIGNOFF PASS
+run 14 checks          project checks, port-register arrivals and power estimate   687ecdc
+                       run by the same ``make signoff``
+run 14 views           ``make views`` on the run 14 final database                 ba4c32a
+run 15 layout          base layout, ``make signoff`` from a clean clone, stages    0cf5b36,
+                       synthesis to detailed routing, then the timing ECO and      6d7e43e
+                       final finishing redone by ``make signoff`` in the same
+                       build folder
+run 15 sign-off        whole ``signoff run`` on the base final layout, recorded,   6d7e43e
+                       SIGNOFF PASS
+run 15 checks          project checks, port-register arrivals and power estimate   6d7e43e
+                       of the base layout, run by the same ``make signoff``
+run 16 ECO 1 layout    ECO 1 rebuilt from spare cells on a copy of run 15's base   b3d1a2f
+                       stages, its 73 changed nets routed in four rounds
+                       (``make signoff-eco1``)
+run 16 ECO 1 sign-off  whole ``signoff run`` of ECO 1's configuration on its       6a3148f
+                       layout, recorded, SIGNOFF PASS
+run 16 ECO 1 checks    project checks, port-register arrivals and power estimate   b3d1a2f
+                       of ECO 1's layout, run by the same ``make signoff-eco1``
+run 16 views           ``make views`` on ECO 1's final database of run 16          6a3148f
+=====================  ==========================================================  ===========
 
 1.2 Release 1.1
 ---------------
@@ -77,26 +127,29 @@ the base layout, so the masks below metal are those of the base.
 1.3 Release 1.1 figures
 -----------------------
 
-The following table gives the main figures of the base layout and of
-ECO 1 from run 15 (run record layout-run15), each from the sign-off run or
-the project checks of its configuration.
+The following table gives the main figures of the base layout from run 15
+and of ECO 1 from run 16, each from the sign-off run or the project checks
+of its configuration.
 
 ============================  ====================  ====================
-Figure                        Base (run 15)         ECO 1 (run 15)
+Figure                        Base (run 15)         ECO 1 (run 16)
 ============================  ====================  ====================
-Sign-off verdict              SIGNOFF PASS          SIGNOFF FAIL: routing,
-                                                    drc (open)
-Setup at SS, both modes       +1.08 ps              +1.03 ps
-Hold at FF, both modes        +2.55 ps              +2.60 ps
+Sign-off verdict              SIGNOFF PASS          SIGNOFF PASS
+Release check                 SIGNOFF PASS          SIGNOFF PASS
+Setup at SS, both modes       +1.08 ps              +0.99 ps
+Hold at FF, both modes        +2.55 ps              +2.59 ps
 Clock slew at TT              34.93 ps              34.95 ps
 Port skew (sign-off)          24.3 ps               24.0 ps
 IR drop, VDD and VSS          2.547%, 2.370%        2.547%, 2.370%
 Cells, final                  68,653                68,653
 Frozen base                                         0 added, 0 moved,
                                                     73 nets rerouted
-Routing                       no violation          61 spacing markers
-DRC, sampled windows          no error              28 errors
+Routing                       no violation          no violation
+DRC, sampled windows          no error              no error
 ============================  ====================  ====================
+
+The release check is the ``signoff run --release`` of section 1.1, made
+on the same layouts.
 
 2 Outline and pins
 ==================
@@ -118,8 +171,8 @@ The frozen outline is given in the following table.
 =====  ==========  ===========  ==========  ====================================
 Area   Width (um)  Height (um)  Area (um2)  Source
 =====  ==========  ===========  ==========  ====================================
-Die    188.325     125.550      23,644.2    block specification, run 14 sign-off
-Core   183.978     121.230      22,303.7    block specification, run 14 sign-off
+Die    188.325     125.550      23,644.2    block specification, run 15 sign-off
+Core   183.978     121.230      22,303.7    block specification, run 15 sign-off
 =====  ==========  ===========  ==========  ====================================
 
 The core is 2.16 um inside the die on every side and holds 449 rows of
@@ -137,28 +190,29 @@ freeze and can move in a new run, so the chip must take them from the
 abstract of the release.
 
 The following table gives each group with its region and its position in
-run 14, measured at the pin centres. Positions run from the west end of the
-north edge and from the south end of the west and east edges. Every group
-lies where it lay in run 13.
+the base layout of run 15, measured at the pin centres. Positions run from
+the west end of the north edge and from the south end of the west and east
+edges. Every group lies where it lay in run 14, and ECO 1 moved no pin
+(run 16 ECO 1 sign-off).
 
 =====  ===============================  =====  =====  ==================  ==================  ===============
-Edge   Group                            Pins   Layer  Region (um)         Run 14 (um)         Source
+Edge   Group                            Pins   Layer  Region (um)         Run 15 (um)         Source
 =====  ===============================  =====  =====  ==================  ==================  ===============
-North  scan_en, scan_in, scan_out       49     M5     5.650 to 37.665     5.676 to 37.644     run 14 layout
-North  s_axi_* inputs                   65     M5     37.665 to 84.746    78.540 to 84.684    run 14 layout
-North  core_clk, axi_clk, core_rst_n,   5      M5     84.746 to 103.579   103.116 to 103.500  run 14 layout
+North  scan_en, scan_in, scan_out       49     M5     5.650 to 37.665     5.676 to 37.644     run 15 layout
+North  s_axi_* inputs                   65     M5     37.665 to 84.746    78.540 to 84.684    run 15 layout
+North  core_clk, axi_clk, core_rst_n,   5      M5     84.746 to 103.579   103.116 to 103.500  run 15 layout
        axi_rst_n, tick_1us
-North  s_axi_* outputs                  41     M5     103.579 to 131.828  103.596 to 129.132  run 14 layout
-North  nav_valid, nav_duration,         22     M5     131.828 to 182.675  152.076 to 182.604  run 14 layout
+North  s_axi_* outputs                  41     M5     103.579 to 131.828  103.596 to 129.132  run 15 layout
+North  nav_valid, nav_duration,         22     M5     131.828 to 182.675  152.076 to 182.604  run 15 layout
        nav_channel, nav_bss
-West   dfe_valid, dfe_i, dfe_q          25     M4     49.160 to 120.550   100.620 to 112.812  run 14 layout
-East   mac_req_valid, mac_req           33     M4     49.160 to 120.550   49.164 to 102.348   run 14 layout
-East   mac_grant, mac_class             48     M4     49.160 to 120.550   67.596 to 103.308   run 14 layout
+West   dfe_valid, dfe_i, dfe_q          25     M4     49.160 to 120.550   100.620 to 112.812  run 15 layout
+East   mac_req_valid, mac_req           33     M4     49.160 to 120.550   49.164 to 102.348   run 15 layout
+East   mac_grant, mac_class             48     M4     49.160 to 120.550   67.596 to 103.308   run 15 layout
 =====  ===============================  =====  =====  ==================  ==================  ===============
 
 The west and east regions start 5 um above the SRAM row and end 5 um below
 the north edge. The clock pins are placed at x = 103.116 um (``core_clk``)
-and 103.212 um (``axi_clk``) in run 14.
+and 103.212 um (``axi_clk``) in the run 15 layout.
 
 2.3 Spare cells
 ---------------
@@ -188,7 +242,7 @@ Scan flop  SDFHx1_ASAP7_75t_L     60         58
 The tie cells stay, one for each group, since the unused spares still
 hang on them. A NOR2 can also be built from an AOI21 and a NAND2 from an
 OAI21 with two inputs joined, and an inverter from any two-input inverting
-gate, which ECO 1 did (run 15 ECO 1 layout).
+gate, which ECO 1 did (run 16 ECO 1 layout).
 
 3 Clocks
 ========
@@ -228,36 +282,36 @@ spread is the difference between the earliest and latest port register.
 =========  ======  =====  =========  ========  ========  ================  ==============
 Clock      Corner  Flops  Mean (ps)  Min (ps)  Max (ps)  Port spread (ps)  Source
 =========  ======  =====  =========  ========  ========  ================  ==============
-core_clk   SS      8901   473.2      457.0     492.7     17.6              run 14 layout
-core_clk   FF      8901   275.8      264.4     291.2     15.3              run 14 layout
-axi_clk    SS      767    466.9      458.9     476.8     6.2               run 14 layout
-axi_clk    FF      767    278.1      271.2     284.8     6.7               run 14 layout
+core_clk   SS      8901   473.1      456.9     493.3     17.7              run 15 layout
+core_clk   FF      8901   275.8      264.4     291.2     15.4              run 15 layout
+axi_clk    SS      767    466.9      458.9     476.8     6.2               run 15 layout
+axi_clk    FF      767    278.1      271.2     284.8     6.7               run 15 layout
 =========  ======  =====  =========  ========  ========  ================  ==============
 
-On the final layout, with extracted parasitics, the sign-off run measured
-the mean arrivals and the port register farthest from its clock's mean
-that are given in the following table. These are the figures that the port
-budgets count from.
+On ECO 1's final layout, with extracted parasitics, its sign-off run
+measured the mean arrivals and the port register farthest from its clock's
+mean that are given in the following table. These are the figures that the
+port budgets count from.
 
-=========  ======  =========  ====================  =============  ================
+=========  ======  =========  ====================  =============  =====================
 Clock      Corner  Mean (ps)  Farthest port         Project limit  Source
                               register (ps)         (ps)
-=========  ======  =========  ====================  =============  ================
-core_clk   SS      452.7      17.5                  30             run 14 sign-off
-core_clk   TT      332.7      19.6                  30             run 14 sign-off
-core_clk   FF      265.9      20.9                  30             run 14 sign-off
-axi_clk    SS      461.7      7.0                   30             run 14 sign-off
-axi_clk    TT      342.4      6.6                   30             run 14 sign-off
-axi_clk    FF      275.4      9.7                   30             run 14 sign-off
-=========  ======  =========  ====================  =============  ================
+=========  ======  =========  ====================  =============  =====================
+core_clk   SS      456.6      19.7                  30             run 16 ECO 1 sign-off
+core_clk   TT      335.5      22.5                  30             run 16 ECO 1 sign-off
+core_clk   FF      267.9      24.0                  30             run 16 ECO 1 sign-off
+axi_clk    SS      463.4      6.9                   30             run 16 ECO 1 sign-off
+axi_clk    TT      343.8      6.4                   30             run 16 ECO 1 sign-off
+axi_clk    FF      276.6      8.7                   30             run 16 ECO 1 sign-off
+=========  ======  =========  ====================  =============  =====================
 
 The sign-off command allows 5% of the period from the mean and passes all
 six rows. Every row also meets the project's own limit of 30 ps. The
-project's port-register check, which reads the ECO database with its
-extraction at SS and FF, gives the same means and spreads to 0.1 ps and
-passes with the farthest register 20.9 ps from its clock's mean
-(``u_corr64.g_lag64_history.bank_write[0]``, ``core_clk`` at FF, run 14
-checks).
+project's port-register check, which reads ECO 1's final database with
+the extraction of its route at SS and FF, gives the same means and spreads
+to 0.1 ps and passes with the farthest register 24.0 ps from its clock's
+mean (``u_corr64.g_lag64_history.bank_write[0]``, ``core_clk`` at FF,
+run 16 ECO 1 checks).
 
 3.3 Port budgets
 ----------------
@@ -279,9 +333,9 @@ North  scan_in, scan_out                                 both      500          
 
 The setup uncertainty of 30 ps and the hold uncertainty of 8 ps are taken
 inside the block. The port driver is BUFx2_ASAP7_75t_L and the load 10 fF.
-On the final layout the worst output setup slack was +140.8 ps at SS
-(``mac_class[19]``) and the worst output hold slack +41.8 ps at FF
-(``scan_out[2]``), from the run 14 sign-off.
+On ECO 1's final layout the worst output setup slack was +129.8 ps at SS
+(``mac_class[19]``) and the worst output hold slack +44.2 ps at FF
+(``scan_out[0]``), from the run 16 ECO 1 sign-off.
 
 The SDC files (``constraints/bromyard_lbt_func.sdc`` and
 ``constraints/bromyard_lbt_shift.sdc``) give every budget against the mean
@@ -289,16 +343,16 @@ arrival of its clock at the block's registers, not against the clock pin.
 Once the tree is built, the sign-off command's ``at_mean_arrival`` adds a
 reference pin for that mean at each corner. An outside budget therefore
 starts when the edge reaches the block's registers, which is the pin edge
-plus the mean insertion delay of section 3.2 (452.7 ps at SS and 265.9 ps
-at FF for ``core_clk`` in the run 14 sign-off).
+plus the mean insertion delay of section 3.2 (456.6 ps at SS and 267.9 ps
+at FF for ``core_clk`` in the run 16 ECO 1 sign-off).
 
 The chip must time the port paths with that latency on the block's clock
 pins, for example by balancing its own registers at the far end of each
 port path to the block's register arrival rather than to its pin. If it
 balances to the pin instead, every output of the block launches one
-insertion delay late, which leaves about 197 ps of the 650 ps east-edge
+insertion delay late, which leaves about 193 ps of the 650 ps east-edge
 output budget at SS, and every input is captured one insertion delay late,
-which costs hold margin. The insertion delay changes by about 187 ps
+which costs hold margin. The insertion delay changes by about 189 ps
 between SS and FF, and the chip's tree must follow it across corners.
 
 4 Resets
@@ -345,8 +399,8 @@ The following table gives them.
 =====  =====  ======  ==========  ==========  ==================  =============
 Net    Layer  Straps  Width (um)  Pitch (um)  First strap x (um)  Source
 =====  =====  ======  ==========  ==========  ==================  =============
-VDD    M9     9       1.6         21.6        8.96                run 14 layout
-VSS    M9     9       1.6         21.6        5.36                run 14 layout
+VDD    M9     9       1.6         21.6        8.96                run 15 layout
+VSS    M9     9       1.6         21.6        5.36                run 15 layout
 =====  =====  ======  ==========  ==========  ==================  =============
 
 Below the pins the grid has an M8 mesh (1.6 um at 10.8 um pitch), M7 straps
@@ -363,12 +417,12 @@ the chip budget, because the drops of the levels add. The chip's drop above
 the M9 pins comes on top of it. The following table gives the share of
 that limit that the block uses.
 
-=====  ========  =========  ========  ==============  ===========================  ===============
+=====  ========  =========  ========  ==============  ===========================  =====================
 Rail   Drop (%)  Drop (mV)  Limit     Share of limit  Worst point                  Source
-=====  ========  =========  ========  ==============  ===========================  ===============
-VDD    2.547     17.8       3%        84.9%           ``u_nav.u_nav_mem``          run 14 sign-off
-VSS    2.370     16.6       3%        79.0%           ``u_lag16_mem[0]``           run 14 sign-off
-=====  ========  =========  ========  ==============  ===========================  ===============
+=====  ========  =========  ========  ==============  ===========================  =====================
+VDD    2.547     17.8       3%        84.9%           ``u_nav.u_nav_mem``          run 16 ECO 1 sign-off
+VSS    2.370     16.6       3%        79.0%           ``u_lag16_mem[0]``           run 16 ECO 1 sign-off
+=====  ========  =========  ========  ==============  ===========================  =====================
 
 The analysis is static at TT (0.7 V) with ideal supplies at the 9 M9 pins
 of each net, and it takes the SRAM power from their Liberty views and the
@@ -378,14 +432,14 @@ assumed figures of section 5.3. Both rows are therefore estimates.
 ---------------------------------
 
 Standard-cell power at TT is estimated by ``scripts/power_estimate.py``
-(``make power``) from the final database. The script writes the netlist,
-runs the bench on it with Verilator in the workload, idle (armed, all
-channels disabled) and quarter (4 of 16 channels) runs, and reads the
-activity of 40 us of each (5,000 to 45,000 ns) into OpenROAD at TT with
-parasitics estimated from placement. The SRAMs are not counted in the
-ratios. For them the specification assumes 1.5 mW per 1R1W macro and
-2.0 mW per 256x64 macro, which gives 12.5 mW for three 1R1W and four
-256x64 macros in every case.
+(``make power``) from ECO 1's final database, with the bench cases of its
+patched copy. The script writes the netlist, runs the bench on it with
+Verilator in the workload, idle (armed, all channels disabled) and quarter
+(4 of 16 channels) runs, and reads the activity of 40 us of each (5,000 to
+45,000 ns) into OpenROAD at TT with parasitics estimated from placement.
+The SRAMs are not counted in the ratios. For them the specification
+assumes 1.5 mW per 1R1W macro and 2.0 mW per 256x64 macro, which gives
+12.5 mW for three 1R1W and four 256x64 macros in every case.
 
 The following table gives the three cases.
 
@@ -393,49 +447,54 @@ The following table gives the three cases.
 Case        Standard cells    Ratio to      Limit      SRAMs, assumed  Total       Source
             (mW)              full load                (mW)            (mW)
 ==========  ================  ============  =========  ==============  ==========  ==========================
-Full load   25.516            100%                     12.5            38.0        run 14 checks
-Quarter     16.455            64.5%         70%        12.5            29.0        run 14 checks
-Idle        3.072             12.0%         15%        12.5            15.6        run 14 checks
+Full load   25.507            100%                     12.5            38.0        run 16 ECO 1 checks
+Quarter     16.457            64.5%         70%        12.5            29.0        run 16 ECO 1 checks
+Idle        3.074             12.1%         15%        12.5            15.6        run 16 ECO 1 checks
 ==========  ================  ============  =========  ==============  ==========  ==========================
 
-The bench passed on the placed netlist in all three runs (run 14 checks).
+The bench passed on the placed netlist in all three runs (run 16 ECO 1
+checks).
 
 Every figure in the table is an estimate. The SRAM column and the totals
 rest on the specification's assumed figures, and the activity comes from a
 simulation without cell delays, so glitch power is left out. The SRAMs' own
 Liberty views, which are the kit's fake macro views, give 27.8 mW for the
-seven macros at TT in each case (run 14 checks). The table leaves that
-figure out in favour of the specification's. The sign-off run's own power
-check gave 65.9 mW at TT on the workload run, of which it attributes
-40.4 mW to the SRAMs (run 14 sign-off).
+seven macros at TT in each case (run 16 ECO 1 checks). The table leaves
+that figure out in favour of the specification's. The sign-off run's own
+power check gave 65.9 mW at TT on the workload run, of which it attributes
+40.4 mW to the SRAMs (run 16 ECO 1 sign-off).
 
 6 Scan
 ======
 
 Scan uses 24 chains, which are given in the following table. No chain mixes
-clocks.
+clocks. ECO 1 stitched its two flops into chain 15 (``core_clk``) and
+chain 23 (``axi_clk``), each between two flops of its own clock leaf
+(run 16 ECO 1 layout).
 
-=========  ========  ======  ===============  ==============
+=========  ========  ======  ===============  ===================
 Chains     Clock     Count   Flops per chain  Source
-=========  ========  ======  ===============  ==============
-0 to 21    core_clk  22      404 or 405       run 14 checks
-22, 23     axi_clk   2       383, 384         run 14 checks
-=========  ========  ======  ===============  ==============
+=========  ========  ======  ===============  ===================
+0 to 21    core_clk  22      404 to 406       run 16 ECO 1 checks
+22, 23     axi_clk   2       383, 385         run 16 ECO 1 checks
+=========  ========  ======  ===============  ===================
 
-The limit is 500 flops per chain. Every flop is SDFHx1_ASAP7_75t_L, which
-has only an inverting output, so the data is inverted at every flop of a
-chain. ``scan_en`` is the test enable of every clock gate, and ``shift``
-holds it at 1. ``scan_out`` is tied low in the RTL and driven by the chains
-only after layout, so equivalence is checked with ``scan_en`` at 0 and the
-scan outputs are not compared.
+The limit is 500 flops per chain. Every flop is an SDFHx1, which has only
+an inverting output, so the data is inverted at every flop of a chain. All
+are LVT but one, which the timing ECO swapped to SDFHx1_ASAP7_75t_R for
+hold (run 15 layout). ``scan_en`` is the test enable of every clock gate,
+and ``shift`` holds it at 1. ``scan_out`` is tied low in the RTL and driven
+by the chains only after layout, so equivalence is checked with
+``scan_en`` at 0 and the scan outputs are not compared.
 
 7 Views
 =======
 
-``make views`` builds the hand-off views from the final database into
-``build/flow/views`` and reads each of them back. The views of this section
-were built from the signed-off final database of run 14 (run 14 views). The
-following table lists the files.
+``make views`` builds the hand-off views from ECO 1's final database into
+``build/eco1/views`` and reads each of them back. The views of this section
+were built from ECO 1's final database of run 16 (run 16 views), the
+database that ECO 1's sign-off run judged. The following table lists the
+files.
 
 ==========================  ==================================================================
 File                        Content
@@ -463,15 +522,15 @@ arrival at SS and FF, which the file's header names. The arrivals include
 the BUFx2 driver that the constraints set on the clock ports. Read back on
 the netlist and SPEF, each file gives the same worst setup and hold slack
 as the constraints it was written from, at SS and at FF. The following
-table gives the reference registers of the run 14 views.
+table gives the reference registers of the run 16 views.
 
 =====  =========  ===========  ===========  ====================================================
 Mode   Clock      SS mean      FF mean      Reference pin
 =====  =========  ===========  ===========  ====================================================
-func   core_clk   452.7 ps     265.9 ps     u_pfb.rail_sum[0][49]$_DFF_P_/CLK
-func   axi_clk    461.7 ps     275.4 ps     u_axi_regs.timebase_value[20]$_DFF_P_/CLK
-shift  core_clk   455.7 ps     274.3 ps     u_backoff.mac_grant[7]$_SDFF_PP0_/CLK
-shift  axi_clk    460.0 ps     282.4 ps     u_axi_regs.wdata_q[3]$_DFF_P_/CLK
+func   core_clk   456.6 ps     267.9 ps     u_pfb.history_q[0][74]$_DFF_P_/CLK
+func   axi_clk    463.4 ps     276.6 ps     u_axi_regs.access_class[12]$_SDFF_PP1_/CLK
+shift  core_clk   459.8 ps     277.0 ps     u_backoff.mac_grant[3]$_SDFF_PP0_/CLK
+shift  axi_clk    461.1 ps     283.2 ps     u_axi_regs.wdata_q[3]$_DFF_P_/CLK
 =====  =========  ===========  ===========  ====================================================
 
 7.2 Timing models
@@ -484,7 +543,7 @@ without derates or uncertainty. Setup and hold are scalar, each output has
 one clock-to-output table taken from its longest path, and the Liberty area
 is the cell area, not the outline. A top level timed with the models must
 allow the block's own OCV and its shorter output paths, or be timed flat
-with the netlist, SPEF and SDC. In the run 14 views the OCV adds up to
+with the netlist, SPEF and SDC. In the run 16 views the OCV adds up to
 29 ps of input setup at SS and 17 ps of input hold at FF. The shortest
 clock-to-output is up to 25 ps below the model's at SS and 11 ps below it
 at FF, and with the OCV up to 53 ps and 28 ps below it.
@@ -498,21 +557,21 @@ with its extraction, with zero port delays, ideal input edges and 10 fF
 loads on both sides. ``make views`` fails where any arc differs by more
 than 5 ps, which is below the hold uncertainty and above the table
 interpolation error (under 1 ps). The following table gives the arcs of
-the run 14 views.
+the run 16 views.
 
 ===============  ===============  ======  ===========  ===========  ==========
 Port             Check            Corner  Model        Block        Difference
 ===============  ===============  ======  ===========  ===========  ==========
-mac_req_valid    setup            SS      -199.04 ps   -199.04 ps   0.00 ps
-dfe_i[0]         setup            SS      -198.44 ps   -198.44 ps   0.00 ps
-nav_valid        setup            SS      -194.57 ps   -194.57 ps   0.00 ps
-mac_grant[0]     clock to output  SS      543.61 ps    544.10 ps    -0.49 ps
-s_axi_rdata[0]   clock to output  SS      600.67 ps    601.31 ps    -0.64 ps
-mac_req_valid    hold             FF      182.19 ps    182.19 ps    0.00 ps
-dfe_i[0]         hold             FF      177.75 ps    177.75 ps    0.00 ps
-nav_valid        hold             FF      180.97 ps    180.97 ps    0.00 ps
-mac_grant[0]     clock to output  FF      322.56 ps    323.03 ps    -0.47 ps
-s_axi_rdata[0]   clock to output  FF      347.48 ps    348.06 ps    -0.58 ps
+mac_req_valid    setup            SS      -203.14 ps   -203.14 ps   0.00 ps
+dfe_i[0]         setup            SS      -201.58 ps   -201.58 ps   0.00 ps
+nav_valid        setup            SS      -196.85 ps   -196.85 ps   0.00 ps
+mac_grant[0]     clock to output  SS      546.77 ps    547.26 ps    -0.49 ps
+s_axi_rdata[0]   clock to output  SS      601.26 ps    602.02 ps    -0.76 ps
+mac_req_valid    hold             FF      186.67 ps    186.67 ps    0.00 ps
+dfe_i[0]         hold             FF      180.09 ps    180.09 ps    0.00 ps
+nav_valid        hold             FF      184.52 ps    184.52 ps    0.00 ps
+mac_grant[0]     clock to output  FF      326.18 ps    326.65 ps    -0.47 ps
+s_axi_rdata[0]   clock to output  FF      347.80 ps    348.50 ps    -0.70 ps
 ===============  ===============  ======  ===========  ===========  ==========
 
 The read-back compared 16 arcs and found none over 5 ps. The six that the
@@ -536,44 +595,54 @@ DRC                    the deck run on 50 of the die's 247 windows, which the si
                        command samples, with the SRAMs taken as their LEF pins
 LVS                    ASAP7 has no LVS deck, so metal and vias were traced to the
                        cells' pins and no device was extracted
-Equivalence            2 of 29,898 compare points on 20,000 random cycles, not a proof
+Equivalence            2 of 29,904 compare points on 20,000 random cycles, not a proof
 =====================  ==================================================================
 
-The DRC run on the sampled windows found no violation and 27,380 markers in
-17 rules that stock blocks break too, which are not judged (run 14
-sign-off). The drc check alone, run again on the same final layout with
-four other draws of windows (seeds 1 to 4), passed each time, with 27,171
-to 29,057 markers in the rules that are not judged (run record
-layout-run14, section 4). The draws may overlap, so the deck has not
-covered the whole die. The two equivalence
-points that rest on random cycles are ``u_energy.im_high_square[15]`` and
-``u_energy.re_high_square[15]`` (run 14 sign-off).
+On ECO 1's layout the DRC run on the sampled windows found no error in the
+rules that are judged, and 27,536 markers in 17 rules that stock blocks
+break too, which are not judged (run 16 ECO 1 sign-off). On the base layout
+it found no error and 27,464 such markers (run 15 sign-off). No further
+windows were drawn on either layout of release 1.1. The drc check alone,
+run again on run 14's final layout with four other draws of windows (seeds
+1 to 4), passed each time, with 27,171 to 29,057 markers in the rules that
+are not judged (run record layout-run14, section 4). The draws may overlap,
+so the deck has not covered the whole die. The two equivalence points that
+rest on random cycles are ``u_energy.im_high_square[15]`` and
+``u_energy.re_high_square[15]`` (run 16 ECO 1 sign-off).
 
 9 Known limits
 ==============
 
-The block is signed off by run 14, and the two misses of run 13 are
-closed. The register clock slew at TT is 37.1 ps at worst against the
-60 ps limit, with no pin over it (run 14 sign-off). Every port register
-lies within 20.9 ps of its clock's mean, against the project's limit of
-30 ps (run 14 checks). The release has the following known limits, from
-run 14.
+Release 1.1 is signed off on both layouts (run 15 sign-off for the base,
+run 16 ECO 1 sign-off for ECO 1), and ``signoff run --release`` passed on
+each (section 1.1). The register clock slew at TT is 34.95 ps at worst
+against the 60 ps limit, with no pin over it (run 16 ECO 1 sign-off).
+Every port register lies within 24.0 ps of its clock's mean, against the
+project's limit of 30 ps (run 16 ECO 1 checks). The release has the
+following known limits.
 
-* The timing margins after the ECO are thin. With extracted parasitics,
-  setup is +1.4 ps at SS in ``func`` and hold is +2.1 ps at FF in both
-  modes (run 14 sign-off). The routed database was 0.1 ps short of hold
-  at FF, and one Vt swap in the ECO brought it to +2.1 ps with the routing
-  kept (run 14 layout).
+* The timing margins are thin. With extracted parasitics, setup is
+  +1.08 ps at SS in ``func`` and hold is +2.55 ps at FF in both modes on
+  the base layout (run 15 sign-off), and +0.99 ps and +2.59 ps on ECO 1's
+  layout (run 16 ECO 1 sign-off). The routed base database had +1.1 ps
+  of setup at SS and +0.7 ps of hold at FF, and one Vt swap in the timing
+  ECO brought hold to +2.6 ps with the routing kept (run 15 layout).
+* Release 1.1 has not been built by one ``make signoff`` from a clean
+  checkout of its final commit. Its base layout is run 15's and its ECO 1
+  layout run 16's (section 1.1).
 * Every path through an SRAM rests on its typical-only view (section 8).
-* DRC was judged on five draws of 50 of the die's 247 windows, the
-  sign-off run's and four further seeds, each clean (section 8).
-* Equivalence is not a full proof, because 2 of 29,898 compare points
+* The DRC deck ran on 50 of the die's 247 windows in each sign-off run,
+  run 15's of the base and run 16's of ECO 1, and no further seeds were
+  drawn on either layout. The four further draws that section 8 gives were
+  made on run 14's final layout.
+* Equivalence is not a full proof, because 2 of 29,904 compare points
   rest on 20,000 random cycles (section 8).
 * The pin positions inside their regions are not frozen (section 2.2).
 * The constraint files of the repository source the sign-off command's
   ``sdc.tcl`` (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so they
   can be read only where that file is installed. The hand-off SDC of
   section 7.1 stands alone.
-* 64.6% of the cells on the final layout are RVT, so LVT is not the
-  default that the block specification gives (section 9). SLVT is 8.34%
-  of 68,048 cells against its limit of 25% (run 14 checks).
+* 64.1% of the cells on the final layout are RVT, so LVT is not the
+  default that the block specification gives (section 9). SLVT is 8.26%
+  of 68,653 cells against its limit of 25%, on both layouts (run 15
+  checks, run 16 ECO 1 checks).

@@ -227,6 +227,18 @@ last column give the cause and the fix.
      - 10,033.8
      - as the base
      - layout-run15
+   * - 16
+     - 482a9d0 RTL with the ECO 1 patches
+     - ECO 1 again on run 15's base, changed nets routed in four rounds (route, patch, route, patch), extracted; make signoff-eco1 at b3d1a2f
+     - 68,653 with fillers left out
+     - +1.0
+     - 0.000
+     - +9.1 SS, +2.6 FF
+     - none
+     - 0
+     - 10,033.8
+     - as the base
+     - layout-run16
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
@@ -282,5 +294,6 @@ idle-gating       clock gates on the idle units, power at the clock tree
 layout-run12      idle clock gates and prefix adder, routed, sign-off run, ECO trials
 layout-run13      frozen outline, routed, ECO by Vt swaps, recorded sign-off run
 layout-run14      clock-tree trials, one clean make signoff, SIGNOFF PASS
-layout-run15      spare cells, ECO 1 in metal alone, both signed off
+layout-run15      spare cells, ECO 1 in metal alone, base signed off
+layout-run16      ECO 1 routed in rounds and signed off, release runs of release 1.1
 ================  ============================================================

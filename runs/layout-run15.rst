@@ -316,3 +316,6 @@ class.
   not rebuilt after the second route try, which was stopped.
 * The second global-route round kept +9.3 ps to global route, and
   detailed routing took it back to +1.1 ps; the cause was not found.
+* ECO 1's routing and drc misses were mended by a route stage in rounds
+  in run 16 (run record layout-run16), which signed ECO 1 off on this base
+  layout.

@@ -20,9 +20,10 @@ bromyard_lbt-eco1,core_area_um2,22303.7
 bromyard_lbt-eco1,die_area_um2,23644.2
 bromyard_lbt-eco1,excepted_endpoints,0
 bromyard_lbt-eco1,exceptions,2
-bromyard_lbt-eco1,hold_slack_ns,0.002604
+bromyard_lbt-eco1,hold_slack_ns,0.00259
 bromyard_lbt-eco1,period_ns,1
-bromyard_lbt-eco1,setup_slack_ns,0.001029
+bromyard_lbt-eco1,power_mw,65.8853
+bromyard_lbt-eco1,setup_slack_ns,0.000989
 bromyard_lbt-eco1,synth_cells,59589
 bromyard_lbt-eco1,timed_endpoints,40544
-bromyard_lbt-eco1,wire_length_um,388655
+bromyard_lbt-eco1,wire_length_um,388656

@@ -10,55 +10,52 @@ MAC slot scheduler. It is hardened flat on ASAP7 at 1.0 GHz (SS, 0.63 V,
 
 ![Final layout of release 1.1: SRAM row along the south edge, logic above, power grid to M9](doc/images/bromyard_lbt_routed.png)
 
-The picture is ECO 1's layout on run 15's base layout (not signed off,
-see below) (`runs/layout-run15.rst`), drawn by the finishing stage from its GDS
-with KLayout: the seven SRAMs in one row along the south edge, the standard
+The picture is ECO 1's signed-off layout (run 16, `runs/layout-run16.rst`)
+on run 15's base layout, drawn by the finishing stage from its GDS with
+KLayout: the seven SRAMs in one row along the south edge, the standard
 cells above, signal routing on M2 to M7 and the power grid to M9.
 
 ## Status
 
-**Release 1.1, not complete.** The base layout with spare cells is **signed off**: SIGNOFF
-PASS with every project check met. **ECO 1 is not signed off**: its
-sign-off run passed every check that judges function, timing and the
-frozen base (equivalence with the patched RTL, the bench on its netlist,
-setup, hold, slew, clock slew, port skew, frozen base layers with no cell
-added or moved), but failed routing and drc on corner-spacing and
-end-of-line spacing between its rerouted nets and their neighbours (61
-router-rule markers, 28 deck errors), which stand in `signoff/pending`.
-Release 1.1 is therefore not complete, and no `signoff run --release` was
-made for it.
+**Release 1.1 is signed off on both layouts.** The base layout with spare
+cells (run 15) and ECO 1 on it (run 16) each gave SIGNOFF PASS with every
+project check met, and `signoff run --release` gave SIGNOFF PASS on each
+(`runs/signoff-release-1.1.txt`): the base with 29 checks passed at commit
+b3d1a2f, ECO 1 with 30 at commit 6a3148f, the lock check passed in both.
+The two commits differ only in `signoff/pending`, which is now empty.
+**Still open:** the two layouts come from separate make runs, and one
+single-pass `make signoff` from a clean checkout of the final commit has
+not been run (below).
 
-Run 15 built both layouts (`runs/layout-run15.rst`). Its base part is one
-`make signoff JOBS=8 SIGNOFF_FLAGS=--record` from a clean clone of commit
-0cf5b36 with an empty build folder, to the final layout in 4 h 0 min. Its
-first sign-off run failed electrical on five pins at FF (0.3213 ns against
-0.32), which the timing ECO stage had read at SS only. With that stage
-mended, `make signoff` at commit 6d7e43e went on in the same build folder:
-make found every stage up to detailed routing unchanged by its content
-stamps, and redid the timing ECO, final finishing, the base sign-off and
-its checks, then ECO 1 and its sign-off. That make was stopped for a
-second ECO route try, and ECO 1's project checks were run by their make
-targets on the recorded ECO 1 layout. One `make signoff` from a clean
-checkout of the final commit, in a single pass, has not been run yet.
+**Base layout with spare cells, run 15** (`runs/layout-run15.rst`). Sixty
+groups of ten spare cells (NAND2, NOR2, AOI21, OAI21, XOR2, INV, two BUFx2,
+a scan flop and a tie cell) stand on a 12 x 5 grid over the logic area
+(specification, section 8.1). The layout was built by `make signoff
+JOBS=8 SIGNOFF_FLAGS=--record` from a clean clone of commit 0cf5b36 to the
+routed database in 4 h 0 min. Its first sign-off run failed electrical on
+five pins at FF, which the timing ECO stage had read at SS only. With
+that stage mended, `make signoff` at commit 6d7e43e went on in the same
+build folder, found every stage up to detailed routing unchanged by its
+content stamps, and redid the timing ECO, final finishing and the base
+sign-off (`runs/signoff-run15.txt`, SIGNOFF PASS, 27 checks passed) with
+its project checks.
 
-**Base layout with spare cells.** Sixty groups of ten spare cells
-(NAND2, NOR2, AOI21, OAI21, XOR2, INV, two BUFx2, a scan flop and a tie
-cell) stand on a 12 x 5 grid over the logic area (specification, section
-8.1). The base sign-off run (`runs/signoff-run15.txt`) gave **SIGNOFF
-PASS**, 27 checks passed, and every project check passed. Its lock check
-was N/A because the clone lay where the lock is not reachable; `signoff
-lock` passes on the same commit here.
-
-**ECO 1**, metal revision 2, adds STATUS bit 2 (a MAC request or NAV update
-offered while the core is clearing after a reset, W1C) and sets the ID to
-0x4C425402 (`eco/eco1`, patches of the specification, interface, RTL,
-model, cases, design file and bench, applied by make to a copy).
-`flow/eco1.tcl` builds it from 33 spares (30 gates, one buffer, two flops) on the final base database,
-and `flow/eco1_route.tcl` routes only its 73 changed nets with
-every other net held as fixed metal. Its sign-off run (`runs/signoff-run15-eco1.txt`) rerouted
-exactly those 73 nets and gave SIGNOFF FAIL on routing and drc only, with
-power and IR drop run again after a naming fault of the configuration
-(below).
+**ECO 1, run 16** (`runs/layout-run16.rst`), metal revision 2, adds STATUS
+bit 2 (a MAC request or NAV update offered while the core is clearing
+after a reset, W1C) and sets the ID to 0x4C425402 (`eco/eco1`, patches of
+the specification, interface, RTL, model, cases, design file and bench,
+applied by make to a copy). `flow/eco1.tcl` builds it from 33 spares (30
+gates, one buffer, two flops) on the final base database, and
+`flow/eco1_route.tcl` routes only its 73 changed nets with every other net
+held as fixed metal. The router misses corner and end-of-line spacing
+against held wires (run 15's first ECO 1 layout failed routing on 61
+markers and drc on 28 deck errors), so the stage now checks the changed
+nets' area with the router's rule check after each round and mends the
+markers by extending line ends or by routing the named nets again: 61, 13,
+4 and 0 markers over four rounds. `make signoff-eco1` at b3d1a2f built it
+on a copy of run 15's base stages, and its recorded sign-off run at
+6a3148f (`runs/signoff-run16-eco1.txt`) gave SIGNOFF PASS with 29 checks
+passed, only the 73 changed nets rerouted and no cell added or moved.
 
 Release 1.0 (commit 8ed95a0, run 14) is rebuilt by `git checkout 8ed95a0`
 and `make signoff JOBS=8` in a clean checkout with an empty build folder.
@@ -74,43 +71,45 @@ judged by its own sign-off run, not by equality with the recorded one.
 Closed:
 - Specification, interface and design review (`doc/`), with the Python
   reference model and Murphi models of the NAV record protocol. The review
-  table holds E1 to E6 for the spare cells and ECO 1.
+  table holds E1 to E6 for the spare cells and ECO 1, each covered on a
+  signed-off layout.
 - RTL of every unit, with all seven SRAMs, TAPS = 3, locked at release 1.0;
   ECO 1's function is in `eco/eco1`.
 - Self-checking bench, 12 runs; signoff `bench`, `mutants` and `coverage`
   in CI. ECO 1's patched bench carries two new cases (`discard_set`,
   `discard_w1c`) after two short base runs, so it keeps twelve runs.
 - Layout stages with spare cells to the final GDS, and ECO 1's stages on
-  it. The clock-tree far-sink groups and the timing ECO's clock-slew
-  buffers share one proc, and the global-route repair runs in two rounds.
-- Hand-off views (`make views`) of ECO 1's layout, read back
-  (on ECO 1's first layout, 16 model arcs agree with the block within 0.76 ps). The integration notes are in `doc/integration.rst`.
+  it, its route checked and mended in rounds.
+- Hand-off views (`make views`) of ECO 1's signed-off layout, read back
+  (16 model arcs agree with the block within 0.76 ps, run 16). The
+  integration notes are in `doc/integration.rst`.
 - Project checks for the targets that sign-off does not measure, each seen
   to fail on a bad input of its own (`make checks-bad`, in CI), the spare
-  count among them.
+  count among them. The ECO route's own check fails on every first route
+  (61 markers in run 16) and passes only after the mends.
 
 Open and known weaknesses:
-- ECO 1's routing: 61 corner-spacing and end-of-line markers (signoff
-  `routing`) and 28 deck errors (`drc`, M2.S.6, M3.S.6, M4.S.2) between its
-  rerouted nets and held wires. The router, with the held nets as special
-  wires, kept the basic spacing but not these rules. Routing the changed
-  nets at twice the spacing did not converge (3,111 router markers after
-  one iteration) and was stopped. Both rows stand in `signoff/pending`.
-- ECO 1's power and IR-drop checks did not run in its recorded sign-off
-  run, because the configuration named the workload run without the
-  `+case_dir` that the patched design file adds; they were run again with
-  the name mended (`runs/layout-run15.rst`, section 6).
-- No `signoff run --release` for release 1.1, since ECO 1 is open.
-- One clean, single-pass `make signoff` of the final commit (above).
+- One clean, single-pass `make signoff` of the final commit. A clean
+  rebuild from commit 8b707b1 was stopped 2 h 1 min in, during detailed
+  routing, when the machine ran out of memory while an ECO route trial ran
+  beside it (`runs/layout-run16.rst`, section 1).
 - The extracted margins stay thin: +1.08 ps setup at SS and +2.55 ps hold
-  at FF on the base. The second global-route repair round held +9.3 ps to
-  global route, and detailed routing took it back; the cause was not found.
+  at FF on the base, +0.99 ps and +2.59 ps on ECO 1. The second
+  global-route repair round held +9.3 ps to global route, and detailed
+  routing took it back; the cause was not found.
+- The ECO route's rule check leaves out markers on one net alone, taken as
+  cuts at the check's tile edges, and its patch rule and pin-pad rules are
+  proven only on run 16's markers (the pin-pad rules were not needed).
+- Four mutants survive the locked bench in every sign-off run since run 14
+  (two SRAM enables stuck at 1, two inverted conditions in `u_energy` and
+  `u_fft16`, listed in `runs/signoff-run16-eco1.txt`). The bench is locked
+  at release 1.0, so no test was added for them; the mutants check
+  passes at 93.3% (90.0% of control mutants).
 - DRC is judged on sampled windows (50 of the die's 247 per run).
 - SRAM timing, power and IR drop rest on typical-only SRAM views and are
   estimates.
 - The timing ECO's Vt swaps are greedy, and its repairs that need new
-  wiring (`ECO_REROUTE=1`) are off and unproven. ECO 1 routes its own nets
-  alone, so a later metal-only fix has a working method.
+  wiring (`ECO_REROUTE=1`) are off and unproven.
 - Synthesis maps to LVT, RVT and SLVT (64% RVT), not the plan's LVT
   default (`runs/vt-mix.rst`).
 - Size: about 68,700 placed cells and 9,668 flops against a plan of about
@@ -119,25 +118,25 @@ Open and known weaknesses:
 ## Targets and measured results
 
 The base column comes from run 15's base sign-off and project checks, run
-by `make signoff` at commit 6d7e43e on the layout built from 0cf5b36 with
-the timing ECO of 6d7e43e. The ECO 1 column comes from its sign-off run at
-6d7e43e, and from its power and IR-drop checks and project checks run
-again on the same layout at f6ac081 (`runs/layout-run15.rst`). Routing and
-drc of ECO 1 are open; every other row of both columns is met. All timing
-rests on the typical-only SRAM views, so it is an estimate.
+by `make signoff` at commit 6d7e43e on the layout built from 0cf5b36. The
+ECO 1 column comes from run 16: its recorded sign-off run at 6a3148f and
+its project checks run by `make signoff-eco1` at b3d1a2f. Every row of
+both columns is met. All timing rests on the typical-only SRAM views, so
+it is an estimate.
 
-| Target | Limit | Base (run 15) | ECO 1 (run 15) |
+| Target | Limit | Base (run 15) | ECO 1 (run 16) |
 |--------|-------|---------------|----------------|
-| Setup, SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +1.08 ps, both modes | +1.03 ps, both modes |
-| Hold at SS and FF | 8 ps uncertainty | +2.55 ps (FF) | +2.60 ps (FF) |
+| Setup, SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +1.08 ps, both modes | +0.99 ps, both modes |
+| Hold at SS and FF | 8 ps uncertainty | +2.55 ps (FF) | +2.59 ps (FF) |
 | Slew, capacitance | 0.32 ns, Liberty | no pin over | no pin over |
 | Clock slew at TT | 60 ps | 34.93 ps | 34.95 ps |
 | Port-register clock arrivals | within 30 ps of the mean | 24.3 ps | 24.0 ps |
 | NAV update to grant drop | at most 6 cycles | 3 cycles | 3 cycles, patched bench |
 | Throughput | at least 320 Msps | 333.3 Msps | 333.3 Msps |
 | Outline | frozen 188.325 x 125.550 um | equal (die 23,644 um2) | equal, frozen base |
-| Routing | signals M2 to M7, power to M9 | no violation, 387,578 um | 73 nets rerouted, 61 spacing markers (open) |
-| Static IR drop | 3% a rail | 2.547% | 2.547% (run again, see Open) |
+| Routing | signals M2 to M7, power to M9 | no violation, 387,578 um | no violation, 73 nets rerouted, 388,656 um |
+| DRC, sampled windows | no error | no error | no error |
+| Static IR drop | 3% a rail | 2.547% | 2.547% |
 | SLVT share | at most 25% of cells | 8.26% of 68,653 | 8.26% of 68,653 |
 | Clock gating | at least 90% of flops | 97.29% of 9,668 | 97.28% of 9,670 |
 | Scan chains | at most 500 flops, one clock each | 24 shift, at most 405 | 24 shift, at most 406, both ECO flops stitched |
@@ -187,7 +186,7 @@ model` also needs Debian's `rumur`, which it installs.
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | every stage to the finished GDS before the ECO: synthesis to detailed route, fill, GDS and picture |
 | `make final` | every stage to the final base GDS: clock tree, global route, detailed route, finishing, the timing ECO and final finishing; `ECO_REROUTE=1` adds the timing ECO's repairs that need new wiring |
-| `make eco1` | ECO 1 on the final base layout: the patched copy in `build/eco1/src` (patches of `eco/eco1` in order, cases regenerated and compared), synthesis of the patched RTL, the change from spare cells (`flow/eco1.tcl`) and the route of its nets alone (`flow/eco1_route.tcl`), then finishing |
+| `make eco1` | ECO 1 on the final base layout: the patched copy in `build/eco1/src` (patches of `eco/eco1` in order, cases regenerated and compared), synthesis of the patched RTL, the change from spare cells (`flow/eco1.tcl`) and the route of its nets alone in checked rounds (`flow/eco1_route.tcl`), then finishing |
 | `make views` | hand-off views from ECO 1's final database (`make views-base` for the base layout's): GDS, abstract LEF, netlist, SPEF and Liberty models at SS and FF, and the SDC of each mode standing alone. The SDC files, abstract and models are read back, and the models' arcs compared with the block's (`build/eco1/views/views_check.rpt`, 5 ps tolerance) |
 | `make picture` | copies the finishing stage's picture of the final GDS to `doc/images` |
 | `make checks CHECK_ODB=...` | floorplan and outline, SLVT share, clock gating, scan shift through every chain and the four-state run, on a database |
