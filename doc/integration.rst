@@ -30,9 +30,9 @@ positions, the supply grid and the clock tree at the layout stage belong
 to base layers that ECO 1 did not change, so they are given from the base
 layout of run 15, and their labels say so. Section 1.3 compares the main
 figures of the two layouts, and sections 1.2 and 2.3 give ECO 1's changes
-at the interface and the spare cells. The one figure kept from run 14 is
-that of the further DRC draws in section 8, because no further windows
-were drawn on either layout of release 1.1.
+at the interface and the spare cells. The further DRC draws of section 8
+on the base layers come from run 14, since none were drawn on run 15's
+base layout.
 
 The base layout of run 15 was built by one ``make signoff JOBS=8
 SIGNOFF_FLAGS=--record`` from a clean clone of 0cf5b36 with an empty build
@@ -601,8 +601,11 @@ Equivalence            2 of 29,904 compare points on 20,000 random cycles, not a
 On ECO 1's layout the DRC run on the sampled windows found no error in the
 rules that are judged, and 27,536 markers in 17 rules that stock blocks
 break too, which are not judged (run 16 ECO 1 sign-off). On the base layout
-it found no error and 27,464 such markers (run 15 sign-off). No further
-windows were drawn on either layout of release 1.1. The drc check alone,
+it found no error and 27,464 such markers (run 15 sign-off). The drc check
+alone, run again on ECO 1's layout with a second draw of windows (seed 1),
+found no error and 29,286 markers in the rules that are not judged (run
+16 ECO 1 sign-off). No further windows were drawn on the base layout of
+release 1.1. The drc check alone,
 run again on run 14's final layout with four other draws of windows (seeds
 1 to 4), passed each time, with 27,171 to 29,057 markers in the rules that
 are not judged (run record layout-run14, section 4). The draws may overlap,
@@ -632,9 +635,9 @@ following known limits.
   layout run 16's (section 1.1).
 * Every path through an SRAM rests on its typical-only view (section 8).
 * The DRC deck ran on 50 of the die's 247 windows in each sign-off run,
-  run 15's of the base and run 16's of ECO 1, and no further seeds were
-  drawn on either layout. The four further draws that section 8 gives were
-  made on run 14's final layout.
+  run 15's of the base and run 16's of ECO 1, and on one further draw of
+  50 windows on ECO 1's layout. The four further draws that section 8
+  gives were made on run 14's final layout.
 * Equivalence is not a full proof, because 2 of 29,904 compare points
   rest on 20,000 random cycles (section 8).
 * The pin positions inside their regions are not frozen (section 2.2).

@@ -167,6 +167,9 @@ Route stage                 7 min               13 min, 4 rounds
   through all four checks, and sign-off counted none).
 * The patch rule assumes two line ends on neighbouring tracks of the
   layer's direction, and was proven only on the 56 markers of this run.
-* The deck ran on 50 of the die's 247 windows, and no further seeds were
-  drawn on the new layout.
+* The deck ran on 50 of the die's 247 windows in the sign-off runs, and on
+  one further draw (``signoff run ... --only drc --seed 1``) of 50 windows
+  on ECO 1's layout, which passed with no error and 29,286 markers in the
+  rules that stock blocks break too. The draws may overlap, so the deck
+  has not covered the whole die.
 * The margins stay thin: +0.99 ps setup and +2.59 ps hold on ECO 1.

@@ -105,7 +105,8 @@ Open and known weaknesses:
   `u_fft16`, listed in `runs/signoff-run16-eco1.txt`). The bench is locked
   at release 1.0, so no test was added for them; the mutants check
   passes at 93.3% (90.0% of control mutants).
-- DRC is judged on sampled windows (50 of the die's 247 per run).
+- DRC is judged on sampled windows (50 of the die's 247 per run; one
+  further draw of 50 on ECO 1's layout also found no error).
 - SRAM timing, power and IR drop rest on typical-only SRAM views and are
   estimates.
 - The timing ECO's Vt swaps are greedy, and its repairs that need new
