@@ -124,6 +124,37 @@ proc read_marker_log {} {
   return $entries
 }
 
+# Shapes of a net's wire, a list of {layer via x0 y0 x1 y1} in dbu: each
+# wire segment (via empty) and each layer box of each via
+proc net_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set path    [odb::new_dbWirePath]
+  set segment [odb::new_dbWirePathShape]
+  set paths   [odb::new_dbWirePathItr]
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $segment]} {
+      set shape [odb::dbWirePathShape_shape_get $segment]
+      if {![$shape isVia]} {
+        lappend shapes [list [[$shape getTechLayer] getName] {} [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} continue
+      lassign [$shape getViaXY] x y
+      foreach via_box [$via getBoxes] {
+        lappend shapes [list [[$via_box getTechLayer] getName] [$via getName] \
+          [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+      }
+    }
+  }
+  return $shapes
+}
+
 # ============================================================================
 # Pin access
 # ============================================================================
@@ -155,25 +186,23 @@ if {$step eq "check"} {
   set dbu [$block getDbUnitsPerMicron]
 
   # The box holds every changed net's wire with a margin of 2 um, so that
-  # no changed net meets its edge.
+  # no changed net meets its edge. The pads of the changed nets' pin
+  # accesses (the M2 shapes of their VIA12s) are kept too, since no later
+  # round can move them.
   set box {}
-  set path    [odb::new_dbWirePath]
-  set segment [odb::new_dbWirePathShape]
-  set paths   [odb::new_dbWirePathItr]
+  set pads {}
   dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWirePathItr_begin $paths $wire
-    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
-      while {[odb::dbWirePathItr_getNextShape $paths $segment]} {
-        set shape [odb::dbWirePathShape_shape_get $segment]
-        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {$box eq {}} {
-          set box $rect
-        } else {
-          set box [list [expr {min([lindex $box 0], [lindex $rect 0])}] [expr {min([lindex $box 1], [lindex $rect 1])}] \
-                        [expr {max([lindex $box 2], [lindex $rect 2])}] [expr {max([lindex $box 3], [lindex $rect 3])}]]
-        }
+    foreach shape [net_shapes $net] {
+      lassign $shape layer via sx0 sy0 sx1 sy1
+      if {$box eq {}} {
+        set box [list $sx0 $sy0 $sx1 $sy1]
+      } else {
+        set box [list [expr {min([lindex $box 0], $sx0)}] [expr {min([lindex $box 1], $sy0)}] \
+                      [expr {max([lindex $box 2], $sx1)}] [expr {max([lindex $box 3], $sy1)}]]
+      }
+      if {$via eq "VIA12" && $layer eq "M2"} {
+        lappend pads [list $name [expr {double($sx0) / $dbu}] [expr {double($sy0) / $dbu}] \
+                                 [expr {double($sx1) / $dbu}] [expr {double($sy1) / $dbu}]]
       }
     }
   }
@@ -193,27 +222,6 @@ if {$step eq "check"} {
   set counted [[$block findMarkerCategory eco1_check] getMarkerCount]
   if {[llength $markers] != $counted} {
     error "$file holds [llength $markers] markers, the check counted $counted"
-  }
-
-  # Pads of the changed nets' pin accesses (the M2 shapes of their VIA12s),
-  # which no later round can move
-  set pads {}
-  dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWirePathItr_begin $paths $wire
-    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
-      while {[odb::dbWirePathItr_getNextShape $paths $segment]} {
-        set shape [odb::dbWirePathShape_shape_get $segment]
-        if {![$shape isVia] || [set via [$shape getTechVia]] eq "NULL" || [$via getName] ne "VIA12"} continue
-        lassign [$shape getViaXY] x y
-        foreach via_box [$via getBoxes] {
-          if {[[$via_box getTechLayer] getName] ne "M2"} continue
-          lappend pads [list $name [expr {double($x + [$via_box xMin]) / $dbu}] [expr {double($y + [$via_box yMin]) / $dbu}] \
-                                   [expr {double($x + [$via_box xMax]) / $dbu}] [expr {double($y + [$via_box yMax]) / $dbu}]]
-        }
-      }
-    }
   }
 
   set log [open $stage_dir/markers.txt a]
@@ -275,35 +283,6 @@ if {$step eq "patch"} {
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
   set changed [dict merge [changed_nets $block] [released_nets $block]]
-  set path    [odb::new_dbWirePath]
-  set segment [odb::new_dbWirePathShape]
-  set paths   [odb::new_dbWirePathItr]
-
-  # Shapes of a net on a layer, wires and via enclosures, in dbu
-  proc layer_shapes {net layer_name} {
-    set shapes {}
-    odb::dbWirePathItr_begin $::paths [$net getWire]
-    while {[odb::dbWirePathItr_getNextPath $::paths $::path]} {
-      while {[odb::dbWirePathItr_getNextShape $::paths $::segment]} {
-        set shape [odb::dbWirePathShape_shape_get $::segment]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} continue
-          lassign [$shape getViaXY] x y
-          foreach via_box [$via getBoxes] {
-            if {[[$via_box getTechLayer] getName] eq $layer_name} {
-              lappend shapes [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-                                   [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
-            }
-          }
-        } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
-          lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-    return $shapes
-  }
-
   set report [open $stage_dir/round$round.rpt w]
   set encoder [odb::new_dbWireEncoder]
   set patched 0
@@ -338,7 +317,9 @@ if {$step eq "patch"} {
       set low {}
       set high {}
       set center {}
-      foreach shape [layer_shapes $item $layer] {
+      foreach shape [net_shapes $item] {
+        if {[lindex $shape 0] ne $layer} continue
+        set shape [lrange $shape 2 end]
         lassign [lmap i $along {lindex $shape $i}] s0 s1
         lassign [lmap i $across {lindex $shape $i}] t0 t1
         if {abs($t1 - $c0) > $touch && abs($t0 - $c1) > $touch} continue
