@@ -165,3 +165,4 @@ clean:
 include flow/flow.mk
 include flow/layout.mk
 include flow/eco1.mk
+include flow/eco2.mk

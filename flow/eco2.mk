@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# eco2.mk : ECO 2, patched sources and bench
+# ----------------------------------------------------------------------------
+
+ECO2_BUILD   := build/eco2
+ECO2_SRC     := $(ECO2_BUILD)/src
+ECO2_PATCHES := $(wildcard $(addprefix eco/eco2/,doc.patch rtl.patch model.patch bench.patch design.patch constraints.patch))
+ECO2_ORFS    := $(abspath $(ECO2_BUILD)/orfs)
+
+.PHONY: eco2-src eco2-bench eco2-synth
+
+eco2-src:   $(ECO2_BUILD)/design.json
+eco2-synth: $(ECO2_BUILD)/synth/bromyard_lbt.v
+
+# ============================================================================
+# Patched copy
+# ============================================================================
+
+$(ECO2_BUILD)/src.sha256: FORCE
+	@mkdir -p $(@D)
+	@find $(ECO1_COPIED) $(ECO1_PATCHES) $(ECO2_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ECO 2 takes ECO 1's copy and its own patches on top. It moves the edge at
+# which every AXI write acts, so the patched model writes every run again
+# rather than a patch carrying them.
+$(ECO2_BUILD)/design.json: $(ECO2_BUILD)/src.sha256
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/flow
+	cp -r $(filter-out flow/%,$(ECO1_COPIED)) $(ECO2_SRC)/
+	cp flow/config.mk flow/synth.tcl $(ECO2_SRC)/flow/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
+	$(PYTHON) $(ECO2_SRC)/model/lbt_model.py > $(ECO2_BUILD)/cases.log
+	$(PYTHON) scripts/patched_design.py $(ECO2_SRC) $@
+
+# ============================================================================
+# Bench and synthesis of the patched RTL
+# ============================================================================
+
+eco2-bench: $(ECO2_BUILD)/design.json
+	$(SIGNOFF) run signoff/bromyard_lbt_eco2.toml -j $(JOBS) --only design,bench --out build/signoff/eco2-bench
+
+$(ECO2_BUILD)/synth/bromyard_lbt.v: $(ECO2_BUILD)/design.json
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(ECO2_SRC)/flow/config.mk) \
+	  WORK_HOME=$(ECO2_ORFS) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)' clean_synth synth
+	mkdir -p $(@D)
+	cp $(ECO2_ORFS)/results/asap7/bromyard_lbt/base/1_2_yosys.v $@
