@@ -361,8 +361,9 @@ between SS and FF, and the chip's tree must follow it across corners.
 Each clock has its own synchronous, active-low reset. Each is sampled by a
 port register at the north edge and passed through two more register
 stages, so the chip must drive both resets synchronously to their clocks
-within the 500 ps input budget. Either reset can be asserted alone. The
-following table gives what each does, with edges counted on its own clock
+within the 500 ps input budget. Either reset can be asserted alone. Each
+reset is held low for at least three edges of its own clock. The following
+table gives what each does, with edges counted on its own clock
 (block specification, section 2.2).
 
 ==========  ========  ==========================================  ================================================
@@ -382,9 +383,13 @@ R0 and A0 are the first edges at which the reset is sampled high. When
 are discarded, and from L + 3 ``mac_grant`` is 0 and ``mac_class`` is all
 ones. While the core is in reset or clearing, no core port accepts a
 transfer. An AXI request for a core action (timebase load, seed load,
-status clear) that is written while the core is in reset has no effect.
-Neither reset alone raises a false event on a crossing between the domains
-(block specification, section 2.3).
+status clear) whose handshake edge H lies from L to R0 + 1 has no effect,
+and one written from R0 + 2 on acts at H + 2 (a timebase load as in the
+block specification, section 4.2). Neither reset alone raises a false event
+on a crossing between the domains (block specification, section 2.3).
+After a core reset alone, software writes LFSR_SEED again, and
+TIMEBASE_LOAD where it uses one, once the core accepts transfers
+(R0 + 260).
 
 5 Supply and power
 ==================

@@ -84,6 +84,7 @@ Request and slot update on one edge           the request wins, the slot update 
 Request and NAV grant drop on one edge        the request wins
 Grant due while the NAV flag is set           defer with N = 0 held, no grant
 Request and draw on one edge                  the request wins, no LFSR step is used
+Start to an engine in draw on its draw edge   ignored, the draw goes ahead
 Start to an engine that is not idle           ignored
 Start to a disabled channel                   ignored
 Several engines drawing after one strobe      served in channel order, one per cycle
@@ -146,7 +147,7 @@ Offset   Name                 Type  Reset        Fields
 0x030    GRANT                RO    0x00000000   15:0 grant state, one edge before mac_grant
 0x034    NAV_BUSY             RO    0x00000000   15:0 NAV busy flag per channel
 0x038    CLASS                RO    0xFFFFFFFF   class C, one edge before mac_class
-0x03C    OBSERVATION          RO    0x00000000   two bits per channel, last whole slot
+0x03C    OBSERVATION          RO    0x00000000   two bits per channel, last whole slot, loads at S + 1
 0x040    ED_THRESHOLD[0..15]  RW    0x00004000   energy threshold, one word per channel
 0x080    SNAP_SELECT          RW    0x00000000   3:0 channel snapped at each strobe
 0x084    SNAP_ENERGY          RO    0x00000000   energy E of the snapped channel
@@ -155,6 +156,8 @@ Offset   Name                 Type  Reset        Fields
 0x090    SNAP_MAG64           RO    0x00000000   lag-64 magnitude M at the strobe
 0x094    SNAP_POWER64         RO    0x00000000   lag-64 power sum W at the strobe
 =======  ===================  ====  ===========  ==============================================
+
+Bits not listed read as 0, and writes to them are ignored.
 
 The snapshot registers load at edge S + 1 of every strobe with the values
 after edge S of the channel that SNAP_SELECT names, whether or not that

@@ -69,7 +69,8 @@ cannot know the divider's phase.
 Each clock has its own synchronous, active-low reset, ``core_rst_n`` and
 ``axi_rst_n``. Each is sampled by a port register at the north edge and
 distributed through two further register stages, so a change of the pin
-reaches the logic three edges after it is sampled.
+reaches the logic three edges after it is sampled. Each reset is held low
+for at least three edges of its own clock.
 
 After ``core_rst_n`` is released, a clear sequence writes zeros to every
 word of the seven SRAMs, 256 cycles with the banks in parallel. The filter
@@ -103,9 +104,9 @@ An AXI write that requests a core action (timebase load, seed load, status
 clear) inverts a toggle register in the AXI domain at the write's handshake
 edge H. The core keeps a copy of each toggle and sees an event when the two
 differ. While either domain is in reset, the core copy follows the toggle
-and no event is raised. A request written while the core domain is in reset
-therefore has no effect, and one written during the clear sequence acts as
-usual.
+and no event is raised. A request written from edge L to edge R0 + 1 has no
+effect, and one written from R0 + 2 on acts at H + 2 (a timebase load as in
+4.2).
 
 The core acts on an event at edge H + 2. A level (a register value) is
 used by the core from edge H + 1. Channel enables are registered once in
@@ -262,7 +263,8 @@ bin whose addition falls on edge S + 1.
 The energy of channel *c* in the slot is E = acc >> 8 (32 bits) and the
 slot is busy by energy when E > ED_THRESHOLD[*c*]. A slot counts only if it
 is whole. A channel's slot is whole when ``en_core`` of the channel was 1
-after every edge from the previous strobe S' to S, inclusive of S'. Until a
+after every edge from the previous strobe S' to S, inclusive of S'. The
+slot that ends at the first strobe after a core reset is not whole. Until a
 channel has had a whole slot since it was last enabled, its energy counts
 as busy and its class is unknown.
 
@@ -353,11 +355,11 @@ high in the cycle after edge S = T + 1.
 A write to TIMEBASE_LOAD requests a load (2.3). At edge H + 2 the counter
 loads the register value, unless a NAV record is valid or an update is
 queued or in flight, in which case the load is refused and STATUS bit 1 is
-set. An update sampled at H + 1, still in its port register, counts as
+set. An update sampled at H + 1 that is not dropped (5.1) counts as
 queued. A load never changes the slot phase. When a tick and a load fall on
 the same edge, the counter takes the loaded value and the tick still
-advances the slot phase. A load requested during the clear sequence has no
-effect, because the timebase does not run until the clear has ended.
+advances the slot phase. A load whose edge H + 2 comes before R0 + 260 has
+no effect, because the timebase does not run until the clear has ended.
 
 5 NAV records
 =============
@@ -405,11 +407,11 @@ ahead of the expiry scan.
 -----------------------------
 
 After each accepted tick the expiry scan reads all 64 records once, in the
-cycles that updates leave free, with the value of ``now`` after the tick. It
-clears the valid bit of every record that is valid and not active, unless an
-update has written that record from the edge before the scan's read to the
-edge of the clear, two edges after the read. The scan ends within the
-microsecond.
+cycles that updates leave free, and judges each against the current value of
+``now``. It clears the valid bit of every record that is valid and not
+active three edges after its read, unless an update has written that record
+from the edge of the read to the edge of the clear. The scan ends within
+the microsecond.
 
 Each channel has a busy flag. An accepted update with a nonzero duration and
 bit 15 clear sets its channel's flag at edge E + 1, whether or not the
@@ -419,14 +421,16 @@ flight, and any record write to the channel since the scan started. So the
 flag clears only when no record is active and no update can still be
 missed. An update accepted at the edge where the flags load still sets its
 flag. The scan starts at edge T + 2 and reads record *r* of channel *c*
-at address 4 *c* + *r* in ascending order, one read in each cycle that no
-update needs. An update holds the read port from edge E + 2 to its second
-read, which is two edges long when the queue is empty, and its record write
-lands four edges after its first read. Without updates the flags load at
-edge T + 70, and two edges later for each update that starts during the
-scan. A tick that arrives before a scan has ended restarts it from record
-0 and leaves the flags as they are. A channel is busy by NAV in a slot when its flag was 1 after any
-edge of the slot.
+at address *a* = 4 *c* + *r* in ascending order, one read at each edge from
+T + 3 on that no update needs, so it reads address *a* at edge T + 3 + *a*
+when no update needs the port. An update holds the read port from edge
+E + 2 to its second read, which is two edges long when the queue is empty,
+and its record write lands four edges after its first read. The flags load
+four edges after the last read, at edge T + 70 without updates, and two
+edges later for each update that takes the port from T + 3 until the last
+read. A tick that arrives before a scan has ended restarts it from record
+0 and leaves the flags as they are. A channel is busy by NAV in a slot when
+its flag was 1 after any edge of the slot.
 
 5.4 Model check
 ---------------
@@ -494,9 +498,9 @@ grant      no change                             defer with d = m, N = 0 held
 
 Requests act at edge R + 2: a start moves an idle engine of an enabled
 channel to defer with d = m, the class p, N not held, and k clamped into
-[kmin, kmax]; it is ignored in any other state. Success sets k = kmin,
-failure sets k = min(k + 1, kmax), and cancel keeps k. All three return the
-engine to idle.
+[kmin, kmax] (kmin where kmin exceeds kmax); it is ignored in any other
+state. Success sets k = kmin, failure sets k = min(k + 1, kmax), and cancel
+keeps k. All three return the engine to idle.
 
 No grant stands while a channel's NAV busy flag is 1. At an edge where the
 flag is 1 (as loaded at the edge before) and the engine is in grant or a
@@ -527,8 +531,9 @@ Engines in the draw state are served in channel order, one per edge,
 starting at edge S + 4. At each edge the lowest engine that was in the draw
 state both before that edge and before the previous one draws. At its draw an engine's N is held, and it moves to
 grant when N is 0 and to count otherwise. When the lowest waiting engine is
-disabled or takes a MAC request on an edge, or a seed loads, that edge draws
-nothing and the LFSR does not step.
+disabled or takes a success, failure or cancel on an edge, or a seed loads,
+that edge draws nothing and the LFSR does not step. A draw that the NAV flag
+turns into a defer still steps the LFSR.
 
 6.4 Grant
 ---------
