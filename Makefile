@@ -8,7 +8,7 @@ JOBS    ?= 8
 PYTHON  ?= python3
 
 .PHONY: all cases bench mutants coverage ci ci-function checks checks-eco1 checks-bad arrivals power picture \
-        signoff signoff-eco1 model clean
+        signoff signoff-eco1 signoff-eco2 checks-eco2 model clean
 
 all: bench
 
@@ -55,15 +55,19 @@ checks: $(CHECK_ODB) build/flow/floorplan/bromyard_lbt.odb
 	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_ODB)
 	$(PYTHON) scripts/four_state_sim.py
 
-# ECO 1's checks: its database, and the four-state run on its patched RTL
-ECO1_ODB := build/eco1/final/bromyard_lbt.odb
+# Each ECO's checks: its database, and the four-state run on its patched RTL
 
-checks-eco1: $(ECO1_ODB) build/flow/floorplan/bromyard_lbt.odb
-	$(PYTHON) scripts/check_floorplan.py build/flow/floorplan/bromyard_lbt.odb $(ECO1_ODB)
-	$(PYTHON) scripts/check_vt_share.py $(ECO1_ODB)
-	$(PYTHON) scripts/check_clock_gating.py $(ECO1_ODB)
-	$(PYTHON) scripts/scan_shift_sim.py $(ECO1_ODB)
-	$(PYTHON) build/eco1/src/scripts/four_state_sim.py
+# $(1) the ECO's name
+define eco_checks
+checks-$(1): build/$(1)/final/bromyard_lbt.odb build/flow/floorplan/bromyard_lbt.odb
+	$$(PYTHON) scripts/check_floorplan.py build/flow/floorplan/bromyard_lbt.odb build/$(1)/final/bromyard_lbt.odb
+	$$(PYTHON) scripts/check_vt_share.py build/$(1)/final/bromyard_lbt.odb
+	$$(PYTHON) scripts/check_clock_gating.py build/$(1)/final/bromyard_lbt.odb
+	$$(PYTHON) scripts/scan_shift_sim.py build/$(1)/final/bromyard_lbt.odb
+	$$(PYTHON) build/$(1)/src/scripts/four_state_sim.py
+endef
+$(eval $(call eco_checks,eco1))
+$(eval $(call eco_checks,eco2))
 
 # The port-register arrivals are read on the timing ECO's database and
 # extraction
@@ -131,17 +135,23 @@ signoff: final
 	$(MAKE) --no-print-directory power CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
-signoff-eco1: eco1
+# $(1) the ECO's name: its sign-off run, checks, arrivals and power
+define eco_signoff
+signoff-$(1): $(1)
 	status=0; \
-	$(SIGNOFF) run signoff/bromyard_lbt_eco1.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bromyard_lbt_eco1 || status=1; \
-	$(MAKE) --no-print-directory checks-eco1 || status=1; \
-	$(MAKE) --no-print-directory arrivals ARRIVAL_ODB=$(ECO1_ODB) ARRIVAL_SPEF=build/eco1/route/bromyard_lbt.spef \
-	  ARRIVAL_OUT=build/eco1/arrivals || status=1; \
-	$(MAKE) --no-print-directory power CHECK_ODB=$(ECO1_ODB) POWER_CASES=build/eco1/src/tests/cases \
-	  POWER_OUT=build/power/eco1 || status=1; \
-	exit $$status
+	$$(SIGNOFF) run signoff/bromyard_lbt_$(1).toml -j $$(JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/bromyard_lbt_$(1) || status=1; \
+	$$(MAKE) --no-print-directory checks-$(1) || status=1; \
+	$$(MAKE) --no-print-directory arrivals ARRIVAL_ODB=build/$(1)/final/bromyard_lbt.odb \
+	  ARRIVAL_SPEF=build/$(1)/route/bromyard_lbt.spef ARRIVAL_OUT=build/$(1)/arrivals || status=1; \
+	$$(MAKE) --no-print-directory power CHECK_ODB=build/$(1)/final/bromyard_lbt.odb \
+	  POWER_CASES=build/$(1)/src/tests/cases POWER_OUT=build/power/$(1) || status=1; \
+	exit $$$$status
+endef
+$(eval $(call eco_signoff,eco1))
+$(eval $(call eco_signoff,eco2))
 
 # ----------------------------------------------------------------------------
 # Model check of the NAV record protocol (outside CI)

@@ -59,7 +59,7 @@ $(ECO1_BUILD)/$(1)/inputs.sha256: FORCE
 endef
 
 $(eval $(call eco1_stamp,edit,flow/common.tcl flow/spares.tcl flow/eco1.tcl))
-$(eval $(call eco1_stamp,route,flow/common.tcl flow/eco1_route.tcl))
+$(eval $(call eco1_stamp,route,flow/common.tcl flow/eco_route.tcl flow/check_wires.tcl))
 $(eval $(call eco1_stamp,final,flow/finish.tcl))
 
 # The change is built from spare cells on the final base layout
@@ -72,29 +72,37 @@ $(ECO1_BUILD)/edit/bromyard_lbt.odb: $(ECO1_BUILD)/edit/inputs.sha256 $(FLOW_BUI
 # first route, then rounds until the rule check finds no marker between a
 # changed net and another net. A round after a check that found corner
 # spacing extends line ends (patch); other markers take a route round.
-ECO1_ROUTE_ROUNDS ?= 8
-ECO1_ROUTE = $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
+# $(1) is the ECO's build folder.
+ECO_ROUTE_ROUNDS ?= 8
 
-$(ECO1_BUILD)/route/bromyard_lbt.odb: $(ECO1_BUILD)/route/inputs.sha256 $(ECO1_BUILD)/edit/bromyard_lbt.odb
-	rm -f $@ $(@D)/round*.odb $(@D)/round*.rpt $(@D)/check*.txt $(@D)/check*.rpt $(@D)/route_drc*.rpt \
-	  $(@D)/markers.txt $(@D)/released.txt
-	ROUTE_STEP=access $(ECO1_ROUTE) -log $(@D)/eco1_access.log flow/eco1_route.tcl
+define eco_route
+$(1)/route/bromyard_lbt.odb: $(1)/route/inputs.sha256 $(1)/edit/bromyard_lbt.odb
+	rm -f $$@ $$(@D)/round*.odb $$(@D)/round*.rpt $$(@D)/check*.txt $$(@D)/check*.rpt $$(@D)/route_drc*.rpt \
+	  $$(@D)/markers.txt $$(@D)/released.txt
+	ECO_BUILD=$(1) ROUTE_STEP=access $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
+	  -log $$(@D)/access.log flow/eco_route.tcl
 	round=1; step=route; while :; do \
-	  ROUTE_STEP=$$step ROUTE_ROUND=$$round $(ECO1_ROUTE) -log $(@D)/eco1_$$step$$round.log flow/eco1_route.tcl || exit 1; \
-	  ROUTE_STEP=check ROUTE_ROUND=$$round $(ECO1_ROUTE) -log $(@D)/eco1_check$$round.log flow/eco1_route.tcl || exit 1; \
-	  found=$$(sed -n 's/^markers between a changed net and another net, or on no net: //p' $(@D)/check$$round.txt); \
-	  case "$$found" in \
+	  ECO_BUILD=$(1) ROUTE_STEP=$$$$step ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
+	    -log $$(@D)/$$$$step$$$$round.log flow/eco_route.tcl || exit 1; \
+	  ECO_BUILD=$(1) ROUTE_STEP=check ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
+	    -log $$(@D)/check$$$$round.log flow/eco_route.tcl || exit 1; \
+	  found=$$$$(sed -n 's/^markers between a changed net and another net, or on no net: //p' $$(@D)/check$$$$round.txt); \
+	  case "$$$$found" in \
 	    0) break ;; \
-	    [1-9]*) echo "ECO 1 route round $$round ($$step): $$found markers" ;; \
-	    *) echo "ECO 1 route round $$round: check$$round.txt has no count of markers"; exit 1 ;; \
+	    [1-9]*) echo "$(1) route round $$$$round ($$$$step): $$$$found markers" ;; \
+	    *) echo "$(1) route round $$$$round: check$$$$round.txt has no count of markers"; exit 1 ;; \
 	  esac; \
-	  if [ $$round -ge $(ECO1_ROUTE_ROUNDS) ]; then \
-	    echo "ECO 1 route: markers left after $$round rounds, see $(@D)/check$$round.txt"; exit 1; \
+	  if [ $$$$round -ge $$(ECO_ROUTE_ROUNDS) ]; then \
+	    echo "$(1) route: markers left after $$$$round rounds, see $$(@D)/check$$$$round.txt"; exit 1; \
 	  fi; \
-	  if grep -q "^$$round corner " $(@D)/markers.txt; then step=patch; else step=route; fi; \
-	  round=$$((round + 1)); \
+	  if grep -q "^$$$$round corner " $$(@D)/markers.txt; then step=patch; else step=route; fi; \
+	  round=$$$$((round + 1)); \
 	done; \
-	ROUTE_STEP=finish ROUTE_ROUND=$$round $(ECO1_ROUTE) -log $(@D)/eco1_route.log flow/eco1_route.tcl
+	ECO_BUILD=$(1) ROUTE_STEP=finish ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
+	  -log $$(@D)/route.log flow/eco_route.tcl
+endef
+
+$(eval $(call eco_route,$(ECO1_BUILD)))
 
 $(ECO1_BUILD)/final/bromyard_lbt.gds: $(ECO1_BUILD)/final/inputs.sha256 $(ECO1_BUILD)/route/bromyard_lbt.odb
 	FLOW_BUILD=$(ECO1_BUILD) LAYOUT_FROM=route LAYOUT_TO=final \

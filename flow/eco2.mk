@@ -45,3 +45,39 @@ $(ECO2_BUILD)/synth/bromyard_lbt.v: $(ECO2_BUILD)/design.json
 	  WORK_HOME=$(ECO2_ORFS) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)' clean_synth synth
 	mkdir -p $(@D)
 	cp $(ECO2_ORFS)/results/asap7/bromyard_lbt/base/1_2_yosys.v $@
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+.PHONY: eco2
+eco2: $(ECO2_BUILD)/final/bromyard_lbt.gds
+
+define eco2_stamp
+$(ECO2_BUILD)/$(1)/inputs.sha256: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$$(ORFS_DONT_USE)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco2_stamp,edit,flow/common.tcl flow/spares.tcl flow/eco_edit.tcl flow/eco2.tcl flow/eco2_shift.tcl \
+                          constraints/bromyard_lbt_func.sdc eco/eco2/constraints.patch))
+$(eval $(call eco2_stamp,route,flow/common.tcl flow/eco_route.tcl flow/check_wires.tcl))
+$(eval $(call eco2_stamp,final,flow/finish.tcl))
+
+# The change is built from spare cells on ECO 1's final layout: the logic
+# with the functional constraints, then the scan enable's hold and the new
+# shift links with the patched shift constraints
+$(ECO2_BUILD)/edit/bromyard_lbt.odb: $(ECO2_BUILD)/edit/inputs.sha256 $(ECO1_BUILD)/final/bromyard_lbt.gds \
+                                     $(ECO2_BUILD)/synth/bromyard_lbt.v
+	rm -f $@
+	ECO2_START=$(ECO1_BUILD)/final ECO2_SPEF=$(ECO1_BUILD)/route/bromyard_lbt.spef \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/eco2.log flow/eco2.tcl
+	ECO2_SPEF=$(ECO1_BUILD)/route/bromyard_lbt.spef ECO2_SHIFT_SDC=$(ECO2_SRC)/constraints/bromyard_lbt_shift.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/eco2_shift.log flow/eco2_shift.tcl
+
+$(eval $(call eco_route,$(ECO2_BUILD)))
+
+$(ECO2_BUILD)/final/bromyard_lbt.gds: $(ECO2_BUILD)/final/inputs.sha256 $(ECO2_BUILD)/route/bromyard_lbt.odb
+	FLOW_BUILD=$(ECO2_BUILD) LAYOUT_FROM=route LAYOUT_TO=final \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/final.log flow/finish.tcl

@@ -13,7 +13,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 variant = "eco2"
 
 # The patched RTL is synthesized on its own, so that equivalence proves the
-# ECO netlist against it
+# ECO netlist against it. The shift mode reads the patched constraints, which
+# time scan_en.
 [files]
 synth = "build/eco2/synth/bromyard_lbt.v"
 odb   = "build/eco2/final/bromyard_lbt.odb"
@@ -26,8 +27,8 @@ gds   = "build/eco2/final/bromyard_lbt.gds"
 [frozen]
 start  = "build/eco1/final/bromyard_lbt.odb"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_flop"]
-reason = "ECO 1 clocks two spare flops, one from an ungated core_clk leaf and one from the AXI register clock, so the clock tree gains those two sinks"
+except = ["spare_c05_r04_flop"]
+reason = "ECO 2 clocks one spare flop, the write-pending register, from an ungated axi_clk leaf, so the clock tree gains that sink"
 
 [[goal]]
 figure = "cells_added"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco1_route.tcl : routing of ECO 1's nets alone
+# eco_route.tcl : routing of an ECO's changed nets alone
 # ----------------------------------------------------------------------------
 
 # A detailed route over the whole routed database does not converge on this
@@ -28,7 +28,8 @@
 # or released net and another net.
 
 source flow/common.tcl
-set eco_build build/eco1
+set eco_build $::env(ECO_BUILD)
+set eco_name  [file tail $eco_build]
 set stage_dir $eco_build/route
 set step $::env(ROUTE_STEP)
 set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 0}]
@@ -214,12 +215,12 @@ if {$step eq "check"} {
   set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   set file $stage_dir/check$round.rpt
   file delete -force $file
-  drt::check_drc -box $box -output_file $file -marker_name eco1_check
+  drt::check_drc -box $box -output_file $file -marker_name eco_check
   if {![file exists $file]} {
     error "the rule check wrote no report"
   }
   set markers [read_markers $file]
-  set counted [[$block findMarkerCategory eco1_check] getMarkerCount]
+  set counted [[$block findMarkerCategory eco_check] getMarkerCount]
   if {[llength $markers] != $counted} {
     error "$file holds [llength $markers] markers, the check counted $counted"
   }
@@ -592,7 +593,7 @@ if {$found > 0} {
   error "round $round left $found markers on changed nets"
 }
 
-set report [open $stage_dir/eco1_route.rpt w]
+set report [open $stage_dir/${eco_name}_route.rpt w]
 fconfigure $report -buffering line
 puts $report "changed nets [dict size $changed], rounds $round, markers found and mended [llength [read_marker_log]]"
 foreach entry [read_marker_log] {
@@ -615,7 +616,7 @@ source flow/check_wires.tcl
 puts $report "signal nets with a wire: [check_wires $block]"
 if {$violations > 0 || $antenna_nets > 0} {
   close $report
-  error "the routing of the changed nets is not clean, see $stage_dir/eco1_route.rpt"
+  error "the routing of the changed nets is not clean, see $stage_dir/${eco_name}_route.rpt"
 }
 write_db $stage_dir/bromyard_lbt.odb
 
@@ -631,5 +632,5 @@ write_spef $stage_dir/bromyard_lbt.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $stage_dir/bromyard_lbt.spef
 }
-write_slack $report "ECO 1 routed, extracted"
+write_slack $report "$eco_name routed, extracted"
 close $report
