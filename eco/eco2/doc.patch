@@ -168,12 +168,15 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  four edges after the last read, at edge T + 70 without updates, and two
  edges later for each update that takes the port from T + 3 until the last
  read. A tick that arrives before a scan has ended restarts it from record
-@@ -461,7 +471,7 @@
+@@ -461,9 +471,8 @@
  Both models hold one class of one channel, with every time kept as an
  offset from ``now`` modulo 8, and fold all other traffic into one kind of
  competing read. They leave out the 16-entry queue (the pipeline model holds
 -one queued update), the rate of one update per three cycles, the length of
-+one queued update), the queue's service order against the scan, the length of
- the scan, dropped updates, STATUS, reset and the clear sequence, and the
- path from the busy flag to the grant.
+-the scan, dropped updates, STATUS, reset and the clear sequence, and the
+-path from the busy flag to the grant.
++one queued update), the length of the scan, dropped updates, STATUS, reset
++and the clear sequence, and the path from the busy flag to the grant.
  
+ 6 Backoff engines
+ =================
