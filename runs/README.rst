@@ -239,6 +239,18 @@ last column give the cause and the fix.
      - 10,033.8
      - as the base
      - layout-run16
+   * - 17
+     - 482a9d0 RTL, frozen outline
+     - base layout with spare cells, final after the timing ECO, extracted; one make signoff from a clean clone of 35941d7, base sign-off failed electrical (20 pins up to 4.3 ps over the slew limit at FF)
+     - 68,653 with fillers left out
+     - +2.9
+     - 0.000
+     - +7.1 SS, +1.4 FF
+     - none
+     - 0
+     - 10,033.8
+     - 54.41% at the floorplan
+     - layout-run17
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside

@@ -23,9 +23,22 @@ project check met, and `signoff run --release` gave SIGNOFF PASS on each
 (`runs/signoff-release-1.1.txt`): the base with 29 checks passed at commit
 b3d1a2f, ECO 1 with 30 at commit 6a3148f, the lock check passed in both.
 The two commits differ only in `signoff/pending`, which is now empty.
-**Still open:** the two layouts come from separate make runs, and one
-single-pass `make signoff` from a clean checkout of the final commit has
-not been run (below).
+**Still open:** the two layouts come from separate make runs. The one
+single-pass `make signoff` of release 1.1 so far, run 17 from a clean
+clone of commit 35941d7 (`runs/layout-run17.rst`), rebuilt the base layout
+in 4 h 26 min and its base sign-off failed one check: electrical, 20 pins
+of one buffer tree up to 4.3 ps over the 0.32 ns slew limit at FF, after
+a detailed route that did not repeat run 15's (27 other checks passed,
+setup +2.89 ps, hold +1.43 ps). Its ECO 1 part had not ended when these
+documents were written.
+
+**ECO 2 is built in sources and stages but not laid out.** It repairs two
+function bugs of release 1.1 and times `scan_en` (`eco/eco2`, below),
+keeping ECO 1's layout as its start. Its patched bench passes (12 runs,
+16 cases) and fails on release 1.1's RTL, its edit stages ran on run 17's
+routed base and on a trial ECO 1, and sign-off's equivalence check passed
+on that trial against the synthesized patched RTL. No ECO 2 layout has
+been routed or signed off.
 
 **Base layout with spare cells, run 15** (`runs/layout-run15.rst`). Sixty
 groups of ten spare cells (NAND2, NOR2, AOI21, OAI21, XOR2, INV, two BUFx2,
@@ -56,6 +69,22 @@ markers by extending line ends or by routing the named nets again: 61, 13,
 on a copy of run 15's base stages, and its recorded sign-off run at
 6a3148f (`runs/signoff-run16-eco1.txt`) gave SIGNOFF PASS with 29 checks
 passed, only the 73 changed nets rerouted and no cell added or moved.
+
+**ECO 2** (`eco/eco2`, on ECO 1) makes three changes. An AXI write now
+takes effect one `axi_clk` edge after its handshake and only if both
+valids were high at it, so a write that a master entering reset abandons
+loads nothing, raises no BVALID and requests no core action; a read
+returns data only if ARVALID was high at its handshake. The expiry scan
+takes the edge after each NAV update's second read while it runs, so a
+flood of updates can no longer starve it (specification 5.2 states the
+queue's service by edge). The shift mode no longer holds `scan_en` by case
+analysis and times it from its port with its 5 ns budget. `flow/eco2.tcl`
+builds the logic from 15 spare gates and one spare flop,
+`flow/eco2_shift.tcl` puts spare buffers ahead of every load of the
+`scan_en` port net until its hold meets 15 ps at SS and FF, and the
+changed nets are routed by the same checked rounds as ECO 1's. Its
+sign-off configuration's frozen table excepts only the one flop that it
+clocks, and ECO 1's now names its two flops.
 
 Release 1.0 (commit 8ed95a0, run 14) is rebuilt by `git checkout 8ed95a0`
 and `make signoff JOBS=8` in a clean checkout with an empty build folder.
@@ -89,10 +118,14 @@ Closed:
   (61 markers in run 16) and passes only after the mends.
 
 Open and known weaknesses:
-- One clean, single-pass `make signoff` of the final commit. A clean
-  rebuild from commit 8b707b1 was stopped 2 h 1 min in, during detailed
-  routing, when the machine ran out of memory while an ECO route trial ran
-  beside it (`runs/layout-run16.rst`, section 1).
+- A single-pass `make signoff` that passes. Run 17 (one make from a clean
+  clone of 35941d7) failed the base sign-off on slew (above); the timing
+  ECO's slew repair can only swap Vt, and the placement-stage repair
+  leaves that buffer tree within 2% of the limit (`runs/layout-run17.rst`,
+  section 4).
+- ECO 2's layout, its sign-off run and project checks, and the hand-off
+  views and integration notes for it. `make signoff` now includes ECO 2,
+  so no commit from here on has had its whole make run.
 - The extracted margins stay thin: +1.08 ps setup at SS and +2.55 ps hold
   at FF on the base, +0.99 ps and +2.59 ps on ECO 1. The second
   global-route repair round held +9.3 ps to global route, and detailed
@@ -107,6 +140,15 @@ Open and known weaknesses:
   passes at 93.3% (90.0% of control mutants).
 - DRC is judged on sampled windows (50 of the die's 247 per run; one
   further draw of 50 on ECO 1's layout also found no error).
+- Specification 2.3 says that a request written from edge L to R0 + 1 has
+  no effect. A request written at exactly H = L still acts at L + 2, one
+  edge before the core reset clears its effect at L + 3, so it shows for
+  one cycle in STATUS, GRANT or the LFSR (found by reading the RTL, not
+  simulated).
+- ECO 2's bench has no case in which a tick restarts a scan while updates
+  wait, so the rule that the scan does not take the edge T + 2 of a new
+  tick is untested; its mutants run (30 sampled mutants) drew one mutant
+  of the new AXI logic and none of the new NAV arbitration.
 - SRAM timing, power and IR drop rest on typical-only SRAM views and are
   estimates.
 - The timing ECO's Vt swaps are greedy, and its repairs that need new
@@ -164,7 +206,8 @@ assumption, an estimate.
 | `flow/` | synthesis script and the block's own Tcl stages |
 | `scripts/` | project checks that the sign-off command does not make, and the power estimate |
 | `eco/eco1/` | ECO 1's patches of the specification, interface, RTL, model, cases, design file and bench, applied in that order to a copy in the build folder |
-| `signoff/` | sign-off configurations of the base and of ECO 1, locked limits, pending items |
+| `eco/eco2/` | ECO 2's patches of the documents, RTL, model, bench, design file and shift-mode constraints, applied after ECO 1's; the patched model writes every case again |
+| `signoff/` | sign-off configurations of the base, ECO 1 and ECO 2, locked limits, pending items |
 | `runs/` | table of runs and run records |
 
 ## Tools
@@ -187,13 +230,14 @@ model` also needs Debian's `rumur`, which it installs.
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | every stage to the finished GDS before the ECO: synthesis to detailed route, fill, GDS and picture |
 | `make final` | every stage to the final base GDS: clock tree, global route, detailed route, finishing, the timing ECO and final finishing; `ECO_REROUTE=1` adds the timing ECO's repairs that need new wiring |
-| `make eco1` | ECO 1 on the final base layout: the patched copy in `build/eco1/src` (patches of `eco/eco1` in order, cases regenerated and compared), synthesis of the patched RTL, the change from spare cells (`flow/eco1.tcl`) and the route of its nets alone in checked rounds (`flow/eco1_route.tcl`), then finishing |
+| `make eco1` | ECO 1 on the final base layout: the patched copy in `build/eco1/src` (patches of `eco/eco1` in order, cases regenerated and compared), synthesis of the patched RTL, the change from spare cells (`flow/eco1.tcl`) and the route of its nets alone in checked rounds (`flow/eco_route.tcl`), then finishing |
+| `make eco2` | ECO 2 on ECO 1's final layout: the patched copy in `build/eco2/src` (ECO 1's patches, then those of `eco/eco2`, cases written by the patched model), synthesis of the patched RTL, the logic from spare cells (`flow/eco2.tcl`, with `flow/eco_edit.tcl`), spare buffers ahead of `scan_en` and on the new shift link in the shift mode (`flow/eco2_shift.tcl`), the route of the changed nets in checked rounds, then finishing. `make eco2-bench` runs the bench on the patched copy alone |
 | `make views` | hand-off views from ECO 1's final database (`make views-base` for the base layout's): GDS, abstract LEF, netlist, SPEF and Liberty models at SS and FF, and the SDC of each mode standing alone. The SDC files, abstract and models are read back, and the models' arcs compared with the block's (`build/eco1/views/views_check.rpt`, 5 ps tolerance) |
 | `make picture` | copies the finishing stage's picture of the final GDS to `doc/images` |
 | `make checks CHECK_ODB=...` | floorplan and outline, SLVT share, clock gating, scan shift through every chain and the four-state run, on a database |
 | `make arrivals` | port-register clock arrivals at SS and FF, by default on the ECO's database and extraction (`ARRIVAL_ODB`, `ARRIVAL_SPEF`) |
 | `make power CHECK_ODB=...` | standard-cell power at TT in the three load cases, from a database's netlist |
-| `make signoff` | `make final`, the whole sign-off run on the base layout and every project check on it, then `make signoff-eco1`: ECO 1 and its own sign-off run (`signoff/bromyard_lbt_eco1.toml`) with every project check on its database; one command from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both) |
+| `make signoff` | `make final`, the whole sign-off run on the base layout and every project check on it, then `make signoff-eco1` and `make signoff-eco2`: each ECO, its own sign-off run (`signoff/bromyard_lbt_eco1.toml`, `signoff/bromyard_lbt_eco2.toml`) and every project check on its database; one command from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all three) |
 | `make model` | model-checks the NAV record protocol (outside CI) |
 
 `signoff run signoff/bromyard_lbt.toml -j 8 --record` renews
