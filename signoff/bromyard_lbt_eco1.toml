@@ -26,8 +26,8 @@ gds   = "build/eco1/final/bromyard_lbt.gds"
 [frozen]
 start  = "build/flow/final/bromyard_lbt.odb"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_flop"]
-reason = "ECO 1 clocks two spare flops, one from an ungated core_clk leaf and one from the AXI register clock, so the clock tree gains those two sinks"
+except = ["spare_c08_r03_flop", "spare_c07_r03_flop"]
+reason = "ECO 1 clocks two spare flops, the STATUS bit 2 flop from an ungated core_clk leaf and the clear mask bit 2 flop from the AXI register clock, so the clock tree gains those two sinks"
 
 [[goal]]
 figure = "cells_added"
