@@ -103,7 +103,7 @@ after reset, every port register within 22.8 ps of its clock's mean, idle
 power 12.0% and quarter load 64.5% of the workload at TT, and every check
 failing on its own bad input. ECO 1 was still being built when this record
 was written (its edit took spare_c08_r03_flop for STATUS bit 2 and
-spare_c07_r03_flop for clear mask bit 2, as in run 16), so its route,
+spare_c07_r03_flop for clear mask bit 2), so its route,
 sign-off run and checks are not in this record.
 
 ECO 2's edit stages were tried on this run's routed database (before the
