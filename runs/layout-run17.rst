@@ -103,8 +103,13 @@ after reset, every port register within 22.8 ps of its clock's mean, idle
 power 12.0% and quarter load 64.5% of the workload at TT, and every check
 failing on its own bad input. ECO 1 was still being built when this record
 was written (its edit took spare_c08_r03_flop for STATUS bit 2 and
-spare_c07_r03_flop for clear mask bit 2), so its route,
-sign-off run and checks are not in this record.
+spare_c07_r03_flop for clear mask bit 2). Its route went 53, 8, 1 and 0
+markers over four rounds (route, patch, route, patch; 73 changed nets),
+with setup +3.9 ps at SS and hold +0.6 ps at FF after extraction in the
+stage's own reading. From a checkout of bd6b85c beside the lock, ``signoff
+run signoff/bromyard_lbt_eco1.toml --only frozen`` on that layout passed
+(8 of 8, the exception allowing exactly its two flops). ECO 1's sign-off
+run and project checks had not ended when this record was written.
 
 ECO 2's edit stages were tried on this run's routed database (before the
 timing ECO, without ECO 1): ``flow/eco2.tcl`` found every point and built

@@ -29,8 +29,10 @@ clone of commit 35941d7 (`runs/layout-run17.rst`), rebuilt the base layout
 in 4 h 26 min and its base sign-off failed one check: electrical, 20 pins
 of one buffer tree up to 4.3 ps over the 0.32 ns slew limit at FF, after
 a detailed route that did not repeat run 15's (27 other checks passed,
-setup +2.89 ps, hold +1.43 ps). Its ECO 1 part had not ended when these
-documents were written.
+setup +2.89 ps, hold +1.43 ps), and every base project check passed. Its
+ECO 1 was built and routed clean in four rounds, and the frozen check with
+the narrowed exception passed on it; its sign-off run had not ended when
+these documents were written.
 
 **ECO 2 is built in sources and stages but not laid out.** It repairs two
 function bugs of release 1.1 and times `scan_en` (`eco/eco2`, below),
