@@ -50,17 +50,18 @@ $(ECO1_BUILD)/synth/bromyard_lbt.v: $(ECO1_BUILD)/design.json
 # Layout
 # ============================================================================
 
-# $(1) stage, $(2) input files, as the stamps of flow.mk
-define eco1_stamp
-$(ECO1_BUILD)/$(1)/inputs.sha256: FORCE
+# $(1) the ECO's build folder, $(2) stage, $(3) input files, as the stamps of
+# flow.mk
+define eco_stamp
+$(1)/$(2)/inputs.sha256: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$$(ORFS_DONT_USE)'; } | sha256sum > $$@.new
+	@{ sha256sum $(3); echo '$$(ORFS_DONT_USE)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call eco1_stamp,edit,flow/common.tcl flow/spares.tcl flow/eco1.tcl))
-$(eval $(call eco1_stamp,route,flow/common.tcl flow/eco_route.tcl flow/check_wires.tcl))
-$(eval $(call eco1_stamp,final,flow/finish.tcl))
+$(eval $(call eco_stamp,$(ECO1_BUILD),edit,flow/common.tcl flow/spares.tcl flow/eco1.tcl))
+$(eval $(call eco_stamp,$(ECO1_BUILD),route,flow/common.tcl flow/eco_route.tcl flow/check_wires.tcl))
+$(eval $(call eco_stamp,$(ECO1_BUILD),final,flow/finish.tcl))
 
 # The change is built from spare cells on the final base layout
 $(ECO1_BUILD)/edit/bromyard_lbt.odb: $(ECO1_BUILD)/edit/inputs.sha256 $(FLOW_BUILD)/final/bromyard_lbt.gds \

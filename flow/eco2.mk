@@ -53,17 +53,10 @@ $(ECO2_BUILD)/synth/bromyard_lbt.v: $(ECO2_BUILD)/design.json
 .PHONY: eco2
 eco2: $(ECO2_BUILD)/final/bromyard_lbt.gds
 
-define eco2_stamp
-$(ECO2_BUILD)/$(1)/inputs.sha256: FORCE
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$$(ORFS_DONT_USE)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
-
-$(eval $(call eco2_stamp,edit,flow/common.tcl flow/spares.tcl flow/eco_edit.tcl flow/eco2.tcl flow/eco2_shift.tcl \
+$(eval $(call eco_stamp,$(ECO2_BUILD),edit,flow/common.tcl flow/spares.tcl flow/eco_edit.tcl flow/eco2.tcl flow/eco2_shift.tcl \
                           constraints/bromyard_lbt_func.sdc eco/eco2/constraints.patch))
-$(eval $(call eco2_stamp,route,flow/common.tcl flow/eco_route.tcl flow/check_wires.tcl))
-$(eval $(call eco2_stamp,final,flow/finish.tcl))
+$(eval $(call eco_stamp,$(ECO2_BUILD),route,flow/common.tcl flow/eco_route.tcl flow/check_wires.tcl))
+$(eval $(call eco_stamp,$(ECO2_BUILD),final,flow/finish.tcl))
 
 # The change is built from spare cells on ECO 1's final layout: the logic
 # with the functional constraints, then the scan enable's hold and the new

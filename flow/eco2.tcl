@@ -32,10 +32,8 @@ update_parasitics
 set awready      {u_axi_regs.s_axi_awready$_SDFF_PP0_}
 set awvalid      {u_axi_regs.awvalid_q$_DFF_P_}
 set wvalid       {u_axi_regs.wvalid_q$_DFF_P_}
-set bvalid       {u_axi_regs.s_axi_bvalid$_SDFF_PP0_}
 set arvalid      {u_axi_regs.arvalid_q$_DFF_P_}
 set read_pending {u_axi_regs.read_pending$_SDFF_PP0_}
-set rvalid       {u_axi_regs.s_axi_rvalid$_SDFF_PP0_}
 set config_gate  {u_axi_regs.u_config_clock_gate.u_icg}
 set stage_b      {u_nav.stage_b$_SDFF_PP0_}
 set scan_active  {u_nav.scan_active$_SDFFE_PP0P_}
@@ -210,15 +208,13 @@ move_pin [$pending_flop findITerm D] [source_net {gate pending_d}]
 # Clock and chain of the ECO flop
 # ============================================================================
 
-foreach {flop port} [list $pending_flop axi_clk] {
-  set found [nearest_link $flop "" $port]
-  if {$found eq ""} {
-    error "no chain link on an ungated $port leaf"
-  }
-  lassign $found leaf link
-  stitch $flop $leaf [lindex $link 0] [lindex $link 1]
-  puts $report "[$flop getName]: leaf [$leaf getName] (ungated $port), chain [[lindex $link 0] getName] -> [$flop getName] -> [[lindex $link 1] getName]"
+set found [nearest_link $pending_flop "" axi_clk]
+if {$found eq ""} {
+  error "no chain link on an ungated axi_clk leaf"
 }
+lassign $found leaf link
+stitch $pending_flop $leaf [lindex $link 0] [lindex $link 1]
+puts $report "$pending_name: leaf [$leaf getName] (ungated axi_clk), chain [[lindex $link 0] getName] -> $pending_name -> [[lindex $link 1] getName]"
 
 # ============================================================================
 # Hold of the new data pins
@@ -226,25 +222,14 @@ foreach {flop port} [list $pending_flop axi_clk] {
 
 update_parasitics
 set hold_margin_ps 15.0
-foreach flop [list $pending_flop] {
-  set name [$flop getName]
-  for {set added 0} {$added < 2} {incr added} {
-    set slack [path_slack min ff $name/D]
-    if {$slack >= $hold_margin_ps} break
-    set pin [$flop findITerm D]
-    lassign [center_of $flop] x y
-    lassign [take_spare buf $x $y] buffer
-    move_pin [$buffer findITerm A] [$pin getNet]
-    set output [odb::dbNet_create $block eco2_hold_[$buffer getName]]
-    [$buffer findITerm Y] connect $output
-    mark_changed $output
-    move_pin $pin $output
-    update_parasitics
-    puts $report [format "%s/D: hold %.1f ps at FF, %s added" $name $slack [$buffer getName]]
-  }
-  puts $report [format "%s/D: hold %.1f ps at FF, setup %.1f ps at SS" $name \
-    [path_slack min ff $name/D] [path_slack max ss $name/D]]
+for {set added 0} {$added < 2} {incr added} {
+  set slack [path_slack min ff $pending_name/D]
+  if {$slack >= $hold_margin_ps} break
+  set buffer [buffer_ahead [$pending_flop findITerm D]]
+  puts $report [format "%s/D: hold %.1f ps at FF, %s added" $pending_name $slack $buffer]
 }
+puts $report [format "%s/D: hold %.1f ps at FF, setup %.1f ps at SS" $pending_name \
+  [path_slack min ff $pending_name/D] [path_slack max ss $pending_name/D]]
 write_slack $report "after the change, base extraction with estimates for new nets"
 
 write_changes $stage_dir

@@ -83,9 +83,11 @@ for {set added 0} {$added < 8} {incr added} {
   puts $report [format "scan_en: hold %.1f ps, %s added at (%.1f, %.1f) um" $slack [$buffer getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+set hold_ss [port_slack scan_en min ss]
+set hold_ff [port_slack scan_en min ff]
 puts $report [format "scan_en after: hold %.1f ps at SS, %.1f ps at FF, setup %.1f ps at SS" \
-  [port_slack scan_en min ss] [port_slack scan_en min ff] [port_slack scan_en max ss]]
-if {[port_hold scan_en] < $hold_margin_ps} {
+  $hold_ss $hold_ff [port_slack scan_en max ss]]
+if {min($hold_ss, $hold_ff) < $hold_margin_ps} {
   error "scan_en hold stays below the margin after $added buffers"
 }
 
@@ -107,15 +109,7 @@ foreach pin $link_pins {
   for {set added 0} {$added < 2} {incr added} {
     set slack [expr {min([path_slack min ss $name], [path_slack min ff $name])}]
     if {$slack >= $hold_margin_ps} break
-    lassign [center_of [$pin getInst]] x y
-    lassign [take_spare buf $x $y] buffer
-    move_pin [$buffer findITerm A] [$pin getNet]
-    set output [odb::dbNet_create $block eco2_hold_[$buffer getName]]
-    [$buffer findITerm Y] connect $output
-    mark_changed $output
-    move_pin $pin $output
-    update_parasitics
-    puts $report [format "%s: hold %.1f ps, %s added" $name $slack [$buffer getName]]
+    puts $report [format "%s: hold %.1f ps, %s added" $name $slack [buffer_ahead $pin]]
   }
   puts $report [format "%s: hold %.1f ps at SS, %.1f ps at FF, setup %.1f ps at SS" $name \
     [path_slack min ss $name] [path_slack min ff $name] [path_slack max ss $name]]

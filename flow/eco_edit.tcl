@@ -371,6 +371,19 @@ proc update_parasitics {} {
   }
 }
 
+# A spare buffer ahead of a pin, taken near the pin's cell, as its name
+proc buffer_ahead {pin} {
+  lassign [center_of [$pin getInst]] x y
+  lassign [take_spare buf $x $y] buffer
+  move_pin [$buffer findITerm A] [$pin getNet]
+  set output [odb::dbNet_create [ord::get_db_block] ${::eco_prefix}_hold_[$buffer getName]]
+  [$buffer findITerm Y] connect $output
+  mark_changed $output
+  move_pin $pin $output
+  update_parasitics
+  return [$buffer getName]
+}
+
 # The changed nets and the new chain links, for the next step and the route
 proc write_changes {stage_dir} {
   set out [open $stage_dir/scan_links.txt w]
