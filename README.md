@@ -22,14 +22,15 @@ cells (run 15) and ECO 1 on it (run 16) each gave SIGNOFF PASS with every
 project check met, and `signoff run --release` gave SIGNOFF PASS on each
 (`runs/signoff-release-1.1.txt`): the base with 29 checks passed at commit
 b3d1a2f, ECO 1 with 30 at commit 6a3148f, the lock check passed in both.
-The two commits differ only in `signoff/pending`, which is now empty.
+The two commits differ only in `signoff/pending`, which was then empty; it now holds run 17's slew miss and ECO 2's missing layout.
 **Still open:** the two layouts come from separate make runs. The one
 single-pass `make signoff` of release 1.1 so far, run 17 from a clean
 clone of commit 35941d7 (`runs/layout-run17.rst`), rebuilt the base layout
 in 4 h 26 min and its base sign-off failed one check: electrical, 20 pins
 of one buffer tree up to 4.3 ps over the 0.32 ns slew limit at FF, after
 a detailed route that did not repeat run 15's (27 other checks passed,
-setup +2.89 ps, hold +1.43 ps), and every base project check passed. Its
+setup +2.89 ps, hold +1.43 ps), and every base project check passed. Its final base layout is drawn from its GDS in
+`doc/images/bromyard_lbt_run17_base.png` by the finishing stage (`flow/finish.tcl`). Its
 ECO 1 was built and routed clean in four rounds, and the frozen check with
 the narrowed exception passed on it; its sign-off run had not ended when
 these documents were written.
