@@ -284,10 +284,9 @@ write_slack $report "after Vt swaps for setup, hold and slew"
 # ============================================================================
 
 # Buffers, resizing and clock-slew repair change footprints or
-# connections, so the nets that they touch are routed again. Detailed
-# routing of a changed layout costs most of a full detailed route on this
-# block (run 12's trial: 30% of the first iteration in 27 minutes at three
-# threads), so these repairs run only when asked for (ECO_REROUTE=1).
+# connections, so the nets that they touch are routed again, by the rounds
+# that route changed nets alone. They run with ECO_REROUTE=1, the flow's
+# setting; with ECO_REROUTE=0 the stage makes Vt swaps only.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"}]
 puts $report "repairs that need new wiring: [expr {$reroute ? {run} : {not run (ECO_REROUTE is not 1)}}]"
 if {$reroute} {
@@ -386,9 +385,104 @@ dict for {net_name sinks} $slew_sinks {
 
 # The parasitics are the extraction's, so the repair keeps only a small
 # margin, and a layout without violations goes through unchanged.
-set cells_count [llength [$block getInsts]]
-repair_design -slew_margin 3 -cap_margin 3 -verbose
-puts $report "repair_design added [expr {[llength [$block getInsts]] - $cells_count}] cells"
+# repair_design judges slew and capacitance in the command scene alone: on
+# run 17's routed database it saw the slow corner's misses and none of the
+# fast corner's, where the pins' larger capacitance puts the far loads of a
+# long net over the slew limit. It therefore runs once in each scene.
+foreach scene {ss ff} {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  set cells_count [llength [$block getInsts]]
+  repair_design -slew_margin 3 -cap_margin 3 -verbose
+  puts $report "repair_design at $scene added [expr {[llength [$block getInsts]] - $cells_count}] cells"
+}
+sta::set_cmd_scene [sta::find_scene ss]
+
+# Slew by load split. On run 17's database repair_design named the one net
+# left over the limit at FF and changed nothing: 87 loads over 15 by 17 um
+# behind a BUFx10 whose own output slew was 79 ps while its far loads read
+# 324 ps, so the wire, not the driver, made the slew. A net whose loads stay
+# over the limit after the repairs has its loads split in two across the
+# longer side of their box, and the half farther from the driver gets a
+# copy of the driver at its centre, fed from the driver's input, so that no
+# path gains a stage. A net driven by a port or by a cell other than a
+# buffer or inverter is listed and left.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set split_count 0
+proc split_loads {net} {
+  global block report split_count dbu
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set name [$net getName]
+  if {$driver eq "" || [$net getBTermCount] > 0} {
+    puts $report "slew split: $name not split, it is driven or read by a port"
+    return
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|INV)} [$master getName]] || [llength $loads] < 4} {
+    puts $report "slew split: $name not split, driver [$master getName] with [llength $loads] loads"
+    return
+  }
+  set points {}
+  foreach iterm $loads {
+    lappend points [list $iterm {*}[inst_center [$iterm getInst]]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+  lassign [inst_center $inst] driver_x driver_y
+  set far {}
+  set far_distance -1
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far [list $group $x $y]
+      set far_distance $distance
+    }
+  }
+  lassign $far group x y
+  incr split_count
+  set copy [odb::dbInst_create $block $master eco_split_buffer_$split_count]
+  set copy_net [odb::dbNet_create $block eco_split_net_$split_count]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach point $group {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  puts $report [format "slew split: %s, %d of %d loads to eco_split_buffer_%d (%s, copy of %s) at (%.1f, %.1f) um" \
+    $name [llength $group] [llength $loads] $split_count [$master getName] [$inst getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+set split_nets {}
+foreach pin_name [slew_violators] {
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+  dict set split_nets [$net getName] $net
+}
+dict for {name net} $split_nets {
+  split_loads $net
+}
 repair_timing -setup -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0 -skip_pin_swap -verbose
 write_slack $report "repaired, extraction and placement estimates"
@@ -429,7 +523,7 @@ foreach inst $locked {
 }
 
 # ============================================================================
-# Incremental routing
+# Nets to route again
 # ============================================================================
 
 # A net is routed again when its pins changed or a cell on it moved or was
@@ -463,71 +557,15 @@ dict for {name net} $touched {
 }
 puts $report "cells moved or new: [dict size $moved], nets routed again: [dict size $touched]"
 
-# With no cell changed, the routing stands as the routing stage left it
-if {[dict size $touched] == 0} {
-  puts $report "no net changed, routing kept"
-} else {
-  # A global route of every net gives the new and changed nets their guides
-  foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.30 M5 0.15 M6 0.15 M7 0.15} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations 30 -congestion_report_file $stage_dir/congestion.rpt
-  write_db $stage_dir/bromyard_lbt_unrouted.odb
-
-  # The router computes pin access again for every cell, and on run 10's
-  # database it found a pin of an unchanged net without an access point
-  # (DRT-1231), which stops it. That net's wires are then removed and the
-  # router runs again, at most six times.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-      error "detailed route, attempt $attempt: $message"
-    }
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm $pin]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "detailed route, attempt $attempt: no net found for pin $pin"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts $report "detailed route, attempt $attempt: DRT-1231 on $pin, net [$net getName] routed again"
-  }
-}
-
-global_connect
-check_placement -verbose
-source flow/check_wires.tcl
-puts $report "signal nets with a wire: [check_wires $block]"
-write_db $stage_dir/bromyard_lbt.odb
-
-# ============================================================================
-# Extraction and timing
-# ============================================================================
-
-foreach {layer ohms} {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401
-                      M8 0.401 M9 0.401 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8
-                      V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/bromyard_lbt.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $stage_dir/bromyard_lbt.spef
-}
-write_slack $report "after ECO, extracted"
-
-report_check_types -max_slew -max_capacitance -violators -scenes ss > $stage_dir/electrical_ss.rpt
+# The changed nets alone are routed again, with every other net held as it
+# is (flow/eco_route.tcl); a full detailed route over the routed database
+# did not converge on this block (run 13). The edited database and the list
+# of changed nets are written for those rounds; an empty list keeps the
+# routing as the routing stage left it. The database, its extraction and
+# timing are written by flow/eco_close.tcl.
+file mkdir $stage_dir/edit
+set list [open $stage_dir/edit/changed_nets.txt w]
+puts -nonewline $list [join [lsort [dict keys $touched]] "\n"]
+close $list
+write_db $stage_dir/edit/bromyard_lbt.odb
 close $report
-
-report_checks -path_delay max -scenes ss -group_path_count 20 -digits 1 > $stage_dir/setup_ss.rpt
-report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $stage_dir/hold_ff.rpt

@@ -50,15 +50,6 @@ $(ECO1_BUILD)/synth/bromyard_lbt.v: $(ECO1_BUILD)/design.json
 # Layout
 # ============================================================================
 
-# $(1) the ECO's build folder, $(2) stage, $(3) input files, as the stamps of
-# flow.mk
-define eco_stamp
-$(1)/$(2)/inputs.sha256: FORCE
-	@mkdir -p $$(@D)
-	@{ sha256sum $(3); echo '$$(ORFS_DONT_USE)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
-
 $(eval $(call eco_stamp,$(ECO1_BUILD),edit,flow/common.tcl flow/spares.tcl flow/eco1.tcl))
 $(eval $(call eco_stamp,$(ECO1_BUILD),route,flow/common.tcl flow/eco_route.tcl flow/check_wires.tcl))
 $(eval $(call eco_stamp,$(ECO1_BUILD),final,flow/finish.tcl))
@@ -69,39 +60,6 @@ $(ECO1_BUILD)/edit/bromyard_lbt.odb: $(ECO1_BUILD)/edit/inputs.sha256 $(FLOW_BUI
 	rm -f $@
 	$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/eco1.log flow/eco1.tcl
 
-# Only the nets that the change touched are routed again: pin access, the
-# first route, then rounds until the rule check finds no marker between a
-# changed net and another net. A round after a check that found corner
-# spacing extends line ends (patch); other markers take a route round.
-# $(1) is the ECO's build folder.
-ECO_ROUTE_ROUNDS ?= 8
-
-define eco_route
-$(1)/route/bromyard_lbt.odb: $(1)/route/inputs.sha256 $(1)/edit/bromyard_lbt.odb
-	rm -f $$@ $$(@D)/round*.odb $$(@D)/round*.rpt $$(@D)/check*.txt $$(@D)/check*.rpt $$(@D)/route_drc*.rpt \
-	  $$(@D)/markers.txt $$(@D)/released.txt
-	ECO_BUILD=$(1) ROUTE_STEP=access $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
-	  -log $$(@D)/access.log flow/eco_route.tcl
-	round=1; step=route; while :; do \
-	  ECO_BUILD=$(1) ROUTE_STEP=$$$$step ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
-	    -log $$(@D)/$$$$step$$$$round.log flow/eco_route.tcl || exit 1; \
-	  ECO_BUILD=$(1) ROUTE_STEP=check ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
-	    -log $$(@D)/check$$$$round.log flow/eco_route.tcl || exit 1; \
-	  found=$$$$(sed -n 's/^markers between a changed net and another net, or on no net: //p' $$(@D)/check$$$$round.txt); \
-	  case "$$$$found" in \
-	    0) break ;; \
-	    [1-9]*) echo "$(1) route round $$$$round ($$$$step): $$$$found markers" ;; \
-	    *) echo "$(1) route round $$$$round: check$$$$round.txt has no count of markers"; exit 1 ;; \
-	  esac; \
-	  if [ $$$$round -ge $$(ECO_ROUTE_ROUNDS) ]; then \
-	    echo "$(1) route: markers left after $$$$round rounds, see $$(@D)/check$$$$round.txt"; exit 1; \
-	  fi; \
-	  if grep -q "^$$$$round corner " $$(@D)/markers.txt; then step=patch; else step=route; fi; \
-	  round=$$$$((round + 1)); \
-	done; \
-	ECO_BUILD=$(1) ROUTE_STEP=finish ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
-	  -log $$(@D)/route.log flow/eco_route.tcl
-endef
 
 $(eval $(call eco_route,$(ECO1_BUILD)))
 
