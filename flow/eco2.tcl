@@ -204,6 +204,35 @@ move_pin $rdata_gate_pin  [source_net {gate read}]
 move_pin $empty_pin       [source_net {gate empty}]
 move_pin [$pending_flop findITerm D] [source_net {gate pending_d}]
 
+# The ID's metal revision goes from 2 to 3 (0x4C425403). ECO 1 cleared bit
+# 0 of the ID word with two spares ahead of the AND2 that gives RDATA[0]'s D
+# with the reset: an inverter of the base's read value and an AOI21,
+# eco1_read_0 = value & ~ID select. Bit 0 of the ID is 1 again, as in the
+# base netlist, so the AND2 takes the base's value net once more and both
+# spares return to their group.
+set rdata0   {u_axi_regs.s_axi_rdata\[0\]$_SDFF_PN0_}
+set id_net   [$block findNet eco1_read_0]
+if {$id_net eq "NULL"} {
+  error "ECO 1's net eco1_read_0 is not in the database"
+}
+set id_aoi [[driver_of $id_net] getInst]
+set id_inv [cell_driving [$id_aoi findITerm A1]]
+if {![string match AOI21* [[$id_aoi getMaster] getName]] || ![string match INV* [[$id_inv getMaster] getName]]} {
+  error "eco1_read_0 is not formed by a spare AOI21 and inverter"
+}
+set id_and [only [lmap iterm [$id_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] \
+              "load of eco1_read_0"]
+if {[[driver_of [net_of $rdata0 D]] getInst] ne [$id_and getInst]
+    || ![string match AND2* [master_of $id_and]]} {
+  error "eco1_read_0 does not reach the D of $rdata0 through an AND2"
+}
+set value_net [[$id_inv findITerm A] getNet]
+move_pin $id_and $value_net
+return_spare $id_aoi
+return_spare $id_inv
+puts $report "ID bit 0: [[$id_and getInst] getName]/[[$id_and getMTerm] getName] from eco1_read_0 to\
+  [$value_net getName]; spares returned: [$id_aoi getName] [$id_inv getName]"
+
 # ============================================================================
 # Clock and chain of the ECO flop
 # ============================================================================

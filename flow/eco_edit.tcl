@@ -79,7 +79,10 @@ proc move_pin {iterm net} {
     $iterm disconnect
     $old setDoNotTouch $held
   }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $held
   mark_changed $net
 }
 
@@ -128,6 +131,39 @@ proc take_spare {function x y} {
   lappend ::used_spares [[lindex $best 0] getName]
   [lindex $best 0] setDoNotTouch 0
   return $best
+}
+
+# A spare that an earlier change took and this one no longer needs goes
+# back to its group: its inputs to the group's tie net, its output open, and
+# dont_touch again. A net left with no pin is removed, and no longer counts
+# as changed.
+set returned_spares {}
+
+proc return_spare {inst} {
+  set name [$inst getName]
+  if {![regexp {^(spare_c\d+_r\d+)_[a-z0-9_]+$} $name -> group]} {
+    error "$name is not a spare cell"
+  }
+  set tie [[ord::get_db_block] findNet ${group}_tie_net]
+  if {$tie eq "NULL"} {
+    error "no tie net for spare group $group"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      move_pin $iterm $tie
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {[$net getITermCount] + [$net getBTermCount] == 0} {
+        dict unset ::changed_nets [$net getName]
+        odb::dbNet_destroy $net
+      } else {
+        mark_changed $net
+      }
+    }
+  }
+  $inst setDoNotTouch 1
+  lappend ::returned_spares $name
 }
 
 # A gate of the change: the nearest spare that realizes the function, taken
@@ -396,7 +432,7 @@ proc write_changes {stage_dir} {
     puts $out $name
   }
   close $out
-  puts $::report "spares used [llength $::used_spares], nets changed [dict size $::changed_nets]"
+  puts $::report "spares used [llength $::used_spares], returned [llength $::returned_spares], nets changed [dict size $::changed_nets]"
   close $::report
   write_db $stage_dir/bromyard_lbt.odb
 }

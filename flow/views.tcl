@@ -5,6 +5,8 @@
 source flow/common.tcl
 set stage_dir    $flow_build/views
 set corner       $::env(VIEW_CORNER)
+# The layout's own constraints: an ECO's patched copy, or the project's
+set sdc_dir      [expr {[info exists ::env(VIEW_SDC_DIR)] ? $::env(VIEW_SDC_DIR) : "constraints"}]
 
 # ============================================================================
 # Libraries of one corner
@@ -41,7 +43,7 @@ read_spef $stage_dir/bromyard_lbt_$corner.spef
 # every load index of its output tables (27 ps at SS on run 13), so it is
 # written from a copy of the functional SDC without set_driving_cell and
 # set_load. The top level applies its own drivers and loads.
-set source [open constraints/bromyard_lbt_func.sdc]
+set source [open $sdc_dir/bromyard_lbt_func.sdc]
 set lines [split [read $source] \n]
 close $source
 set target [open $stage_dir/bromyard_lbt_func_model.sdc w]

@@ -5,6 +5,8 @@
 source flow/common.tcl
 set stage_dir    $flow_build/views
 set mode         $::env(VIEW_MODE)
+# The layout's own constraints: an ECO's patched copy, or the project's
+set sdc_dir      [expr {[info exists ::env(VIEW_SDC_DIR)] ? $::env(VIEW_SDC_DIR) : "constraints"}]
 
 # ============================================================================
 # Libraries, slow and fast corners
@@ -25,7 +27,7 @@ foreach corner {ss ff} {
 
 set ::clock_tree_built 1
 utl::teeStringBegin
-read_sdc constraints/bromyard_lbt_$mode.sdc
+read_sdc $sdc_dir/bromyard_lbt_$mode.sdc
 set sdc_messages [utl::teeStringEnd]
 if {[regexp {STA-\d+\] [^\n]* not found} $sdc_messages unmatched]} {
   error "constraint matches nothing: $unmatched"
@@ -48,7 +50,7 @@ file delete $written
 
 set target [open $stage_dir/bromyard_lbt_$mode.sdc w]
 puts $target "# bromyard_lbt_$mode.sdc, written by flow/views_sdc.tcl from"
-puts $target "# constraints/bromyard_lbt_$mode.sdc on the final database."
+puts $target "# $sdc_dir/bromyard_lbt_$mode.sdc on the final database."
 puts $target "#"
 puts $target "# Port delays count from the clock at one register clock pin of each"
 puts $target "# clock, the one nearest that clock's mean register arrival at SS and FF."

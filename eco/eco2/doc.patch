@@ -91,6 +91,15 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  3.2 Registers
  -------------
+@@ -132,7 +139,7 @@
+ =======  ===================  ====  ===========  ==============================================
+ Offset   Name                 Type  Reset        Fields
+ =======  ===================  ====  ===========  ==============================================
+-0x000    ID                   RO    0x4C425402   block identifier, 7:0 metal revision
++0x000    ID                   RO    0x4C425403   block identifier, 7:0 metal revision
+ 0x004    CHANNEL_ENABLE       RW    0x00000000   15:0 enable per channel
+ 0x008    STATUS               W1C   0x00000000   0 NAV queue overflow, 1 timebase load refused, 2 transfer discarded while clearing
+ 0x00C    PERSISTENCE          RW    0x00000002   2:0 slots needed to change class
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst

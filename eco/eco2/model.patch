@@ -440,6 +440,15 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
  NAV_WRITE_DELAY = 4         # its record write lands at issue + 4
  NAV_SCAN_START = 1          # the scan of a tick applied at T + 1 starts at T + 2
  NAV_SCAN_TAIL = 4           # flags load four edges after the last scan read
+@@ -105,7 +107,7 @@
+ ADDR_SNAP_MAG64 = 0x090
+ ADDR_SNAP_POWER64 = 0x094
+ 
+-BLOCK_ID = 0x4C425402
++BLOCK_ID = 0x4C425403
+ 
+ # writable registers: offset -> (reset value, field mask)
+ WRITABLE = {
 @@ -415,10 +417,14 @@
      def tick(self, cycle):
          self.add(cycle, KIND_TICK, 0)

@@ -1,6 +1,15 @@
 diff -ruN a/rtl/lbt_axi_regs.sv b/rtl/lbt_axi_regs.sv
 --- a/rtl/lbt_axi_regs.sv
 +++ b/rtl/lbt_axi_regs.sv
+@@ -86,7 +86,7 @@
+     localparam logic [5:0] WORD_SNAP_POWER64   = 6'h25;
+ 
+     // Fixed and reset values
+-    localparam logic [31:0] ID_VALUE            = 32'h4C42_5402;
++    localparam logic [31:0] ID_VALUE            = 32'h4C42_5403;
+     localparam logic [2:0]  PERSISTENCE_RESET   = 3'd2;
+     localparam logic [31:0] LFSR_SEED_RESET     = 32'hACE1_ACE1;
+     localparam logic [7:0]  CORR_RATIO_RESET    = 8'hA0;
 @@ -119,30 +119,37 @@
      // Write channel
      // ========================================================================
