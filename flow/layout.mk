@@ -36,7 +36,8 @@ endef
 # first route, then rounds until the rule check finds no marker between a
 # changed net and another net. A round after a check that found corner
 # spacing extends line ends (patch); other markers take a route round.
-# $(1) is the ECO's build folder.
+# $(1) is the ECO's build folder, $(2) the script of its rule check when
+# that is not flow/eco_route.tcl.
 ECO_ROUTE_ROUNDS ?= 8
 
 define eco_route
@@ -49,7 +50,7 @@ $(1)/route/bromyard_lbt.odb: $(1)/route/inputs.sha256 $(1)/edit/bromyard_lbt.odb
 	  ECO_BUILD=$(1) ROUTE_STEP=$$$$step ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
 	    -log $$(@D)/$$$$step$$$$round.log flow/eco_route.tcl || exit 1; \
 	  ECO_BUILD=$(1) ROUTE_STEP=check ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
-	    -log $$(@D)/check$$$$round.log flow/eco_route.tcl || exit 1; \
+	    -log $$(@D)/check$$$$round.log $(if $(2),$(2),flow/eco_route.tcl) || exit 1; \
 	  found=$$$$(sed -n 's/^markers between a changed net and another net, or on no net: //p' $$(@D)/check$$$$round.txt); \
 	  case "$$$$found" in \
 	    0) break ;; \
