@@ -7,7 +7,8 @@
 -      "+test=nav_burst",
 +      "+test=nav_burst +then=nav_flood",
        "+test=nav_order",
-       "+test=nav_tick",
+-      "+test=nav_tick",
++      "+test=nav_tick +then=nav_restart",
        "+test=expiry_wrap +then=discard_set",
        "+test=enables",
        "+test=draws",

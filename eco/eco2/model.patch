@@ -224,7 +224,7 @@ diff -ruN a/model/cases.py b/model/cases.py
          builder.read(ADDR_STATUS, even(offered + 21), exact=True)
      first, second, third = (release + offset for offset, _delay, _kinds in plans)
      edges += [(first + 1, 0, 1), (second, 1, 0), (second + 1, 0, 1), (third + 1, 1, 1),
-@@ -1771,9 +1790,190 @@
+@@ -1771,9 +1790,261 @@
      return builder
  
  
@@ -409,10 +409,81 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    return builder
 +
 +
++# ============================================================================
++# Expiry scan restarted while updates wait
++# ============================================================================
++
++def restart_check(builder, timing, first_tick, tick, channel):
++    # The second read at T + 1 owes T + 2 to a running scan, but the scan
++    # restarts there. With 16 updates queued after T + 1, the update sampled
++    # at T + 2 is kept only if the head of the queue takes that edge.
++    def check(model):
++        updates = list(timing.updates.values())
++        second = next((update for update in updates if update[2] == tick), None)
++        head = next((update for update in updates if update[2] == tick + 2), None)
++        queued = sum(1 for update in updates
++                     if update[1] <= tick and (update[2] is None or update[2] > tick + 1))
++        old_reads = len(timing.reads[timing.scan_key(first_tick)])
++        new_first = timing.reads[timing.scan_key(tick)][0]
++        kept_channel, _issue, _write = timing.update(tick + 2)
++        text = ("tick %d restarts the scan of tick %d after %d of 64 reads; second read at "
++                "T + 1, %d updates queued, head issues at T + 2, scan reads at T + %d; "
++                "update of channel %d at T + 2 kept, %d updates lost"
++                % (tick, first_tick, old_reads, queued, new_first - tick, kept_channel,
++                   model.stats["nav_lost"]))
++        return timing.require(model.stats["scan_restarts"] == 1 and old_reads < 4 * CHANNELS
++                              and timing.scan_key(first_tick) not in timing.flag_loads
++                              and second is not None and head is not None
++                              and queued == NAV_QUEUE_DEPTH and new_first == tick + 4
++                              and kept_channel == channel and model.stats["nav_lost"] == 0,
++                              text)
++    return check
++
++
++def case_nav_restart():
++    builder = Builder("nav_restart", "NAV queue held full while a tick restarts the expiry scan",
++                      seed=1717, tick_period=400)
++    end = 8000
++    channel = 9
++    builder.bring_up()
++    builder.tick_train(400, end)
++    timing = NavTiming(builder)
++    builder.agents.append(timing)
++
++    # From T1 + 3 the queue fills on consecutive edges while the scan of T1
++    # runs. Its head issues at T1 + 5 + 3j, and the queue holds 16 from
++    # T1 + 27, so later updates come only on issue edges.
++    first_tick = builder.ticks[4]
++    issues = [first_tick + 5 + 3 * index for index in range(8, 31)]
++    arrivals = list(range(first_tick + 3, first_tick + 27)) + issues
++
++    # The extra tick falls on an issue edge, so the second read is at T + 1
++    # and T + 2 is the edge that the scan would be owed. The issue edges
++    # after it start from T + 2.
++    tick = issues[12]
++    builder.tick(tick)
++    arrivals = [cycle for cycle in arrivals if cycle <= tick]
++    arrivals += [tick + 2 + 3 * index for index in range(1, 8)]
++    for cycle in arrivals:
++        builder.nav(cycle, builder.rng.choice((0, 1, 2, 3, 12, 13)), builder.rng.randint(1, 3),
++                    builder.rng.randint(0, 1), exact=True)
++    builder.nav(tick + 2, channel, 12, 1, exact=True)
++    builder.checks.append(restart_check(builder, timing, first_tick, tick, channel))
++
++    # Channel 9 keeps its record for 12 us, and the short records have
++    # expired before the second NAV_BUSY read. No update may be lost.
++    builder.read(ADDR_STATUS, even(tick + 600), exact=True)
++    for delay in (300, 2000, 5200):
++        builder.read(ADDR_NAV_BUSY, even(tick + delay), exact=True)
++    builder.finish(end)
++    return builder
++
++
  CASES = [case_workload, case_idle, case_quarter, case_nav_burst, case_nav_order, case_nav_tick,
           case_expiry_wrap, case_enables, case_draws, case_core_reset, case_axi_reset,
 -         case_registers, case_discard_set, case_discard_w1c]
-+         case_registers, case_discard_set, case_discard_w1c, case_axi_abandon, case_nav_flood]
++         case_registers, case_discard_set, case_discard_w1c, case_axi_abandon, case_nav_flood,
++         case_nav_restart]
  
  
  # ============================================================================
@@ -501,16 +572,18 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
          self.core_low = core_low
          self.core_in_reset = bytearray(size)
          self.ready = bytearray(size)
-@@ -546,7 +562,7 @@
+@@ -546,8 +562,9 @@
          self.records = [[[False, 0] for _ in range(4)] for _ in range(CHANNELS)]
          self.queue = deque()
          self.nav_updates = []
 -        self.nav_last_issue = -NAV_ISSUE_SPACING
 +        self.nav_second_read = None
          self.scan = None
++        self.scan_restart = None
          self.apply_next = []
          self.status = 0
-@@ -639,13 +655,18 @@
+         self.status_set_next = 0
+@@ -639,13 +656,18 @@
  
      def axi_edge(self, edge, events):
          for _order, kind, payload in events:
@@ -532,7 +605,7 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
          if edge % AXI_EDGE:
              return
          if self.axi_in_reset[edge]:
-@@ -658,16 +679,26 @@
+@@ -658,16 +680,26 @@
              if action[0] == "write":
                  self.axi_write(edge, *action[1:])
  
@@ -562,7 +635,7 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
          word = address & 0xFFC
          byte_mask = 0
          for lane in range(4):
-@@ -677,7 +708,7 @@
+@@ -677,7 +709,7 @@
              _reset, field = WRITABLE[word]
              value = (self.registers[word] & ~byte_mask | data & byte_mask) & field
              self.registers[word] = value
@@ -571,7 +644,7 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
          event = None
          if word == ADDR_TIMEBASE_LOAD:
              assert strobe == 0xF, "partial write to TIMEBASE_LOAD"
-@@ -688,15 +719,15 @@
+@@ -688,15 +720,15 @@
          elif word == ADDR_STATUS:
              event = ("clear", data & 7 if strobe & 1 else 0)
          if event is not None:
@@ -593,7 +666,22 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
              self.scheduled_event(act, event)
  
      def scheduled_event(self, edge, event):
-@@ -792,9 +823,8 @@
+@@ -783,7 +815,13 @@
+             self.phase = (self.phase + 1) % SLOT_TICKS
+             if self.phase == 0:
+                 strobe = True
+-            assert self.scan is None, "tick before the previous scan ended at %d" % edge
++            # A tick during a scan restarts it and leaves the flags. Generation
++            # stops on a tick after the last read, which no case needs.
++            if self.scan is not None:
++                assert self.scan["end"] is None, \
++                    "tick between the last scan read and the flag load at %d" % edge
++                self.scan_restart = edge
++                self.stats["scan_restarts"] += 1
+             self.scan = {"start": edge + NAV_SCAN_START, "now": self.now, "reads": 0, "end": None}
+             self.stats["ticks"] += 1
+ 
+@@ -792,9 +830,8 @@
              self.apply_update(*update)
          self.apply_next = []
  
@@ -605,7 +693,7 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
  
          # NAV update sampled at this edge
          set_now = self.flag_set_next
-@@ -810,17 +840,18 @@
+@@ -810,17 +847,18 @@
                      self.status_set_next |= 1
                      self.stats["nav_lost"] += 1
                  else:
@@ -630,7 +718,7 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
                  scan["reads"] += 1
                  if scan["reads"] == 4 * CHANNELS:
                      scan["end"] = edge + NAV_SCAN_TAIL
-@@ -950,23 +981,38 @@
+@@ -950,23 +988,44 @@
          if signed(expiry - earlier[1], 32) > 0:
              earlier[1] = expiry
  
@@ -645,9 +733,15 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
 -        return False
 +    def nav_read_port(self, edge):
 +        """Gives the record read port of an edge to an update or the scan.
-+        Returns True for a scan read."""
++        Returns True for a read of the current scan."""
 +        scan = self.scan
 +        scan_runs = scan is not None and scan["end"] is None and edge > scan["start"]
++
++        # A restarted scan still runs at T + 1, and its read there is lost.
++        # At T + 2 no scan runs, so that edge is never owed.
++        restarting = self.scan_restart == edge
++        if restarting:
++            scan_runs = True
 +
 +        # second read of the update issued at the edge before
 +        second = self.nav_second_read
@@ -656,7 +750,7 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
 +
 +        # the edge after each second read belongs to a running scan
 +        if second == edge - 1 and scan_runs:
-+            return True
++            return not restarting
 +
 +        # head of the queue, from E + 2 on
 +        if self.queue and self.queue[0][1] + NAV_ISSUE_DELAY <= edge:
@@ -665,7 +759,7 @@ diff -ruN a/model/lbt_model.py b/model/lbt_model.py
 +            update[3] = edge + NAV_WRITE_DELAY
 +            self.nav_second_read = edge + 1
 +            return False
-+        return scan_runs
++        return scan_runs and not restarting
  
      def scan_records(self, scan):
          scan_now = scan["now"]
@@ -717,7 +811,7 @@ diff -ruN a/model/nav_pipeline.m b/model/nav_pipeline.m
    pop := issue_update();
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -30,21 +30,33 @@
+@@ -30,21 +30,35 @@
  the next transfer of that direction would otherwise start late, because the
  model starts every transfer on its own cycle.
  
@@ -747,23 +841,25 @@ diff -ruN a/model/nav_pipeline.m b/model/nav_pipeline.m
 +The workload, the two power runs and ``nav_flood`` tick ``tick_1us`` every
 +1,000 cycles, and ``axi_abandon`` every 200 cycles. The other runs tick every
 +400 cycles to fit more slots, which the expiry scan allows (it ends 70 cycles
-+after a tick without updates). DFE samples arrive every three cycles in
-+every run except ``registers`` and the four chained runs below. The two runs
++after a tick without updates). ``nav_restart`` adds one tick 65 cycles after
++another, inside that tick's scan. DFE samples arrive every three cycles in
++every run except ``registers`` and the five chained runs below. The two runs
 +of STATUS bit 2 (``discard_set`` and ``discard_w1c``) have neither ticks nor
 +samples, and every channel stays disabled in them. Each read of these two
-+runs and of ``axi_abandon`` and ``nav_flood`` is placed on its planned
-+cycle, and generation stops if one would move. The bench runs
++runs and of ``axi_abandon``, ``nav_flood`` and ``nav_restart`` is placed on
++its planned cycle, and generation stops if one would move. The bench runs
 +``discard_set`` after ``expiry_wrap``, ``discard_w1c`` after ``registers``,
-+``nav_flood`` after ``nav_burst`` and ``axi_abandon`` after ``axi_reset`` in
-+the same simulation (``+test=registers +then=discard_w1c``), which keeps the
-+bench at twelve runs. Each chained case starts from its own resets at its
++``nav_flood`` after ``nav_burst``, ``nav_restart`` after ``nav_tick`` and
++``axi_abandon`` after ``axi_reset`` in the same simulation
++(``+test=registers +then=discard_w1c``), which keeps the bench at twelve
++runs. Each chained case starts from its own resets at its
 +cycle 0 on a rising ``axi_clk`` edge and prints its own SUMMARY line, and
 +the run passes only when both cases pass. The following table lists the
 +runs.
  
  ============  =======  ==================================================================
  Run           Cycles   Coverage
-@@ -137,6 +149,26 @@
+@@ -137,6 +151,36 @@
                         edge before it with the bit set (cleared, then set again) and one
                         edge after it (cleared). An AXI reset alone keeps the bit, read at
                         the first possible handshake, and a core reset clears it. ID read.
@@ -787,6 +883,16 @@ diff -ruN a/model/nav_pipeline.m b/model/nav_pipeline.m
 +                       slot, which must be free of the flag. Before T1, 30 updates on
 +                       consecutive edges between scans, of which the 29th (channel 7)
 +                       is kept only if the queue serves one update per two edges.
++nav_restart   8,001    Updates of channels 0 to 3, 12 and 13 (1 to 3 µs) on every edge
++                       from T1 + 3 while the scan of tick T1 runs, until the queue holds
++                       16, then one on each edge where the head of the queue issues. A
++                       second tick at T2 = T1 + 65 restarts the scan, with an update's
++                       second read at T2 + 1. The update of channel 9 (12 µs) sampled at
++                       T2 + 2 is kept only if the head takes that edge, which the
++                       restarting scan is not owed. The generator prints these edges and
++                       stops if one moves or an update is lost. STATUS bit 0 stays clear,
++                       and NAV_BUSY shows channel 9 alone once the short records have
++                       expired, then no channel.
  ============  =======  ==================================================================
  
  3 Mutants that no run catches
