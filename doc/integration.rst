@@ -17,7 +17,18 @@ was built by run 15 (run record layout-run15), and ECO 1 was rebuilt on
 that same base layout by run 16 with a new route of its changed nets. Both
 layouts are signed off. Each sign-off run gave SIGNOFF PASS with every
 project check met, and ``signoff run --release`` passed on each of the two
-configurations. Release 1.1 follows release 1.0 (run 14) as the hand-off.
+configurations. Release 1.1 follows release 1.0 (run 14).
+
+Run 18 (run record layout-run18) signed off a base layout of the same
+netlist with its own detailed route, ECO 1 again on it, and ECO 2 on that
+ECO 1, each with SIGNOFF PASS and every project check met. ECO 2 is metal
+revision 3 (section 1.4), and the views of section 7 are ECO 2's of run 18.
+Run 18's base differs from release 1.1's in its metal and in two cells of
+its timing ECO, so its ECO 1 and ECO 2 are changes of run 18's masks, not
+of release 1.1's. No ``signoff run --release`` has been made on run 18's
+layouts. Sections 2 to 6 and 8 give release 1.1's figures from runs 15
+and 16 unless a label names run 18, and section 1.5 compares the main
+figures of run 18's three layouts.
 
 1.1 Source of the figures
 -------------------------
@@ -68,7 +79,7 @@ machine ran out of memory while an ECO route trial ran beside it. Release
 1.1's base layout is therefore run 15's, built from 0cf5b36 with the timing
 ECO redone at 6d7e43e, and ECO 1's layout is run 16's. Run 14 (release 1.0)
 is one ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` from a clean clone.
-The labels of the three runs are given in the following table.
+The labels of the runs are given in the following table.
 
 =====================  ==========================================================  ===========
 Label                  What was run                                                Commit
@@ -96,6 +107,15 @@ run 16 ECO 1 sign-off  whole ``signoff run`` of ECO 1's configuration on its    
 run 16 ECO 1 checks    project checks, port-register arrivals and power estimate   b3d1a2f
                        of ECO 1's layout, run by the same ``make signoff-eco1``
 run 16 views           ``make views`` on ECO 1's final database of run 16          6a3148f
+run 18 base            run 17's routed base, timing ECO with the load split,       dac50e0
+                       final finishing, sign-off run and project checks, one
+                       ``make signoff`` in a copy of run 17's build folder
+run 18 ECO 1           ECO 1 on run 18's base, sign-off run and project checks,    dac50e0
+                       the same ``make signoff``
+run 18 ECO 2           ECO 2 on run 18's ECO 1 from its route on, sign-off run     0ed75be
+                       and project checks (``make signoff-eco2``), its edit made
+                       by the ``make signoff`` at dac50e0
+run 18 views           ``make views`` on ECO 2's final database of run 18          0ed75be
 =====================  ==========================================================  ===========
 
 1.2 Release 1.1
@@ -150,6 +170,67 @@ DRC, sampled windows          no error              no error
 
 The release check is the ``signoff run --release`` of section 1.1, made
 on the same layouts.
+
+1.4 ECO 2
+---------
+
+ECO 2 is the block's second metal-only change, metal revision 3, made from
+spare cells on ECO 1's layout. It repairs two faults of release 1.1 and
+times the scan enable. The following table gives what it changes at the
+interface (interface specification, sections 1, 2.2, 3.1 and 3.2, and
+block specification, sections 5.2 and 5.3, as patched in ``eco/eco2``).
+
+===============  ==================================  ==================================
+Item             Release 1.1                         ECO 2
+===============  ==================================  ==================================
+ID               0x4C425402                          0x4C425403
+AXI write        takes effect at the handshake edge  takes effect one ``axi_clk`` edge
+                 K, whether or not both valids are   after K, and only if AWVALID and
+                 still high                          WVALID were both high at K
+BVALID           rises at K                          rises at K + 1 (``axi_clk``) with
+                                                     the write, never for a dropped one
+AXI read         RDATA and RVALID at G + 1 for any   the same edge, only if ARVALID was
+                 address handshake G                 high at G
+NAV queue        a backlog is served back to back    while a scan runs, the edge after
+                 and the scan reads only when the    each update's second read belongs
+                 queue is empty                      to the scan, so the last scan read
+                                                     falls by T + 194
+``scan_en``      held by case analysis in both       timed from its port in ``shift``
+                 modes, untimed                      with its 5 ns budget
+===============  ==================================  ==================================
+
+A master that enters reset between AWREADY and the handshake therefore
+leaves every register, STATUS bit and core action as it was. Software that
+waits for BVALID sees every write one ``axi_clk`` cycle later than in
+release 1.1, and a read whose address is taken at G still returns every
+write whose effect edge is G or earlier. A flood of NAV updates no longer
+delays the expiry of other records, and the flags of a scan load by
+T + 198 whatever the updates. The base layers of ECO 2 are those of the
+base layout, and its metal differs from ECO 1's only in the nets that it
+changed.
+
+1.5 Run 18 figures
+------------------
+
+The following table gives the main figures of run 18's three layouts, each
+from the sign-off run or the project checks of its configuration.
+
+============================  ====================  ====================  ====================
+Figure                        Base (run 18)         ECO 1 (run 18)        ECO 2 (run 18)
+============================  ====================  ====================  ====================
+Sign-off verdict              SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
+Setup at SS, both modes       +2.89 ps              +3.95 ps              +4.97 ps
+Hold at FF, both modes        +1.43 ps              +0.61 ps              +0.66 ps
+Worst slew, FF                0.2699 ns             0.2699 ns             0.2699 ns
+Clock slew at TT              35.45 ps              35.45 ps              35.45 ps
+Port skew (sign-off)          22.7 ps               22.5 ps               25.1 ps
+IR drop, VDD                  2.547%                2.547%                2.547%
+Cells, final                  68,655                68,655                68,655
+Frozen base                                         0 added, 0 moved,     0 added, 0 moved,
+                                                    73 nets rerouted      51 nets rerouted
+Routing                       no violation          no violation          no violation
+DRC, sampled windows          no error              no error              no error
+============================  ====================  ====================  ====================
 
 2 Outline and pins
 ==================
@@ -224,25 +305,28 @@ NOR2x1, AOI21x1, OAI21x1, XOR2x1, INVx1, two BUFx2 and an SDFHx1, all LVT,
 with every input tied low through its own TIELOx1 and every output open.
 The instances are named ``spare_cCC_rRR_KIND`` by column and row. ECO 1 used
 33 of them (30 gates, one buffer and two flops, in ten groups near the
-AXI registers and the core reset logic), so the following spares are left for later changes.
+AXI registers and the core reset logic). ECO 2 used 20 more (15 gates,
+four buffers and one flop, near the AXI registers, the ``scan_en`` pin and
+the NAV unit) and returned ECO 1's two spares of ID bit 0, so the
+following spares are left for later changes (run 18 ECO 2).
 
-=========  =====================  =========  ========
-Kind       Cell                   Placed     Left
-=========  =====================  =========  ========
-NAND2      NAND2x1_ASAP7_75t_L    60         53
-NOR2       NOR2x1_ASAP7_75t_L     60         53
-AOI21      AOI21x1_ASAP7_75t_L    60         52
-OAI21      OAI21x1_ASAP7_75t_L    60         56
-XOR2       XOR2x1_ASAP7_75t_L     60         60
-Inverter   INVx1_ASAP7_75t_L      60         56
-Buffer     BUFx2_ASAP7_75t_L      120        119
-Scan flop  SDFHx1_ASAP7_75t_L     60         58
-=========  =====================  =========  ========
+=========  =====================  =========  ============  ============
+Kind       Cell                   Placed     Left, ECO 1   Left, ECO 2
+=========  =====================  =========  ============  ============
+NAND2      NAND2x1_ASAP7_75t_L    60         53            48
+NOR2       NOR2x1_ASAP7_75t_L     60         53            50
+AOI21      AOI21x1_ASAP7_75t_L    60         52            51
+OAI21      OAI21x1_ASAP7_75t_L    60         56            53
+XOR2       XOR2x1_ASAP7_75t_L     60         60            60
+Inverter   INVx1_ASAP7_75t_L      60         56            55
+Buffer     BUFx2_ASAP7_75t_L      120        119           115
+Scan flop  SDFHx1_ASAP7_75t_L     60         58            57
+=========  =====================  =========  ============  ============
 
 The tie cells stay, one for each group, since the unused spares still
 hang on them. A NOR2 can also be built from an AOI21 and a NAND2 from an
 OAI21 with two inputs joined, and an inverter from any two-input inverting
-gate, which ECO 1 did (run 16 ECO 1 layout).
+gate, which ECO 1 and ECO 2 did.
 
 3 Clocks
 ========
@@ -495,11 +579,11 @@ by the chains only after layout, so equivalence is checked with
 7 Views
 =======
 
-``make views`` builds the hand-off views from ECO 1's final database into
-``build/eco1/views`` and reads each of them back. The views of this section
-were built from ECO 1's final database of run 16 (run 16 views), the
-database that ECO 1's sign-off run judged. The following table lists the
-files.
+``make views`` builds the hand-off views from ECO 2's final database into
+``build/eco2/views``, with ECO 2's patched constraints, and reads each of
+them back. The views of this section were built from ECO 2's final
+database of run 18 (run 18 views), the database that ECO 2's sign-off run
+judged. The following table lists the files.
 
 ==========================  ==================================================================
 File                        Content
@@ -527,15 +611,17 @@ arrival at SS and FF, which the file's header names. The arrivals include
 the BUFx2 driver that the constraints set on the clock ports. Read back on
 the netlist and SPEF, each file gives the same worst setup and hold slack
 as the constraints it was written from, at SS and at FF. The following
-table gives the reference registers of the run 16 views.
+table gives the reference registers of the run 18 views. Both modes have
+the same ones, since ECO 2's shift mode no longer holds ``scan_en`` by case
+analysis.
 
 =====  =========  ===========  ===========  ====================================================
 Mode   Clock      SS mean      FF mean      Reference pin
 =====  =========  ===========  ===========  ====================================================
-func   core_clk   456.6 ps     267.9 ps     u_pfb.history_q[0][74]$_DFF_P_/CLK
-func   axi_clk    463.4 ps     276.6 ps     u_axi_regs.access_class[12]$_SDFF_PP1_/CLK
-shift  core_clk   459.8 ps     277.0 ps     u_backoff.mac_grant[3]$_SDFF_PP0_/CLK
-shift  axi_clk    461.1 ps     283.2 ps     u_axi_regs.wdata_q[3]$_DFF_P_/CLK
+func   core_clk   457.3 ps     268.5 ps     u_pfb.history_i[0][90]$_DFF_P_/CLK
+func   axi_clk    463.2 ps     276.4 ps     u_axi_regs.lfsr_seed[26]$_SDFF_PP1_/CLK
+shift  core_clk   457.3 ps     268.5 ps     u_pfb.history_i[0][90]$_DFF_P_/CLK
+shift  axi_clk    463.2 ps     276.4 ps     u_axi_regs.lfsr_seed[26]$_SDFF_PP1_/CLK
 =====  =========  ===========  ===========  ====================================================
 
 7.2 Timing models
@@ -548,7 +634,7 @@ without derates or uncertainty. Setup and hold are scalar, each output has
 one clock-to-output table taken from its longest path, and the Liberty area
 is the cell area, not the outline. A top level timed with the models must
 allow the block's own OCV and its shorter output paths, or be timed flat
-with the netlist, SPEF and SDC. In the run 16 views the OCV adds up to
+with the netlist, SPEF and SDC. In the run 18 views the OCV adds up to
 29 ps of input setup at SS and 17 ps of input hold at FF. The shortest
 clock-to-output is up to 25 ps below the model's at SS and 11 ps below it
 at FF, and with the OCV up to 53 ps and 28 ps below it.
@@ -562,21 +648,21 @@ with its extraction, with zero port delays, ideal input edges and 10 fF
 loads on both sides. ``make views`` fails where any arc differs by more
 than 5 ps, which is below the hold uncertainty and above the table
 interpolation error (under 1 ps). The following table gives the arcs of
-the run 16 views.
+the run 18 views.
 
 ===============  ===============  ======  ===========  ===========  ==========
 Port             Check            Corner  Model        Block        Difference
 ===============  ===============  ======  ===========  ===========  ==========
-mac_req_valid    setup            SS      -203.14 ps   -203.14 ps   0.00 ps
-dfe_i[0]         setup            SS      -201.58 ps   -201.58 ps   0.00 ps
-nav_valid        setup            SS      -196.85 ps   -196.85 ps   0.00 ps
-mac_grant[0]     clock to output  SS      546.77 ps    547.26 ps    -0.49 ps
-s_axi_rdata[0]   clock to output  SS      601.26 ps    602.02 ps    -0.76 ps
-mac_req_valid    hold             FF      186.67 ps    186.67 ps    0.00 ps
-dfe_i[0]         hold             FF      180.09 ps    180.09 ps    0.00 ps
-nav_valid        hold             FF      184.52 ps    184.52 ps    0.00 ps
-mac_grant[0]     clock to output  FF      326.18 ps    326.65 ps    -0.47 ps
-s_axi_rdata[0]   clock to output  FF      347.80 ps    348.50 ps    -0.70 ps
+mac_req_valid    setup            SS      -203.54 ps   -203.54 ps   0.00 ps
+dfe_i[0]         setup            SS      -202.03 ps   -202.03 ps   0.00 ps
+nav_valid        setup            SS      -197.36 ps   -197.36 ps   0.00 ps
+mac_grant[0]     clock to output  SS      547.29 ps    547.78 ps    -0.49 ps
+s_axi_rdata[0]   clock to output  SS      601.88 ps    602.64 ps    -0.76 ps
+mac_req_valid    hold             FF      187.14 ps    187.14 ps    0.00 ps
+dfe_i[0]         hold             FF      180.64 ps    180.64 ps    0.00 ps
+nav_valid        hold             FF      184.88 ps    184.88 ps    0.00 ps
+mac_grant[0]     clock to output  FF      326.65 ps    327.12 ps    -0.47 ps
+s_axi_rdata[0]   clock to output  FF      347.97 ps    348.69 ps    -0.72 ps
 ===============  ===============  ======  ===========  ===========  ==========
 
 The read-back compared 16 arcs and found none over 5 ps. The six that the

@@ -251,6 +251,30 @@ last column give the cause and the fix.
      - 10,033.8
      - 54.41% at the floorplan
      - layout-run17
+   * - 18
+     - 482a9d0 RTL, frozen outline
+     - run 17's routed base, timing ECO with the load split and the changed nets routed alone, final, extracted; make signoff from a clone of dac50e0 in a copy of run 17's build folder
+     - 68,655 with fillers left out
+     - +2.9
+     - 0.000
+     - +6.8 SS, +1.4 FF
+     - none
+     - 0
+     - 10,034.3
+     - 54.41% at the floorplan
+     - layout-run18
+   * - 18
+     - 482a9d0 RTL with the ECO 1 patches
+     - ECO 1 from 33 spares on run 18's base, 73 nets routed in four rounds, extracted; the same make
+     - 68,655 with fillers left out
+     - +3.9
+     - 0.000
+     - +7.0 SS, +0.6 FF
+     - none
+     - 0
+     - 10,034.3
+     - as the base
+     - layout-run18
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
@@ -308,4 +332,6 @@ layout-run13      frozen outline, routed, ECO by Vt swaps, recorded sign-off run
 layout-run14      clock-tree trials, one clean make signoff, SIGNOFF PASS
 layout-run15      spare cells, ECO 1 in metal alone, base signed off
 layout-run16      ECO 1 routed in rounds and signed off, release runs of release 1.1
+layout-run17      release 1.1 rebuilt by one make signoff, base failed slew at FF
+layout-run18      timing ECO with load split, base, ECO 1 and ECO 2 signed off
 ================  ============================================================
