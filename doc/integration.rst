@@ -19,22 +19,25 @@ layouts are signed off. Each sign-off run gave SIGNOFF PASS with every
 project check met, and ``signoff run --release`` passed on each of the two
 configurations. Release 1.1 follows release 1.0 (run 14).
 
-Run 18 (run record layout-run18) signed off a base layout of the same
-netlist with its own detailed route, ECO 1 again on it, and ECO 2 on that
-ECO 1, each with SIGNOFF PASS and every project check met. ECO 2 is metal
+Release 1.2 is ECO 2 on ECO 1 and the base layout of run 18 (run record
+layout-run18). Run 18 signed off a base layout of the same netlist with its
+own detailed route, ECO 1 again on it, and ECO 2 on that ECO 1, each with
+SIGNOFF PASS and every project check met, and ``signoff run --release``
+passed on the three configurations at commit 5514c91. ECO 2 is metal
 revision 3 (section 1.4), and the views of section 7 are ECO 2's of run 18.
 Run 18's base differs from release 1.1's in its metal and in two cells of
-its timing ECO, so its ECO 1 and ECO 2 are changes of run 18's masks, not
-of release 1.1's. No ``signoff run --release`` has been made on run 18's
-layouts. Sections 2 to 6 and 8 give release 1.1's figures from runs 15
-and 16 unless a label names run 18, and section 1.5 compares the main
-figures of run 18's three layouts.
+its timing ECO, so release 1.2 is a full mask set, and its ECO 1 and ECO 2
+are changes of run 18's masks, not of release 1.1's. Sections 2 to 6, 8
+and 9 give release 1.1's figures from runs 15 and 16 unless a label names
+run 18, and section 1.5 compares the main figures of run 18's three
+layouts.
 
 1.1 Source of the figures
 -------------------------
 
-The measured figures of sections 2 to 9 come from runs 15 and 16, and each
-names its source by a label of the following table. The hand-off of
+The measured figures of sections 2 to 6, 8 and 9 come from runs 15 and 16,
+those of sections 1.5 and 7 from run 18, and each names its source by a
+label of the following table. The hand-off of
 release 1.1 is ECO 1's layout of run 16, so the figures of timing, IR drop,
 power, scan and the views are ECO 1's from run 16. The outline, the pin
 positions, the supply grid and the clock tree at the layout stage belong
@@ -116,6 +119,8 @@ run 18 ECO 2           ECO 2 on run 18's ECO 1 from its route on, sign-off run  
                        and project checks (``make signoff-eco2``), its edit made
                        by the ``make signoff`` at dac50e0
 run 18 views           ``make views`` on ECO 2's final database of run 18          0ed75be
+run 18 release         ``signoff run --release`` on the three configurations,      5514c91
+                       SIGNOFF PASS on each
 =====================  ==========================================================  ===========
 
 1.2 Release 1.1
@@ -219,6 +224,7 @@ from the sign-off run or the project checks of its configuration.
 Figure                        Base (run 18)         ECO 1 (run 18)        ECO 2 (run 18)
 ============================  ====================  ====================  ====================
 Sign-off verdict              SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
+Release check                 SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
 Setup at SS, both modes       +2.89 ps              +3.95 ps              +4.97 ps
 Hold at FF, both modes        +1.43 ps              +0.61 ps              +0.66 ps
 Worst slew, FF                0.2699 ns             0.2699 ns             0.2699 ns

@@ -275,6 +275,18 @@ last column give the cause and the fix.
      - 10,034.3
      - as the base
      - layout-run18
+   * - 18
+     - 482a9d0 RTL with the ECO 1 and ECO 2 patches
+     - ECO 2 from 20 spares on run 18's ECO 1, 2 spares returned, 49 nets routed in four rounds with the tiled check, extracted; make signoff-eco2 at 0ed75be
+     - 68,655 with fillers left out
+     - +5.0
+     - 0.000
+     - +6.9 SS, +0.7 FF
+     - none
+     - 0
+     - 10,034.3
+     - as the base
+     - layout-run18
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside

@@ -259,11 +259,13 @@ on 288 signal pins.
 - No stage before the timing ECO ran in this run: they are run 17's. A
   single pass from an empty build folder has not been made at any commit
   that holds the load split.
-- No ``signoff run --release`` was made on run 18's layouts.
-- ECO 2's sign-off run judged the bench of 0ed75be. The case
-  ``nav_restart``, added at 49a8607, ran in ``make eco2-bench`` and in a
-  run of the lock, design, bench, mutants and coverage checks of ECO 2's
-  configuration at that commit (all five passed, mutants 93.3% with 90.0% of the control mutants killed and the same four survivors as before), not in a whole sign-off run.
+- ECO 2's recorded sign-off run judged the bench of 0ed75be. The case
+  ``nav_restart``, added at 49a8607, ran in ``make eco2-bench``, in a run
+  of the lock, design, bench, mutants and coverage checks of ECO 2's
+  configuration at that commit (all five passed, mutants 93.3% with 90.0%
+  of the control mutants killed and the same four survivors as before),
+  and in ECO 2's release run (section 10), for which ECO 2's patched copy
+  was made again at 5514c91.
 - The load split has served one net. ``repair_design`` is run once in
   each scene because on run 17's database it judged only the command
   scene; that behaviour was seen, not found in its documentation.
@@ -271,3 +273,13 @@ on 288 signal pins.
   +0.66 ps on ECO 2, all at FF.
 - The tiled rule check and the one-box check repeat the same procedures
   in two files until the base is built again.
+
+10 Release runs
+===============
+
+``signoff run --release`` was run on the three configurations at commit
+5514c91, in run 18's build folder, the base and ECO 1 side by side and
+ECO 2 after them, four jobs each (``runs/signoff-release-1.2.txt``). ECO 2's
+patched copy was made again first (``make eco2-src``), so its bench held
+``nav_restart``. Each gave SIGNOFF PASS: the base with 29 checks passed, ECO
+1 with 30 and ECO 2 with 30, the lock check passed in each.

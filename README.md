@@ -17,6 +17,12 @@ M2 to M7 and the power grid to M9.
 
 ## Status
 
+**Release 1.2 is ECO 2 on run 18's ECO 1 and base layout.** All three
+layouts of run 18 are signed off, and `signoff run --release` gave SIGNOFF
+PASS on each at commit 5514c91 (`runs/signoff-release-1.2.txt`): the base
+with 29 checks passed, ECO 1 with 30 and ECO 2 with 30, the lock check
+passed in each.
+
 **Run 18 signs off the base layout, ECO 1 and ECO 2**
 (`runs/layout-run18.rst`, `runs/signoff-run18.txt`), each with SIGNOFF
 PASS and every project check met: the base with 28 checks passed, ECO 1
@@ -33,10 +39,11 @@ and signed off ECO 2; `make views` then built its hand-off views. The
 timing ECO now mends the slew miss that failed run 17: it splits the far
 half of a long net's loads onto a copy of the driver and routes only the
 nets that it changed, in checked rounds. ECO 2's bench gained one case
-(`nav_restart`) after the run, at 49a8607. The RTL and the layout are
-unchanged by it, and the bench at that commit passed (12 runs, 17 cases).
+(`nav_restart`) after the recorded run, at 49a8607. The RTL and the layout
+are unchanged by it, and ECO 2's release run judged the bench with it (12
+runs, 17 cases).
 
-**Release 1.1 stays as signed off on runs 15 and 16.** The base layout
+**Release 1.1 was signed off on runs 15 and 16.** The base layout
 with spare cells (run 15) and ECO 1 on it (run 16) each gave SIGNOFF PASS
 with every project check met, and `signoff run --release` gave SIGNOFF
 PASS on each (`runs/signoff-release-1.1.txt`): the base with 29 checks
@@ -107,12 +114,14 @@ Closed:
   its wiring repairs routed in checked rounds, and the stages of ECO 1 and
   ECO 2, each signed off in run 18.
 - Hand-off views (`make views`) of ECO 2's signed-off layout of run 18,
-  read back (16 model arcs agree with the block within 0.76 ps, 288 signal pins agree, run 18). The integration notes are in `doc/integration.rst`,
+  read back (16 model arcs agree with the block within 0.76 ps, and 288
+  signal pins agree). The integration notes are in `doc/integration.rst`,
   with ECO 2's changes at the interface in section 1.4.
 - Project checks for the targets that sign-off does not measure, each seen
   to fail on a bad input of its own (`make checks-bad`, in CI), the spare
   count among them. The ECO route's own check fails on every first route
-  (61 markers in run 16) and passes only after the mends.
+  (61 markers in run 16, 53 for ECO 1 and 26 for ECO 2 in run 18) and
+  passes only after the mends.
 
 Open and known weaknesses:
 - A `make signoff` from an empty build folder that passes in one pass.
@@ -120,20 +129,16 @@ Open and known weaknesses:
   sign-off on slew; run 18 passed with the mended timing ECO but started
   from run 17's routed database. A clean pass takes about 6 hours on this
   machine (detailed routing 3 h 47 min in run 17).
-- Run 18's layouts have had no `signoff run --release`.
-- ECO 2's sign-off run judged the bench of 0ed75be (16 cases). The case
-  `nav_restart` came after it and has run in `make eco2-bench` only, not
-  in a sign-off run with the mutants and coverage checks.
 - The ECO route rounds have two rule checks: the base's timing ECO and
   ECO 1 keep the one-box check of `flow/eco_route.tcl`, ECO 2 uses the
   tiled check of `flow/eco_check.tcl`, which repeats the first's
   procedures. They are to be made one at the next rebuild of the base,
   which reruns every stage after detailed routing.
 - The extracted margins stay thin: +2.89 ps setup at SS and +1.43 ps hold
-  at FF on run 18's base, +3.95 ps and +0.61 ps on its ECO 1, +4.97 ps and +0.66 ps on its
-  ECO 2. The second
-  global-route repair round held +9.3 ps to global route, and detailed
-  routing took it back; the cause was not found.
+  at FF on run 18's base, +3.95 ps and +0.61 ps on its ECO 1, and
+  +4.97 ps and +0.66 ps on its ECO 2. The second global-route repair
+  round held +9.3 ps to global route, and detailed routing took it back;
+  the cause was not found.
 - The ECO route's rule check leaves out markers on one net alone, taken as
   cuts at the check's tile edges, and its patch rule and pin-pad rules are
   proven only on run 16's markers (the pin-pad rules were not needed).
@@ -245,7 +250,7 @@ model` also needs Debian's `rumur`, which it installs.
 | `make finish` | every stage to the finished GDS before the ECO: synthesis to detailed route, fill, GDS and picture |
 | `make final` | every stage to the final base GDS: clock tree, global route, detailed route, finishing, the timing ECO and final finishing. The timing ECO swaps Vt and repairs what needs new wiring (slew and capacitance in each corner, a split of a net whose far loads stay over the slew limit, timing), and routes the nets that it changed alone in checked rounds; `ECO_REROUTE=0` keeps it to Vt swaps |
 | `make eco1` | ECO 1 on the final base layout: the patched copy in `build/eco1/src` (patches of `eco/eco1` in order, cases regenerated and compared), synthesis of the patched RTL, the change from spare cells (`flow/eco1.tcl`) and the route of its nets alone in checked rounds (`flow/eco_route.tcl`), then finishing |
-| `make eco2` | ECO 2 on ECO 1's final layout: the patched copy in `build/eco2/src` (ECO 1's patches, then those of `eco/eco2`, cases written by the patched model), synthesis of the patched RTL, the logic from spare cells (`flow/eco2.tcl`, with `flow/eco_edit.tcl`), spare buffers ahead of `scan_en` and on the new shift link in the shift mode (`flow/eco2_shift.tcl`), the route of the changed nets in checked rounds, then finishing. `make eco2-bench` runs the bench on the patched copy alone |
+| `make eco2` | ECO 2 on ECO 1's final layout: the patched copy in `build/eco2/src` (ECO 1's patches, then those of `eco/eco2`, cases written by the patched model), synthesis of the patched RTL, the logic from spare cells (`flow/eco2.tcl`, with `flow/eco_edit.tcl`), spare buffers ahead of `scan_en` and on the new shift link in the shift mode (`flow/eco2_shift.tcl`), the route of the changed nets in checked rounds with the rule check in tiles (`flow/eco_check.tcl`), then finishing. `make eco2-bench` runs the bench on the patched copy alone |
 | `make views` | hand-off views from ECO 2's final database, with ECO 2's patched constraints (`make views-eco1` and `make views-base` for the other layouts): GDS, abstract LEF, netlist, SPEF and Liberty models at SS and FF, and the SDC of each mode standing alone. The SDC files, abstract and models are read back, and the models' arcs compared with the block's (`build/eco2/views/views_check.rpt`, 5 ps tolerance) |
 | `make picture` | copies the finishing stage's picture of the final GDS to `doc/images` |
 | `make checks CHECK_ODB=...` | floorplan and outline, SLVT share, clock gating, scan shift through every chain and the four-state run, on a database |
