@@ -55,7 +55,7 @@ eco2: $(ECO2_BUILD)/final/bromyard_lbt.gds
 
 $(eval $(call eco_stamp,$(ECO2_BUILD),edit,flow/common.tcl flow/spares.tcl flow/eco_edit.tcl flow/eco2.tcl flow/eco2_shift.tcl \
                           constraints/bromyard_lbt_func.sdc eco/eco2/constraints.patch))
-$(eval $(call eco_stamp,$(ECO2_BUILD),route,flow/common.tcl flow/eco_route.tcl flow/eco_check.tcl flow/check_wires.tcl))
+$(eval $(call eco_stamp,$(ECO2_BUILD),route,flow/common.tcl flow/eco_route.tcl flow/eco_markers.tcl flow/eco_check.tcl flow/check_wires.tcl))
 $(eval $(call eco_stamp,$(ECO2_BUILD),final,flow/finish.tcl))
 
 # The change is built from spare cells on ECO 1's final layout: the logic

@@ -113,7 +113,7 @@ ECO_REROUTE   ?= 1
 
 $(FLOW_BUILD)/eco/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/common.tcl flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/clock_slew.tcl \
+	@{ sha256sum flow/common.tcl flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/eco_markers.tcl flow/clock_slew.tcl \
 	     flow/check_wires.tcl $(FUNC_SDC); \
 	   echo '$(ORFS_DONT_USE) ECO_REROUTE=$(ECO_REROUTE) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)'; } \
 	  | sha256sum > $@.new

@@ -271,8 +271,11 @@ on 288 signal pins.
   scene; that behaviour was seen, not found in its documentation.
 - The hold margins are thin: +1.43 ps on the base, +0.61 ps on ECO 1 and
   +0.66 ps on ECO 2, all at FF.
-- The tiled rule check and the one-box check repeat the same procedures
-  in two files until the base is built again.
+- The base and ECO 1 keep the one-box rule check and ECO 2 uses the tiled
+  one until the base is built again. A later commit moved their shared
+  procedures into ``flow/eco_markers.tcl``; rerun on this run's round-1
+  databases, both checks and ECO 1's first patch round wrote the same
+  reports as in this run.
 
 10 Release runs
 ===============

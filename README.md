@@ -130,10 +130,14 @@ Open and known weaknesses:
   from run 17's routed database. A clean pass takes about 6 hours on this
   machine (detailed routing 3 h 47 min in run 17).
 - The ECO route rounds have two rule checks: the base's timing ECO and
-  ECO 1 keep the one-box check of `flow/eco_route.tcl`, ECO 2 uses the
-  tiled check of `flow/eco_check.tcl`, which repeats the first's
-  procedures. They are to be made one at the next rebuild of the base,
-  which reruns every stage after detailed routing.
+  ECO 1 keep the one-box check of `flow/eco_route.tcl`, and ECO 2 uses the
+  tiled check of `flow/eco_check.tcl`; both judge and log markers with the
+  procedures of `flow/eco_markers.tcl`. One check for all three waits for
+  the next rebuild. Since those procedures moved into that file, after
+  run 18, the stamps of the timing ECO and of both ECO routes differ from
+  run 18's, so a make in run 18's build folder reruns every stage from the
+  timing ECO on. Rerun on run 18's round-1 databases, the moved procedures
+  gave the same check and patch reports.
 - The extracted margins stay thin: +2.89 ps setup at SS and +1.43 ps hold
   at FF on run 18's base, +3.95 ps and +0.61 ps on its ECO 1, and
   +4.97 ps and +0.66 ps on its ECO 2. The second global-route repair
