@@ -451,10 +451,11 @@ between SS and FF, and the chip's tree must follow it across corners.
 Each clock has its own synchronous, active-low reset. Each is sampled by a
 port register at the north edge and passed through two more register
 stages, so the chip must drive both resets synchronously to their clocks
-within the 500 ps input budget. Either reset can be asserted alone. Each
-reset is held low for at least three edges of its own clock. The following
-table gives what each does, with edges counted on its own clock
-(block specification, section 2.2).
+within the 500 ps input budget. Either reset can be asserted alone.
+``core_rst_n`` is held low for at least three ``core_clk`` edges, and
+``axi_rst_n`` for at least four ``axi_clk`` edges. The following table gives
+what each does, with edges counted on its own clock (block specification,
+section 2.2).
 
 ==========  ========  ==========================================  ================================================
 Reset       Clock     Release                                     Alone
@@ -468,15 +469,18 @@ axi_rst_n   axi_clk   Ready outputs are low until A0 + 3. The     Returns every 
                                                                   in progress. STATUS is kept.
 ==========  ========  ==========================================  ================================================
 
-R0 and A0 are the first edges at which the reset is sampled high. When
+R0 and A0 are the first edges at which the reset is sampled high. The AXI
+logic enters reset three edges after ``axi_rst_n`` is first sampled low, so
+after a reset of four edges or more it is in reset by A0 - 1 and offers no
+write or read response at A0 or later. When
 ``core_rst_n`` is first sampled low at edge L, transfers sampled from L on
 are discarded, and from L + 3 ``mac_grant`` is 0 and ``mac_class`` is all
 ones. While the core is in reset or clearing, no core port accepts a
 transfer. An AXI request for a core action (timebase load, seed load,
-status clear) whose handshake edge H lies from L to R0 + 1 has no effect,
-and one written from R0 + 2 on acts at H + 2 (a timebase load as in the
-block specification, section 4.2). Neither reset alone raises a false event
-on a crossing between the domains (block specification, section 2.3).
+status clear) whose handshake edge H lies from L + 1 to R0 + 1 has no
+effect, and one written from R0 + 2 on acts at H + 2 (a timebase load as in
+the block specification, section 4.2). Neither reset alone raises a false
+event on a crossing between the domains (block specification, section 2.3).
 After a core reset alone, software writes LFSR_SEED again, and
 TIMEBASE_LOAD where it uses one, once the core accepts transfers
 (R0 + 260).

@@ -69,8 +69,9 @@ cannot know the divider's phase.
 Each clock has its own synchronous, active-low reset, ``core_rst_n`` and
 ``axi_rst_n``. Each is sampled by a port register at the north edge and
 distributed through two further register stages, so a change of the pin
-reaches the logic three edges after it is sampled. Each reset is held low
-for at least three edges of its own clock.
+reaches the logic three edges after it is sampled. ``core_rst_n`` is held
+low for at least three ``core_clk`` edges, and ``axi_rst_n`` for at least
+four ``axi_clk`` edges.
 
 After ``core_rst_n`` is released, a clear sequence writes zeros to every
 word of the seven SRAMs, 256 cycles with the banks in parallel. The filter
@@ -91,6 +92,9 @@ onwards are discarded, and from edge L + 3 all core state is in reset,
 Let A0 be the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled
 high. The AXI ready outputs are low until the logic leaves reset at
 ``axi_clk`` edge A0 + 3, and the first handshake can complete at A0 + 4.
+The AXI logic enters reset three edges after ``axi_rst_n`` is first sampled
+low, so after a reset of four edges or more it is in reset by A0 - 1, and no
+write or read response is offered at A0 or later.
 
 A reset of the AXI domain alone returns every register to its default,
 which disables every channel. A reset of the core domain alone leaves the
@@ -104,9 +108,9 @@ An AXI write that requests a core action (timebase load, seed load, status
 clear) inverts a toggle register in the AXI domain at the write's handshake
 edge H. The core keeps a copy of each toggle and sees an event when the two
 differ. While either domain is in reset, the core copy follows the toggle
-and no event is raised. A request written from edge L to edge R0 + 1 has no
-effect, and one written from R0 + 2 on acts at H + 2 (a timebase load as in
-4.2).
+and no event is raised. A request written from edge L + 1 to edge R0 + 1
+has no effect, and one written from R0 + 2 on acts at H + 2 (a timebase
+load as in 4.2).
 
 The core acts on an event at edge H + 2. A level (a register value) is
 used by the core from edge H + 1. Channel enables are registered once in
@@ -358,8 +362,9 @@ queued or in flight, in which case the load is refused and STATUS bit 1 is
 set. An update sampled at H + 1 that is not dropped (5.1) counts as
 queued. A load never changes the slot phase. When a tick and a load fall on
 the same edge, the counter takes the loaded value and the tick still
-advances the slot phase. A load whose edge H + 2 comes before R0 + 260 has
-no effect, because the timebase does not run until the clear has ended.
+advances the slot phase. A load whose edge H + 2 lies from L + 1 to
+R0 + 259 has no effect, because the core stops accepting loads at L and the
+timebase does not run until the clear has ended.
 
 5 NAV records
 =============

@@ -1,20 +1,22 @@
 diff -ruN a/doc/integration.rst b/doc/integration.rst
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -383,9 +383,10 @@
+@@ -477,10 +477,11 @@
  are discarded, and from L + 3 ``mac_grant`` is 0 and ``mac_class`` is all
  ones. While the core is in reset or clearing, no core port accepts a
  transfer. An AXI request for a core action (timebase load, seed load,
--status clear) whose handshake edge H lies from L to R0 + 1 has no effect,
--and one written from R0 + 2 on acts at H + 2 (a timebase load as in the
--block specification, section 4.2). Neither reset alone raises a false event
+-status clear) whose handshake edge H lies from L + 1 to R0 + 1 has no
+-effect, and one written from R0 + 2 on acts at H + 2 (a timebase load as in
+-the block specification, section 4.2). Neither reset alone raises a false
+-event on a crossing between the domains (block specification, section 2.3).
 +status clear) whose write takes effect at an edge H (interface
-+specification, section 3.1) from L to R0 + 1 has no effect, and one from
-+R0 + 2 on acts at H + 2 (a timebase load as in the block specification,
-+section 4.2). Neither reset alone raises a false event
- on a crossing between the domains (block specification, section 2.3).
++specification, section 3.1) from L + 1 to R0 + 1 has no effect, and one
++from R0 + 2 on acts at H + 2 (a timebase load as in the block
++specification, section 4.2). Neither reset alone raises a false event on a
++crossing between the domains (block specification, section 2.3).
  After a core reset alone, software writes LFSR_SEED again, and
  TIMEBASE_LOAD where it uses one, once the core accepts transfers
+ (R0 + 260).
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
@@ -103,18 +105,26 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -113,8 +113,8 @@
+@@ -117,12 +117,12 @@
  -------------------
  
  An AXI write that requests a core action (timebase load, seed load, status
 -clear) inverts a toggle register in the AXI domain at the write's handshake
 -edge H. The core keeps a copy of each toggle and sees an event when the two
+-differ. While either domain is in reset, the core copy follows the toggle
+-and no event is raised. A request written from edge L + 1 to edge R0 + 1
+-has no effect, and one written from R0 + 2 on acts at H + 2 (a timebase
+-load as in 4.2).
 +clear) inverts a toggle register in the AXI domain at the edge H at which
-+the write takes effect (interface 3.1). The core keeps a copy of each toggle and sees an event when the two
- differ. While either domain is in reset, the core copy follows the toggle
- and no event is raised. A request written from edge L to edge R0 + 1 has no
- effect, and one written from R0 + 2 on acts at H + 2 (a timebase load as in
-@@ -128,8 +128,9 @@
++the write takes effect (interface 3.1). The core keeps a copy of each toggle
++and sees an event when the two differ. While either domain is in reset, the
++core copy follows the toggle and no event is raised. A request written from
++edge L + 1 to edge R0 + 1 has no effect, and one written from R0 + 2 on acts
++at H + 2 (a timebase load as in 4.2).
+ 
+ The core acts on an event at edge H + 2. A level (a register value) is
+ used by the core from edge H + 1. Channel enables are registered once in
+@@ -132,8 +132,9 @@
  ---------
  
  There are two modes, ``func`` and ``shift``. In ``func`` the scan enable is 0.
@@ -126,7 +136,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  3 Signal path
  =============
-@@ -408,18 +409,28 @@
+@@ -413,18 +414,28 @@
  5.2 Queue and rate
  ------------------
  
@@ -163,7 +173,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  ``now``. It clears the valid bit of every record that is valid and not
  active three edges after its read, unless an update has written that record
  from the edge of the read to the edge of the clear. The scan ends within
-@@ -434,10 +445,9 @@
+@@ -439,10 +450,9 @@
  missed. An update accepted at the edge where the flags load still sets its
  flag. The scan starts at edge T + 2 and reads record *r* of channel *c*
  at address *a* = 4 *c* + *r* in ascending order, one read at each edge from
@@ -177,7 +187,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  four edges after the last read, at edge T + 70 without updates, and two
  edges later for each update that takes the port from T + 3 until the last
  read. A tick that arrives before a scan has ended restarts it from record
-@@ -461,9 +471,8 @@
+@@ -466,9 +476,8 @@
  Both models hold one class of one channel, with every time kept as an
  offset from ``now`` modulo 8, and fold all other traffic into one kind of
  competing read. They leave out the 16-entry queue (the pipeline model holds
