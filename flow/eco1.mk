@@ -51,7 +51,7 @@ $(ECO1_BUILD)/synth/bromyard_lbt.v: $(ECO1_BUILD)/design.json
 # ============================================================================
 
 $(eval $(call eco_stamp,$(ECO1_BUILD),edit,flow/common.tcl flow/spares.tcl flow/eco1.tcl))
-$(eval $(call eco_stamp,$(ECO1_BUILD),route,flow/common.tcl flow/eco_route.tcl flow/eco_markers.tcl flow/check_wires.tcl))
+$(eval $(call eco_stamp,$(ECO1_BUILD),route,flow/common.tcl flow/eco_route.tcl flow/eco_markers.tcl flow/eco_check.tcl flow/check_wires.tcl))
 $(eval $(call eco_stamp,$(ECO1_BUILD),final,flow/finish.tcl))
 
 # The change is built from spare cells on the final base layout

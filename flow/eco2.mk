@@ -69,9 +69,7 @@ $(ECO2_BUILD)/edit/bromyard_lbt.odb: $(ECO2_BUILD)/edit/inputs.sha256 $(ECO1_BUI
 	ECO2_SPEF=$(ECO1_BUILD)/route/bromyard_lbt.spef ECO2_SHIFT_SDC=$(ECO2_SRC)/constraints/bromyard_lbt_shift.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(@D)/eco2_shift.log flow/eco2_shift.tcl
 
-# ECO 2's changed nets span most of the die, so its rule check works in
-# tiles (flow/eco_check.tcl)
-$(eval $(call eco_route,$(ECO2_BUILD),flow/eco_check.tcl))
+$(eval $(call eco_route,$(ECO2_BUILD)))
 
 $(ECO2_BUILD)/final/bromyard_lbt.gds: $(ECO2_BUILD)/final/inputs.sha256 $(ECO2_BUILD)/route/bromyard_lbt.odb
 	FLOW_BUILD=$(ECO2_BUILD) LAYOUT_FROM=route LAYOUT_TO=final \

@@ -2,15 +2,14 @@
 # eco_check.tcl : rule check of an ECO's changed nets, by tiles
 # ----------------------------------------------------------------------------
 
-# The check step of flow/eco_route.tcl runs the router's rule check once
-# over a box that holds every changed net. ECO 2's changed nets span most
-# of the die, and that check ran out of the machine's 48 GB (run 18), so
-# this check works in square tiles that hold changed wires. Each tile is
-# checked with a margin of 2 um and keeps the markers whose centre lies in
-# the tile itself, so that a marker at a cut edge of one tile's box is left
-# to the tile that holds it. The route rounds read its report as they read
-# the one-box check's. The base and ECO 1 keep the one-box check until they
-# are built again.
+# The check step of every ECO's route rounds (flow/eco_route.tcl). A check
+# over one box that holds every changed net runs out of the machine's 48 GB
+# when the changed nets span most of the die, as ECO 2's do, so the check
+# works in square tiles that hold changed wires. Each tile is checked with
+# a margin of 2 um and keeps the markers whose centre lies in the tile
+# itself, so that a marker at a cut edge of one tile's box is left to the
+# tile that holds it. A marker on a changed wire lies within the margin of
+# that wire, so the tile that holds its centre is checked.
 
 source flow/common.tcl
 set eco_build $::env(ECO_BUILD)

@@ -12,8 +12,8 @@
 #   route    a round (ROUTE_ROUND 1, 2, ...) that routes nets: the other
 #            nets held as special wires, then restored
 #   patch    a round that extends line ends of changed nets
-#   check    the router's rule check over the changed nets' area, with
-#            every net an ordinary wire again
+#   check    the router's rule check over the changed nets, with every
+#            net an ordinary wire again (flow/eco_check.tcl)
 #   finish   the last checks, the database, extraction and timing
 #
 # The router keeps the basic spacing to a held wire, but not the corner and
@@ -53,60 +53,6 @@ if {$step eq "access"} {
   pin_access
   file delete -force $stage_dir/markers.txt $stage_dir/released.txt
   write_db $stage_dir/access.odb
-  exit
-}
-
-# ============================================================================
-# Check: the router's rule check with every net an ordinary wire
-# ============================================================================
-
-if {$step eq "check"} {
-  read_db $stage_dir/round$round.odb
-  set block [ord::get_db_block]
-  set changed [dict merge [changed_nets $block] [released_nets $block]]
-  set dbu [$block getDbUnitsPerMicron]
-
-  # The box holds every changed net's wire with a margin of 2 um, so that
-  # no changed net meets its edge. The pads of the changed nets' pin
-  # accesses (the M2 shapes of their VIA12s) are kept too, since no later
-  # round can move them.
-  set box {}
-  set pads {}
-  dict for {name net} $changed {
-    foreach shape [net_shapes $net] {
-      lassign $shape layer via sx0 sy0 sx1 sy1
-      if {$box eq {}} {
-        set box [list $sx0 $sy0 $sx1 $sy1]
-      } else {
-        set box [list [expr {min([lindex $box 0], $sx0)}] [expr {min([lindex $box 1], $sy0)}] \
-                      [expr {max([lindex $box 2], $sx1)}] [expr {max([lindex $box 3], $sy1)}]]
-      }
-      set pad [access_pad $name $shape $dbu]
-      if {$pad ne ""} {
-        lappend pads $pad
-      }
-    }
-  }
-  if {$box eq {}} {
-    error "no changed net has a wire"
-  }
-  set margin [expr {2 * $dbu}]
-  lassign $box x0 y0 x1 y1
-  set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-  set file $stage_dir/check$round.rpt
-  file delete -force $file
-  drt::check_drc -box $box -output_file $file -marker_name eco_check
-  if {![file exists $file]} {
-    error "the rule check wrote no report"
-  }
-  set markers [read_markers $file]
-  set counted [[$block findMarkerCategory eco_check] getMarkerCount]
-  if {[llength $markers] != $counted} {
-    error "$file holds [llength $markers] markers, the check counted $counted"
-  }
-
-  write_check $round "round $round: check box [lmap v $box {expr {double($v) / $dbu}}] um, markers [llength $markers]" \
-    $markers $changed $pads
   exit
 }
 

@@ -36,8 +36,7 @@ endef
 # first route, then rounds until the rule check finds no marker between a
 # changed net and another net. A round after a check that found corner
 # spacing extends line ends (patch); other markers take a route round.
-# $(1) is the ECO's build folder, $(2) the script of its rule check when
-# that is not flow/eco_route.tcl.
+# $(1) is the ECO's build folder. The rule check is flow/eco_check.tcl.
 ECO_ROUTE_ROUNDS ?= 8
 
 define eco_route
@@ -50,7 +49,7 @@ $(1)/route/bromyard_lbt.odb: $(1)/route/inputs.sha256 $(1)/edit/bromyard_lbt.odb
 	  ECO_BUILD=$(1) ROUTE_STEP=$$$$step ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
 	    -log $$(@D)/$$$$step$$$$round.log flow/eco_route.tcl || exit 1; \
 	  ECO_BUILD=$(1) ROUTE_STEP=check ROUTE_ROUND=$$$$round $$(OPENROAD) -no_init -no_splash -exit -threads $$(FLOW_THREADS) \
-	    -log $$(@D)/check$$$$round.log $(if $(2),$(2),flow/eco_route.tcl) || exit 1; \
+	    -log $$(@D)/check$$$$round.log flow/eco_check.tcl || exit 1; \
 	  found=$$$$(sed -n 's/^markers between a changed net and another net, or on no net: //p' $$(@D)/check$$$$round.txt); \
 	  case "$$$$found" in \
 	    0) break ;; \
@@ -113,7 +112,7 @@ ECO_REROUTE   ?= 1
 
 $(FLOW_BUILD)/eco/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/common.tcl flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/eco_markers.tcl flow/clock_slew.tcl \
+	@{ sha256sum flow/common.tcl flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/eco_markers.tcl flow/eco_check.tcl flow/clock_slew.tcl \
 	     flow/check_wires.tcl $(FUNC_SDC); \
 	   echo '$(ORFS_DONT_USE) ECO_REROUTE=$(ECO_REROUTE) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)'; } \
 	  | sha256sum > $@.new

@@ -77,9 +77,10 @@ or NAV update offered while the core is clearing after a reset, W1C) and
 sets the ID to 0x4C425402. `flow/eco1.tcl` builds it from 33 spares (30
 gates, one buffer, two flops) on the final base database, and
 `flow/eco_route.tcl` routes only its 73 changed nets with every other net
-held as fixed metal, checks the changed nets' area with the router's rule
-check after each round, and mends the markers by extending line ends or
-by routing the named nets again (53, 8, 1 and 0 markers in run 18).
+held as fixed metal, checks the changed nets with the router's rule check
+after each round (over one box in run 18, in tiles since), and mends the
+markers by extending line ends or by routing the named nets again (53, 8,
+1 and 0 markers in run 18).
 
 **Spare cells.** Sixty groups of ten spare cells (NAND2, NOR2, AOI21,
 OAI21, XOR2, INV, two BUFx2, a scan flop and a tie cell) stand on a 12 x 5
@@ -129,15 +130,14 @@ Open and known weaknesses:
   sign-off on slew; run 18 passed with the mended timing ECO but started
   from run 17's routed database. A clean pass takes about 6 hours on this
   machine (detailed routing 3 h 47 min in run 17).
-- The ECO route rounds have two rule checks: the base's timing ECO and
-  ECO 1 keep the one-box check of `flow/eco_route.tcl`, and ECO 2 uses the
-  tiled check of `flow/eco_check.tcl`; both judge and log markers with the
-  procedures of `flow/eco_markers.tcl`. One check for all three waits for
-  the next rebuild. Since those procedures moved into that file, after
-  run 18, the stamps of the timing ECO and of both ECO routes differ from
-  run 18's, so a make in run 18's build folder reruns every stage from the
-  timing ECO on. Rerun on run 18's round-1 databases, the moved procedures
-  gave the same check and patch reports.
+- One rule check serves the route rounds of the timing ECO, ECO 1 and
+  ECO 2: the tiled check of `flow/eco_check.tcl`, whose markers are judged
+  and logged by the procedures of `flow/eco_markers.tcl`. Run 18 routed
+  the base's timing ECO and ECO 1 with the one-box check that it replaced,
+  and no layout of the base or of ECO 1 has yet been routed with the tiled
+  check. The stamps of the timing ECO and of the three ECO routes list the
+  new files, so a make in run 18's build folder reruns every stage from
+  the timing ECO on.
 - The extracted margins stay thin: +2.89 ps setup at SS and +1.43 ps hold
   at FF on run 18's base, +3.95 ps and +0.61 ps on its ECO 1, and
   +4.97 ps and +0.66 ps on its ECO 2. The second global-route repair
@@ -153,11 +153,6 @@ Open and known weaknesses:
   passes at 93.3% (90.0% of control mutants).
 - DRC is judged on sampled windows (50 of the die's 247 per run; one
   further draw of 50 on ECO 1's layout also found no error).
-- Specification 2.3 says that a request written from edge L to R0 + 1 has
-  no effect. A request written at exactly H = L still acts at L + 2, one
-  edge before the core reset clears its effect at L + 3, so it shows for
-  one cycle in STATUS, GRANT or the LFSR (found by reading the RTL, not
-  simulated).
 - ECO 2's rule that a restarting scan is not owed the edge T + 2 is
   covered by one case, `nav_restart`, at one tick offset (an update's
   second read at T + 1). A copy of the patched RTL without the tick term
