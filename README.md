@@ -135,7 +135,11 @@ Open and known weaknesses:
   and logged by the procedures of `flow/eco_markers.tcl`. Run 18 routed
   the base's timing ECO and ECO 1 with the one-box check that it replaced,
   and no layout of the base or of ECO 1 has yet been routed with the tiled
-  check. The stamps of the timing ECO and of the three ECO routes list the
+  check. Run alone on run 18's four ECO 1 round databases, the tiled check
+  counted the same markers as the one-box check of run 18 (53, 8, 1 and 0,
+  the same entries in the marker log, in tile order), in 5 to 6 minutes and
+  19.6 GB at most a round. The route rounds that follow a check were not
+  rerun. The stamps of the timing ECO and of the three ECO routes list the
   new files, so a make in run 18's build folder reruns every stage from
   the timing ECO on.
 - The extracted margins stay thin: +2.89 ps setup at SS and +1.43 ps hold
