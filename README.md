@@ -152,9 +152,15 @@ Open and known weaknesses:
   proven only on run 16's markers (the pin-pad rules were not needed).
 - Four mutants survive the locked bench in every sign-off run since run 14
   (two SRAM enables stuck at 1, two inverted conditions in `u_energy` and
-  `u_fft16`, listed in `runs/signoff-run16-eco1.txt`). The bench is locked
-  at release 1.0, so no test was added for them; the mutants check
-  passes at 93.3% (90.0% of control mutants).
+  `u_fft16`, listed in `runs/signoff-run16-eco1.txt`), and the mutants
+  check passes at 93.3% (90.0% of control mutants). No case can catch
+  them, for the reasons in `tests/cases/README.rst`, section 3: three
+  change no port and no sampled value for any stimulus within the
+  interface specification (shown by reading the RTL and the macro models,
+  and by runs of the twelve bench runs on ECO 2's patched RTL with each
+  mutant and printing probes, not by a proof), and the fourth
+  (`u_energy.armed`) fails four runs from a start of zeros but is hidden
+  by the check's start with every flop at 1.
 - DRC is judged on sampled windows (50 of the die's 247 per run; one
   further draw of 50 on ECO 1's layout also found no error).
 - ECO 2's rule that a restarting scan is not owed the edge T + 2 is
