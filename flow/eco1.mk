@@ -40,7 +40,18 @@ $(ECO1_BUILD)/design.json: $(ECO1_BUILD)/src.sha256
 # Synthesis of the patched RTL
 # ============================================================================
 
-$(ECO1_BUILD)/synth/bromyard_lbt.v: $(ECO1_BUILD)/design.json
+# Synthesis reruns when the patched RTL, constraints or synthesis settings
+# change, and not when only the patched documents, cases or bench do
+$(ECO1_BUILD)/synth/inputs.sha256: $(ECO1_BUILD)/design.json FORCE
+	@mkdir -p $(@D)
+	@rtl="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"; \
+	  test -n "$$rtl" || { echo "$< lists no RTL files"; exit 1; }; \
+	  { sha256sum $$rtl $(ECO1_SRC)/flow/config.mk $(ECO1_SRC)/flow/synth.tcl $(ECO1_SRC)/constraints/bromyard_lbt_func.sdc || exit 1; \
+	    echo '$(ORFS_DONT_USE)'; } > $@.list; \
+	  sha256sum < $@.list > $@.new; rm $@.list
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_BUILD)/synth/bromyard_lbt.v: $(ECO1_BUILD)/synth/inputs.sha256
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(ECO1_SRC)/flow/config.mk) \
 	  WORK_HOME=$(ECO1_ORFS) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)' clean_synth synth
 	mkdir -p $(@D)

@@ -40,7 +40,18 @@ $(ECO2_BUILD)/design.json: $(ECO2_BUILD)/src.sha256
 eco2-bench: $(ECO2_BUILD)/design.json
 	$(SIGNOFF) run signoff/bromyard_lbt_eco2.toml -j $(JOBS) --only design,bench --out build/signoff/eco2-bench
 
-$(ECO2_BUILD)/synth/bromyard_lbt.v: $(ECO2_BUILD)/design.json
+# Synthesis reruns when the patched RTL, constraints or synthesis settings
+# change, and not when only the patched documents, cases or bench do
+$(ECO2_BUILD)/synth/inputs.sha256: $(ECO2_BUILD)/design.json FORCE
+	@mkdir -p $(@D)
+	@rtl="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"; \
+	  test -n "$$rtl" || { echo "$< lists no RTL files"; exit 1; }; \
+	  { sha256sum $$rtl $(ECO2_SRC)/flow/config.mk $(ECO2_SRC)/flow/synth.tcl $(ECO2_SRC)/constraints/bromyard_lbt_func.sdc || exit 1; \
+	    echo '$(ORFS_DONT_USE)'; } > $@.list; \
+	  sha256sum < $@.list > $@.new; rm $@.list
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_BUILD)/synth/bromyard_lbt.v: $(ECO2_BUILD)/synth/inputs.sha256
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(ECO2_SRC)/flow/config.mk) \
 	  WORK_HOME=$(ECO2_ORFS) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)' clean_synth synth
 	mkdir -p $(@D)
