@@ -415,8 +415,9 @@ After each accepted tick the expiry scan reads all 64 records once, in the
 cycles that updates leave free, and judges each against the current value of
 ``now``. It clears the valid bit of every record that is valid and not
 active three edges after its read, unless an update has written that record
-from the edge of the read to the edge of the clear. The scan ends within
-the microsecond.
+from the edge of the read to the edge of the clear. A tick drops the clears
+of the reads at T and T + 1, whose records the restarted scan judges again.
+The scan ends within the microsecond.
 
 Each channel has a busy flag. An accepted update with a nonzero duration and
 bit 15 clear sets its channel's flag at edge E + 1, whether or not the

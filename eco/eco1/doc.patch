@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -87,6 +87,18 @@
+@@ -89,6 +89,18 @@
  onwards are discarded, and from edge L + 3 all core state is in reset,
  ``mac_grant`` is 0 and ``mac_class`` is all ones.
  
@@ -21,7 +21,7 @@
  ``axi_clk`` edge A0 + 3, and the first handshake can complete at A0 + 4.
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -131,9 +131,9 @@
+@@ -132,9 +132,9 @@
  =======  ===================  ====  ===========  ==============================================
  Offset   Name                 Type  Reset        Fields
  =======  ===================  ====  ===========  ==============================================
@@ -33,7 +33,7 @@
  0x00C    PERSISTENCE          RW    0x00000002   2:0 slots needed to change class
  0x010    TIMEBASE_LOAD        RW    0x00000000   value; a write requests a load
  0x014    TIMEBASE_NOW         RO    0x00000000   current microsecond count
-@@ -163,10 +163,17 @@
+@@ -166,10 +166,17 @@
  levels.
  
  STATUS bits are set in the core domain, so their reset value applies after

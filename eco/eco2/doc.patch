@@ -172,8 +172,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +edges that section 5.2 gives it, and judges each against the current value of
  ``now``. It clears the valid bit of every record that is valid and not
  active three edges after its read, unless an update has written that record
- from the edge of the read to the edge of the clear. The scan ends within
-@@ -439,10 +450,9 @@
+ from the edge of the read to the edge of the clear. A tick drops the clears
+@@ -440,10 +451,9 @@
  missed. An update accepted at the edge where the flags load still sets its
  flag. The scan starts at edge T + 2 and reads record *r* of channel *c*
  at address *a* = 4 *c* + *r* in ascending order, one read at each edge from
@@ -187,7 +187,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  four edges after the last read, at edge T + 70 without updates, and two
  edges later for each update that takes the port from T + 3 until the last
  read. A tick that arrives before a scan has ended restarts it from record
-@@ -466,9 +476,8 @@
+@@ -467,9 +477,8 @@
  Both models hold one class of one channel, with every time kept as an
  offset from ``now`` modulo 8, and fold all other traffic into one kind of
  competing read. They leave out the 16-entry queue (the pipeline model holds

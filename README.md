@@ -41,7 +41,10 @@ half of a long net's loads onto a copy of the driver and routes only the
 nets that it changed, in checked rounds. ECO 2's bench gained one case
 (`nav_restart`) after the recorded run, at 49a8607. The RTL and the layout
 are unchanged by it, and ECO 2's release run judged the bench with it (12
-runs, 17 cases).
+runs, 17 cases). A later case, `nav_rescan`, and the sentence of
+specification 5.3 that it rests on came after release 1.2, so no sign-off
+run has yet judged them; `make eco2-bench` passes with them (16 of 16
+items, 12 runs, 18 cases).
 
 **Release 1.1 was signed off on runs 15 and 16.** The base layout
 with spare cells (run 15) and ECO 1 on it (run 16) each gave SIGNOFF PASS
@@ -108,9 +111,10 @@ Closed:
 - Self-checking bench, 12 runs; signoff `bench`, `mutants` and `coverage`
   in CI. ECO 1's patched bench carries two new cases (`discard_set`,
   `discard_w1c`) after two short base runs, so it keeps twelve runs.
-  ECO 2's adds `axi_abandon`, `nav_flood` and `nav_restart` the same way
-  (17 cases); each of the first two fails on release 1.1's RTL, and
-  `nav_restart` fails on a copy of the patched RTL without the tick term.
+  ECO 2's adds `axi_abandon`, `nav_flood`, `nav_restart` and `nav_rescan`
+  the same way (18 cases); each of the first two fails on release 1.1's
+  RTL, `nav_restart` fails on a copy of the patched RTL without the tick
+  term, and `nav_rescan` on one that drops one more clear at a restart.
 - Layout stages with spare cells to the final GDS, the timing ECO with
   its wiring repairs routed in checked rounds, and the stages of ECO 1 and
   ECO 2, each signed off in run 18.
@@ -163,16 +167,25 @@ Open and known weaknesses:
   by the check's start with every flop at 1.
 - DRC is judged on sampled windows (50 of the die's 247 per run; one
   further draw of 50 on ECO 1's layout also found no error).
-- ECO 2's rule that a restarting scan is not owed the edge T + 2 is
-  covered by one case, `nav_restart`, at one tick offset (an update's
-  second read at T + 1). A copy of the patched RTL without the tick term
-  of `scan_owed` fails it on three reads (STATUS bit 0 and NAV_BUSY twice)
-  and passes every other run; that copy was run on its own, outside the
-  mutants check, whose sample (30 mutants) drew one mutant of the new AXI
-  logic and none of the new NAV arbitration. The patched model restarts a
-  scan on a tick but clears records only at a scan's end, where the RTL
-  clears each one three edges after its read; no case has a timebase load
-  before a restarted scan ends, where the two would differ.
+- A scan that a tick restarts is covered by two cases of ECO 2's bench,
+  `nav_restart` and `nav_rescan`. Together they cover an update's second
+  read from T - 1 to T + 2 against the tick, and `nav_rescan` pins the
+  clear edge of a lone record read before, at and after the tick with a
+  TIMEBASE_LOAD, refused on the clear edge and taken one edge later. When
+  `nav_rescan` was first written from specification 5.3, it failed on
+  the RTL with four errors. The RTL drops the clears of the reads at T and
+  T + 1 (`scan_stage1` and `scan_stage2` of `u_nav`, unchanged since
+  release 1.0), so such a record stays valid until the restarted scan
+  clears it, and a load in that window is refused. Specification 5.3 now
+  states that rule, the patched model follows it and clears each record
+  three edges after its read, and the case passes. A copy of the patched
+  RTL that also drops the clear at T + 2 fails `nav_rescan` with three
+  errors and passes every other run. Not covered: a restart in the Murphi
+  pipeline model, which never ticks during a scan, and an update that
+  writes a record between a read before the restart and its clear. The
+  mutants check's sample (30 mutants) drew one mutant of ECO 2's AXI logic
+  and none of its NAV arbitration, and the mutants and coverage checks
+  have not yet run on the bench with `nav_rescan`.
 - SRAM timing, power and IR drop rest on typical-only SRAM views and are
   estimates.
 - The timing ECO's Vt swaps are greedy. Its load split for a net whose
