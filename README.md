@@ -185,7 +185,10 @@ Open and known weaknesses:
   writes a record between a read before the restart and its clear. The
   mutants check's sample (30 mutants) drew one mutant of ECO 2's AXI logic
   and none of its NAV arbitration, and the mutants and coverage checks
-  have not yet run on the bench with `nav_rescan`.
+  have not yet run on the bench with `nav_rescan`. The base model and
+  ECO 1's still clear every record at the end of a scan, against the
+  scan's value of `now`. Their cases pass on the RTL, so none of them
+  shows a difference, but no case was built to look for one.
 - SRAM timing, power and IR drop rest on typical-only SRAM views and are
   estimates.
 - The timing ECO's Vt swaps are greedy. Its load split for a net whose
