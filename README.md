@@ -21,7 +21,11 @@ M2 to M7 and the power grid to M9.
 layouts of run 18 are signed off, and `signoff run --release` gave SIGNOFF
 PASS on each at commit 5514c91 (`runs/signoff-release-1.2.txt`): the base
 with 29 checks passed, ECO 1 with 30 and ECO 2 with 30, the lock check
-passed in each.
+passed in each. After it, the specification and integration notes give
+the bounds at the edges of a reset (a request from L + 1 to R0 + 1 has no
+effect, `axi_rst_n` is held low for at least four edges) and the restart
+rule of section 5.3, and ECO 2's bench gained `nav_rescan`. None of these
+changes the RTL, the constraints or a layout.
 
 **Run 18 signs off the base layout, ECO 1 and ECO 2**
 (`runs/layout-run18.rst`, `runs/signoff-run18.txt`), each with SIGNOFF
