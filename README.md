@@ -46,9 +46,9 @@ nets that it changed, in checked rounds. ECO 2's bench gained one case
 (`nav_restart`) after the recorded run, at 49a8607. The RTL and the layout
 are unchanged by it, and ECO 2's release run judged the bench with it (12
 runs, 17 cases). A later case, `nav_rescan`, and the sentence of
-specification 5.3 that it rests on came after release 1.2, so no sign-off
-run has yet judged them; `make eco2-bench` passes with them (16 of 16
-items, 12 runs, 18 cases).
+specification 5.3 that it rests on came after release 1.2, so no full
+sign-off run has yet judged them; ECO 2's function checks pass with them
+(bench 16 of 16 items, 12 runs, 18 cases; mutants and coverage).
 
 **Release 1.1 was signed off on runs 15 and 16.** The base layout
 with spare cells (run 15) and ECO 1 on it (run 16) each gave SIGNOFF PASS
@@ -188,8 +188,10 @@ Open and known weaknesses:
   pipeline model, which never ticks during a scan, and an update that
   writes a record between a read before the restart and its clear. The
   mutants check's sample (30 mutants) drew one mutant of ECO 2's AXI logic
-  and none of its NAV arbitration, and the mutants and coverage checks
-  have not yet run on the bench with `nav_rescan`. The base model and
+  and none of its NAV arbitration. On the bench with `nav_rescan`, `signoff
+  run --only lock,design,bench,mutants,coverage` of ECO 2's configuration
+  at ca4b9d5 passed all five checks (mutants 93.3%, control 90.0%, the
+  same four survivors); no full sign-off run has judged it. The base model and
   ECO 1's still clear every record at the end of a scan, against the
   scan's value of `now`. Their cases pass on the RTL, so none of them
   shows a difference, but no case was built to look for one.
