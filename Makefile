@@ -157,17 +157,23 @@ $(eval $(call eco_signoff,eco2))
 # Model check of the NAV record protocol (outside CI)
 # ----------------------------------------------------------------------------
 
-MURPHI_MODELS := nav_protocol nav_pipeline
+MURPHI_MODELS  := nav_protocol nav_pipeline
+MURPHI_THREADS ?= 4
+
+# $(1) folder of the models, $(2) output folder
+define murphi_check
+command -v rumur >/dev/null || apt-get install -y rumur
+mkdir -p $(2)
+for name in $(MURPHI_MODELS); do \
+    rumur --quiet --threads $(MURPHI_THREADS) --output $(2)/$$name.c $(1)/$$name.m || exit 1; \
+    cc -O2 -mcx16 -o $(2)/$$name $(2)/$$name.c -lpthread || exit 1; \
+    $(2)/$$name > $(2)/$$name.log || { tail -n 60 $(2)/$$name.log; exit 1; }; \
+    echo "$$name: $$(grep 'states, ' $(2)/$$name.log)"; \
+done
+endef
 
 model:
-	command -v rumur >/dev/null || apt-get install -y rumur
-	mkdir -p build/murphi
-	for name in $(MURPHI_MODELS); do \
-	    rumur --quiet --threads 4 --output build/murphi/$$name.c model/$$name.m || exit 1; \
-	    cc -O2 -mcx16 -o build/murphi/$$name build/murphi/$$name.c -lpthread || exit 1; \
-	    build/murphi/$$name > build/murphi/$$name.log || { tail -n 60 build/murphi/$$name.log; exit 1; }; \
-	    echo "$$name: $$(grep 'states, ' build/murphi/$$name.log)"; \
-	done
+	$(call murphi_check,model,build/murphi)
 
 clean:
 	rm -rf build/*

@@ -456,8 +456,8 @@ Both models hold one class of one channel, with every time kept as an
 offset from ``now`` modulo 8, and fold all other traffic into one kind of
 competing read. They leave out the 16-entry queue (the pipeline model holds
 one queued update), the rate of one update per three cycles, the length of
-the scan, dropped updates, STATUS, reset and the clear sequence, and the
-path from the busy flag to the grant.
+the scan, a tick that restarts a scan, dropped updates, STATUS, reset and
+the clear sequence, and the path from the busy flag to the grant.
 
 6 Backoff engines
 =================

@@ -7,7 +7,7 @@ ECO2_SRC     := $(ECO2_BUILD)/src
 ECO2_PATCHES := $(wildcard $(addprefix eco/eco2/,doc.patch rtl.patch model.patch bench.patch design.patch constraints.patch))
 ECO2_ORFS    := $(abspath $(ECO2_BUILD)/orfs)
 
-.PHONY: eco2-src eco2-bench eco2-synth
+.PHONY: eco2-src eco2-bench eco2-model eco2-synth
 
 eco2-src:   $(ECO2_BUILD)/design.json
 eco2-synth: $(ECO2_BUILD)/synth/bromyard_lbt.v
@@ -34,11 +34,15 @@ $(ECO2_BUILD)/design.json: $(ECO2_BUILD)/src.sha256
 	$(PYTHON) scripts/patched_design.py $(ECO2_SRC) $@
 
 # ============================================================================
-# Bench and synthesis of the patched RTL
+# Bench, model check and synthesis of the patched copy
 # ============================================================================
 
 eco2-bench: $(ECO2_BUILD)/design.json
 	$(SIGNOFF) run signoff/bromyard_lbt_eco2.toml -j $(JOBS) --only design,bench --out build/signoff/eco2-bench
+
+# The patched Murphi models, checked as make model checks the base ones
+eco2-model: $(ECO2_BUILD)/design.json
+	$(call murphi_check,$(ECO2_SRC)/model,$(ECO2_BUILD)/murphi)
 
 # Synthesis reruns when the patched RTL, constraints or synthesis settings
 # change, and not when only the patched documents, cases or bench do

@@ -187,15 +187,36 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  four edges after the last read, at edge T + 70 without updates, and two
  edges later for each update that takes the port from T + 3 until the last
  read. A tick that arrives before a scan has ended restarts it from record
-@@ -467,9 +477,8 @@
+@@ -453,23 +463,23 @@
+ 5.4 Model check
+ ---------------
+ 
+-The record protocol is model-checked with Rumur (``make model``) in two
++The record protocol is model-checked with Rumur (``make eco2-model``) in two
+ models: ``model/nav_protocol.m`` of the messages between the update unit,
+ the record store and the scan, in which a message that a state does not
+ expect is an error, and ``model/nav_pipeline.m`` of the update pipeline and
+ scan cycle by cycle, with the stage timing above. Both check that no record
+-moves to an earlier expiry, that no accepted update is lost unless the
+-queue overflowed, that the busy flag is set whenever a record is active or
+-an update is pending, that invalid records are never compared, and that
+-nothing deadlocks. The pipeline model also checks that the active expiries
+-equal those of the updates applied one at a time in acceptance order.
++moves to an earlier expiry, that no accepted update is lost unless the queue
++overflowed, that the busy flag is set whenever a record is active or an
++update is pending, that invalid records are never compared, and that nothing
++deadlocks. The pipeline model also checks that the active expiries equal
++those of the updates applied one at a time in acceptance order.
+ 
  Both models hold one class of one channel, with every time kept as an
  offset from ``now`` modulo 8, and fold all other traffic into one kind of
  competing read. They leave out the 16-entry queue (the pipeline model holds
 -one queued update), the rate of one update per three cycles, the length of
--the scan, dropped updates, STATUS, reset and the clear sequence, and the
--path from the busy flag to the grant.
-+one queued update), the length of the scan, dropped updates, STATUS, reset
-+and the clear sequence, and the path from the busy flag to the grant.
+-the scan, a tick that restarts a scan, dropped updates, STATUS, reset and
+-the clear sequence, and the path from the busy flag to the grant.
++one queued update), the length of the scan, a tick that restarts a scan,
++dropped updates, STATUS, reset and the clear sequence, and the path from
++the busy flag to the grant.
  
  6 Backoff engines
  =================

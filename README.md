@@ -184,9 +184,16 @@ Open and known weaknesses:
   states that rule, the patched model follows it and clears each record
   three edges after its read, and the case passes. A copy of the patched
   RTL that also drops the clear at T + 2 fails `nav_rescan` with three
-  errors and passes every other run. Not covered: a restart in the Murphi
-  pipeline model, which never ticks during a scan, and an update that
-  writes a record between a read before the restart and its clear. The
+  errors and passes every other run. Not covered: an update that writes a
+  record between a read before the restart and its clear, and a restart
+  in the Murphi pipeline model, which takes a tick only between scans
+  (specification 5.4). A copy of ECO 2's pipeline model extended to take a
+  tick at any edge of a scan found no error (6,068,688 states, its five
+  covers of the restart paths reached), and a copy of it whose restart
+  keeps the reads in flight failed its busy invariant. It ran for 10 to
+  11 minutes at two threads, most of it in the liveness search on one
+  thread, which is past the five minutes allowed for a model, and no cut
+  that brought it under was found, so it is not kept. The
   mutants check's sample (30 mutants) drew one mutant of ECO 2's AXI logic
   and none of its NAV arbitration. On the bench with `nav_rescan`, `signoff
   run --only lock,design,bench,mutants,coverage` of ECO 2's configuration
@@ -288,7 +295,7 @@ model` also needs Debian's `rumur`, which it installs.
 | `make arrivals` | port-register clock arrivals at SS and FF, by default on the ECO's database and extraction (`ARRIVAL_ODB`, `ARRIVAL_SPEF`) |
 | `make power CHECK_ODB=...` | standard-cell power at TT in the three load cases, from a database's netlist |
 | `make signoff` | `make final`, the whole sign-off run on the base layout and every project check on it, then `make signoff-eco1` and `make signoff-eco2`: each ECO, its own sign-off run (`signoff/bromyard_lbt_eco1.toml`, `signoff/bromyard_lbt_eco2.toml`) and every project check on its database; one command from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all three) |
-| `make model` | model-checks the NAV record protocol (outside CI) |
+| `make model` | model-checks the NAV record protocol with the Murphi models of `model/` (outside CI); `make eco2-model` checks ECO 2's patched models the same way. `MURPHI_THREADS` sets Rumur's threads (4) |
 
 `signoff run signoff/bromyard_lbt.toml -j 8 --record` renews
 `runs/signoff.csv` after a change that moves the main figures; CI cannot
