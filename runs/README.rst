@@ -287,6 +287,18 @@ last column give the cause and the fix.
      - 10,034.3
      - as the base
      - layout-run18
+   * - 19
+     - 482a9d0 RTL, frozen outline
+     - base layout with spare cells, final after the timing ECO (two nets routed again with the tiled check), extracted; one make signoff from a clean clone of 67e4c35 with an empty build folder, base signed off, ECO 1 and ECO 2 not finished when recorded
+     - 68,654 with fillers left out
+     - +3.5
+     - 0.000
+     - +8.5 SS, +3.2 FF
+     - none
+     - 0
+     - 10,034.1
+     - 54.41% at the floorplan
+     - layout-run19
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
@@ -346,4 +358,5 @@ layout-run15      spare cells, ECO 1 in metal alone, base signed off
 layout-run16      ECO 1 routed in rounds and signed off, release runs of release 1.1
 layout-run17      release 1.1 rebuilt by one make signoff, base failed slew at FF
 layout-run18      timing ECO with load split, base, ECO 1 and ECO 2 signed off
+layout-run19      base rebuilt from an empty build folder and signed off
 ================  ============================================================

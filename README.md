@@ -27,6 +27,17 @@ effect, `axi_rst_n` is held low for at least four edges) and the restart
 rule of section 5.3, and ECO 2's bench gained `nav_rescan`. None of these
 changes the RTL, the constraints or a layout.
 
+**Run 19 rebuilt the base layout from an empty build folder and signed it
+off** (`runs/layout-run19.rst`, `runs/signoff-run19.txt`). `make signoff
+JOBS=8 SIGNOFF_FLAGS=--record` ran from a clean clone of commit 67e4c35
+beside the locked limits, with an empty build folder, and gave SIGNOFF
+PASS on the base with 28 checks passed (setup +3.52 ps at SS, hold
++3.20 ps at FF) and every base project check met, 4 h 37 min after the
+start. Its timing ECO was routed and checked with the tiled rule check.
+Run 19's ECO 1 and ECO 2 were still being built when these figures were
+committed, so the release and the table below stay on run 18.
+`runs/signoff.csv` holds run 19's base figures and run 18's ECO figures.
+
 **Run 18 signs off the base layout, ECO 1 and ECO 2**
 (`runs/layout-run18.rst`, `runs/signoff-run18.txt`), each with SIGNOFF
 PASS and every project check met: the base with 28 checks passed, ECO 1
@@ -133,17 +144,18 @@ Closed:
   passes only after the mends.
 
 Open and known weaknesses:
-- A `make signoff` from an empty build folder that passes in one pass.
-  Run 17 (one make from a clean clone of 35941d7) failed the base
-  sign-off on slew; run 18 passed with the mended timing ECO but started
-  from run 17's routed database. A clean pass takes about 6 hours on this
-  machine (detailed routing 3 h 47 min in run 17).
+- A `make signoff` from an empty build folder that passes in one pass at
+  every level. Run 19 (a clean clone of 67e4c35) passed the base from an
+  empty folder in 4 h 37 min (detailed routing 3 h 15 min), but its ECO 1
+  and ECO 2 had not finished when this was written. Run 17 failed the
+  base on slew, and run 18 started from run 17's routed database.
 - One rule check serves the route rounds of the timing ECO, ECO 1 and
   ECO 2: the tiled check of `flow/eco_check.tcl`, whose markers are judged
   and logged by the procedures of `flow/eco_markers.tcl`. Run 18 routed
-  the base's timing ECO and ECO 1 with the one-box check that it replaced,
-  and no layout of the base or of ECO 1 has yet been routed with the tiled
-  check. Run alone on run 18's four ECO 1 round databases, the tiled check
+  the base's timing ECO and ECO 1 with the one-box check that it replaced.
+  Run 19's timing ECO used the tiled check (two nets, two tiles, no
+  marker after the first round); no ECO 1 layout has yet been routed with
+  it. Run alone on run 18's four ECO 1 round databases, the tiled check
   counted the same markers as the one-box check of run 18 (53, 8, 1 and 0,
   the same entries in the marker log, in tile order), in 5 to 6 minutes and
   19.6 GB at most a round. The route rounds that follow a check were not
@@ -152,7 +164,9 @@ Open and known weaknesses:
   the timing ECO on.
 - The extracted margins stay thin: +2.89 ps setup at SS and +1.43 ps hold
   at FF on run 18's base, +3.95 ps and +0.61 ps on its ECO 1, and
-  +4.97 ps and +0.66 ps on its ECO 2. The second global-route repair
+  +4.97 ps and +0.66 ps on its ECO 2. Run 19's base has +3.52 ps and
+  +3.20 ps, and its worst slew at FF is 0.3189 ns against the 0.32 ns
+  limit. The second global-route repair
   round held +9.3 ps to global route, and detailed routing took it back;
   the cause was not found.
 - The ECO route's rule check leaves out markers on one net alone, taken as
