@@ -95,15 +95,29 @@ bad input. From the empty folder to the end of these checks the run took
 5 ECO 1 and ECO 2
 =================
 
-The make went on to ECO 1 at 11:37 UTC, on run 19's base. ECO 1 and ECO 2
-of run 19 had not finished when this record was written, and their
-results are not part of it. Release 1.2 remains ECO 2 on run 18's
-layouts.
+The make went on to ECO 1 at 11:37 UTC, on run 19's base. ECO 1's 73
+changed nets were routed in six rounds, each checked with the tiled rule
+check (five tiles of 60 um), the first ECO 1 route with that check. The
+markers between a changed net and another net fell from 53 to 24, 6, 1, 1
+and 0 (run 18, one-box check on its own base: 53, 8, 1, 0). Three patch
+rounds extended line ends at corner spacing, and one round released a
+held net at a pin-access pad (``_002477_``) and routed it with the changed
+nets, which no earlier recorded route had needed. The report of the route::
+
+   changed nets 73, rounds 6, markers found and mended 85
+   held nets released at pin-access pads 1: _002477_
+   eco1 routed, extracted
+     ss  setup  worst      4.5 ps   total        0.0 ps
+     ff  hold   worst      3.1 ps   total        0.0 ps
+
+ECO 1's sign-off run and checks, and ECO 2, had not finished when this
+record was written, and their results are not part of it. Release 1.2
+remains ECO 2 on run 18's layouts.
 
 6 Not run or not judged
 =======================
 
-- ECO 1 and ECO 2 of run 19, their sign-off runs and project checks.
+- ECO 1's sign-off run and project checks, and ECO 2, of run 19.
 - ``signoff run --release`` and ``make views`` on run 19's base.
 - The timing ECO's load split, which no net needed in this run.
 - DRC outside the 50 sampled windows of the sign-off run.

@@ -34,8 +34,10 @@ beside the locked limits, with an empty build folder, and gave SIGNOFF
 PASS on the base with 28 checks passed (setup +3.52 ps at SS, hold
 +3.20 ps at FF) and every base project check met, 4 h 37 min after the
 start. Its timing ECO was routed and checked with the tiled rule check.
-Run 19's ECO 1 and ECO 2 were still being built when these figures were
-committed, so the release and the table below stay on run 18.
+Run 19's ECO 1 was routed in six rounds with the tiled check (73 nets,
+setup +4.5 ps and FF hold +3.1 ps extracted), and its sign-off run and
+ECO 2 were still running when these figures were committed, so the
+release and the table below stay on run 18.
 `runs/signoff.csv` holds run 19's base figures and run 18's ECO figures.
 
 **Run 18 signs off the base layout, ECO 1 and ECO 2**
@@ -153,9 +155,9 @@ Open and known weaknesses:
   ECO 2: the tiled check of `flow/eco_check.tcl`, whose markers are judged
   and logged by the procedures of `flow/eco_markers.tcl`. Run 18 routed
   the base's timing ECO and ECO 1 with the one-box check that it replaced.
-  Run 19's timing ECO used the tiled check (two nets, two tiles, no
-  marker after the first round); no ECO 1 layout has yet been routed with
-  it. Run alone on run 18's four ECO 1 round databases, the tiled check
+  Run 19's timing ECO (two nets, no marker after the first round) and its
+  ECO 1 (73 nets, six rounds) were routed with the tiled check; no sign-off
+  run has yet judged an ECO 1 routed so. Run alone on run 18's four ECO 1 round databases, the tiled check
   counted the same markers as the one-box check of run 18 (53, 8, 1 and 0,
   the same entries in the marker log, in tile order), in 5 to 6 minutes and
   19.6 GB at most a round. The route rounds that follow a check were not
@@ -170,8 +172,10 @@ Open and known weaknesses:
   round held +9.3 ps to global route, and detailed routing took it back;
   the cause was not found.
 - The ECO route's rule check leaves out markers on one net alone, taken as
-  cuts at the check's tile edges, and its patch rule and pin-pad rules are
-  proven only on run 16's markers (the pin-pad rules were not needed).
+  cuts at the check's tile edges. Its patch rule and pin-pad rules have
+  served the routes of runs 16, 18 and 19; a held net was released at a
+  pin-access pad only once, in run 19's ECO 1 route, whose sign-off run
+  had not finished when this was written.
 - Four mutants survive the locked bench in every sign-off run since run 14
   (two SRAM enables stuck at 1, two inverted conditions in `u_energy` and
   `u_fft16`, listed in `runs/signoff-run16-eco1.txt`), and the mutants
