@@ -299,6 +299,18 @@ last column give the cause and the fix.
      - 10,034.1
      - 54.41% at the floorplan
      - layout-run19
+   * - 19
+     - 482a9d0 RTL with the ECO 1 patches
+     - ECO 1 from 33 spares on run 19's base, 73 nets routed in six rounds with the tiled check, extracted, signed off; the same make
+     - 68,654 with fillers left out
+     - +4.5
+     - 0.000
+     - +8.3 SS, +3.3 FF
+     - none
+     - 0
+     - 10,034.1
+     - as the base
+     - layout-run19
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside

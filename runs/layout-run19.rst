@@ -110,14 +110,17 @@ nets, which no earlier recorded route had needed. The report of the route::
      ss  setup  worst      4.5 ps   total        0.0 ps
      ff  hold   worst      3.1 ps   total        0.0 ps
 
-ECO 1's sign-off run and checks, and ECO 2, had not finished when this
-record was written, and their results are not part of it. Release 1.2
-remains ECO 2 on run 18's layouts.
+ECO 1's sign-off run (``runs/signoff-run19.txt``) gave SIGNOFF PASS with
+29 checks passed, the frozen check among them: setup +4.47 ps at SS and
+hold +3.25 ps at FF (run 18's ECO 1: +3.95 ps and +0.61 ps). ECO 1's
+project checks and ECO 2 had not finished when this record was written,
+and their results are not part of it. Release 1.2 remains ECO 2 on run
+18's layouts.
 
 6 Not run or not judged
 =======================
 
-- ECO 1's sign-off run and project checks, and ECO 2, of run 19.
+- ECO 1's project checks, and ECO 2 with its sign-off run and checks, of run 19.
 - ``signoff run --release`` and ``make views`` on run 19's base.
 - The timing ECO's load split, which no net needed in this run.
 - DRC outside the 50 sampled windows of the sign-off run.

@@ -15,18 +15,18 @@ bromyard_lbt,timed_endpoints,40536
 bromyard_lbt,wire_length_um,387501
 bromyard_lbt-eco1,bench_nav_grant_cycles,3
 bromyard_lbt-eco1,bench_throughput_msps,333.3
-bromyard_lbt-eco1,cell_area_um2,10034.3
+bromyard_lbt-eco1,cell_area_um2,10034.1
 bromyard_lbt-eco1,core_area_um2,22303.7
 bromyard_lbt-eco1,die_area_um2,23644.2
 bromyard_lbt-eco1,excepted_endpoints,0
 bromyard_lbt-eco1,exceptions,2
-bromyard_lbt-eco1,hold_slack_ns,0.000612
+bromyard_lbt-eco1,hold_slack_ns,0.003251
 bromyard_lbt-eco1,period_ns,1
-bromyard_lbt-eco1,power_mw,65.8835
-bromyard_lbt-eco1,setup_slack_ns,0.003945
+bromyard_lbt-eco1,power_mw,65.8826
+bromyard_lbt-eco1,setup_slack_ns,0.004471
 bromyard_lbt-eco1,synth_cells,59589
 bromyard_lbt-eco1,timed_endpoints,40544
-bromyard_lbt-eco1,wire_length_um,388664
+bromyard_lbt-eco1,wire_length_um,388583
 bromyard_lbt-eco2,bench_nav_grant_cycles,3
 bromyard_lbt-eco2,bench_throughput_msps,333.3
 bromyard_lbt-eco2,cell_area_um2,10034.3

@@ -34,11 +34,12 @@ beside the locked limits, with an empty build folder, and gave SIGNOFF
 PASS on the base with 28 checks passed (setup +3.52 ps at SS, hold
 +3.20 ps at FF) and every base project check met, 4 h 37 min after the
 start. Its timing ECO was routed and checked with the tiled rule check.
-Run 19's ECO 1 was routed in six rounds with the tiled check (73 nets,
-setup +4.5 ps and FF hold +3.1 ps extracted), and its sign-off run and
-ECO 2 were still running when these figures were committed, so the
-release and the table below stay on run 18.
-`runs/signoff.csv` holds run 19's base figures and run 18's ECO figures.
+Run 19's ECO 1 was routed in six rounds with the tiled check (73 nets)
+and gave SIGNOFF PASS with 29 checks passed (setup +4.47 ps, FF hold
++3.25 ps). Its project checks and ECO 2 were still running when these
+figures were committed, so the release and the table below stay on run
+18. `runs/signoff.csv` holds run 19's base and ECO 1 figures and run 18's
+ECO 2 figures.
 
 **Run 18 signs off the base layout, ECO 1 and ECO 2**
 (`runs/layout-run18.rst`, `runs/signoff-run18.txt`), each with SIGNOFF
@@ -148,8 +149,9 @@ Closed:
 Open and known weaknesses:
 - A `make signoff` from an empty build folder that passes in one pass at
   every level. Run 19 (a clean clone of 67e4c35) passed the base from an
-  empty folder in 4 h 37 min (detailed routing 3 h 15 min), but its ECO 1
-  and ECO 2 had not finished when this was written. Run 17 failed the
+  empty folder in 4 h 37 min (detailed routing 3 h 15 min) and signed off
+  its ECO 1, but ECO 1's project checks and ECO 2 had not finished when
+  this was written. Run 17 failed the
   base on slew, and run 18 started from run 17's routed database.
 - One rule check serves the route rounds of the timing ECO, ECO 1 and
   ECO 2: the tiled check of `flow/eco_check.tcl`, whose markers are judged
@@ -157,7 +159,8 @@ Open and known weaknesses:
   the base's timing ECO and ECO 1 with the one-box check that it replaced.
   Run 19's timing ECO (two nets, no marker after the first round) and its
   ECO 1 (73 nets, six rounds) were routed with the tiled check; no sign-off
-  run has yet judged an ECO 1 routed so. Run alone on run 18's four ECO 1 round databases, the tiled check
+  run 19 signed off that ECO 1. Run alone on run 18's four ECO 1 round
+  databases, the tiled check
   counted the same markers as the one-box check of run 18 (53, 8, 1 and 0,
   the same entries in the marker log, in tile order), in 5 to 6 minutes and
   19.6 GB at most a round. The route rounds that follow a check were not
@@ -174,8 +177,8 @@ Open and known weaknesses:
 - The ECO route's rule check leaves out markers on one net alone, taken as
   cuts at the check's tile edges. Its patch rule and pin-pad rules have
   served the routes of runs 16, 18 and 19; a held net was released at a
-  pin-access pad only once, in run 19's ECO 1 route, whose sign-off run
-  had not finished when this was written.
+  pin-access pad only once, in run 19's ECO 1 route, which was then
+  signed off.
 - Four mutants survive the locked bench in every sign-off run since run 14
   (two SRAM enables stuck at 1, two inverted conditions in `u_energy` and
   `u_fft16`, listed in `runs/signoff-run16-eco1.txt`), and the mutants
