@@ -158,10 +158,9 @@ Open and known weaknesses:
   and logged by the procedures of `flow/eco_markers.tcl`. Run 18 routed
   the base's timing ECO and ECO 1 with the one-box check that it replaced.
   Run 19's timing ECO (two nets, no marker after the first round) and its
-  ECO 1 (73 nets, six rounds) were routed with the tiled check; no sign-off
-  run 19 signed off that ECO 1. Run alone on run 18's four ECO 1 round
-  databases, the tiled check
-  counted the same markers as the one-box check of run 18 (53, 8, 1 and 0,
+  ECO 1 (73 nets, six rounds) were routed with the tiled check, and run 19
+  signed off that ECO 1. Run alone on run 18's four ECO 1 round databases,
+  the tiled check counted the same markers as the one-box check of run 18 (53, 8, 1 and 0,
   the same entries in the marker log, in tile order), in 5 to 6 minutes and
   19.6 GB at most a round. The route rounds that follow a check were not
   rerun. The stamps of the timing ECO and of the three ECO routes list the
