@@ -187,7 +187,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  four edges after the last read, at edge T + 70 without updates, and two
  edges later for each update that takes the port from T + 3 until the last
  read. A tick that arrives before a scan has ended restarts it from record
-@@ -453,23 +463,23 @@
+@@ -453,7 +463,7 @@
  5.4 Model check
  ---------------
  
@@ -196,18 +196,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  models: ``model/nav_protocol.m`` of the messages between the update unit,
  the record store and the scan, in which a message that a state does not
  expect is an error, and ``model/nav_pipeline.m`` of the update pipeline and
- scan cycle by cycle, with the stage timing above. Both check that no record
--moves to an earlier expiry, that no accepted update is lost unless the
--queue overflowed, that the busy flag is set whenever a record is active or
--an update is pending, that invalid records are never compared, and that
--nothing deadlocks. The pipeline model also checks that the active expiries
--equal those of the updates applied one at a time in acceptance order.
-+moves to an earlier expiry, that no accepted update is lost unless the queue
-+overflowed, that the busy flag is set whenever a record is active or an
-+update is pending, that invalid records are never compared, and that nothing
-+deadlocks. The pipeline model also checks that the active expiries equal
-+those of the updates applied one at a time in acceptance order.
- 
+@@ -467,9 +477,9 @@
  Both models hold one class of one channel, with every time kept as an
  offset from ``now`` modulo 8, and fold all other traffic into one kind of
  competing read. They leave out the 16-entry queue (the pipeline model holds
