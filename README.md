@@ -36,10 +36,19 @@ PASS on the base with 28 checks passed (setup +3.52 ps at SS, hold
 start. Its timing ECO was routed and checked with the tiled rule check.
 Run 19's ECO 1 was routed in six rounds with the tiled check (73 nets)
 and gave SIGNOFF PASS with 29 checks passed (setup +4.47 ps, FF hold
-+3.25 ps). Its project checks and ECO 2 were still running when these
-figures were committed, so the release and the table below stay on run
-18. `runs/signoff.csv` holds run 19's base and ECO 1 figures and run 18's
++3.25 ps). Its ECO 1 project checks and ECO 2 never finished: the
+machine was replaced while they ran, and run 19's build folder went with
+it. The release and the table below therefore stay on run 18.
+`runs/signoff.csv` holds run 19's base and ECO 1 figures and run 18's
 ECO 2 figures.
+
+**Run 20 is rebuilding every level from an empty build folder** on the
+replacement machine, from a clean clone of commit 1f3d6ba (`make final`,
+then the base sign-off and checks beside ECO 1's and ECO 2's layouts, each
+sign-off run in turn). Commit 1f3d6ba differs from 67e4c35 in documents,
+in ECO 2's model, design and document patches (the `nav_rescan` case), and
+in the make rules of the ECO synthesis stamps and model checks, not in the
+RTL, the constraints or the layout scripts. No figure of it is in this README yet.
 
 **Run 18 signs off the base layout, ECO 1 and ECO 2**
 (`runs/layout-run18.rst`, `runs/signoff-run18.txt`), each with SIGNOFF
@@ -150,8 +159,9 @@ Open and known weaknesses:
 - A `make signoff` from an empty build folder that passes in one pass at
   every level. Run 19 (a clean clone of 67e4c35) passed the base from an
   empty folder in 4 h 37 min (detailed routing 3 h 15 min) and signed off
-  its ECO 1, but ECO 1's project checks and ECO 2 had not finished when
-  this was written. Run 17 failed the
+  its ECO 1, but ECO 1's project checks and ECO 2 were lost with the
+  machine before they finished, and run 20 is repeating the whole build.
+  Run 17 failed the
   base on slew, and run 18 started from run 17's routed database.
 - One rule check serves the route rounds of the timing ECO, ECO 1 and
   ECO 2: the tiled check of `flow/eco_check.tcl`, whose markers are judged
