@@ -113,14 +113,15 @@ nets, which no earlier recorded route had needed. The report of the route::
 ECO 1's sign-off run (``runs/signoff-run19.txt``) gave SIGNOFF PASS with
 29 checks passed, the frozen check among them: setup +4.47 ps at SS and
 hold +3.25 ps at FF (run 18's ECO 1: +3.95 ps and +0.61 ps). ECO 1's
-project checks and ECO 2 had not finished when this record was written,
-and their results are not part of it. Release 1.2 remains ECO 2 on run
-18's layouts.
+project checks and ECO 2 were still running when the machine was
+replaced, and the build folder was lost with it, so neither has a
+result. Release 1.2 remains ECO 2 on run 18's layouts.
 
 6 Not run or not judged
 =======================
 
-- ECO 1's project checks, and ECO 2 with its sign-off run and checks, of run 19.
+- ECO 1's project checks, and ECO 2 with its sign-off run and checks, of
+  run 19, which were cut off with the machine.
 - ``signoff run --release`` and ``make views`` on run 19's base.
 - The timing ECO's load split, which no net needed in this run.
 - DRC outside the 50 sampled windows of the sign-off run.
