@@ -160,6 +160,9 @@ $(eval $(call eco_signoff,eco2))
 MURPHI_MODELS  := nav_protocol nav_pipeline
 MURPHI_THREADS ?= 4
 
+# ECO 2's patches add the model of a tick that restarts the scan
+eco2-model: MURPHI_MODELS := nav_protocol nav_pipeline nav_restart
+
 # $(1) folder of the models, $(2) output folder
 define murphi_check
 command -v rumur >/dev/null || apt-get install -y rumur

@@ -187,25 +187,62 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  four edges after the last read, at edge T + 70 without updates, and two
  edges later for each update that takes the port from T + 3 until the last
  read. A tick that arrives before a scan has ended restarts it from record
-@@ -453,7 +463,7 @@
+@@ -453,23 +463,43 @@
  5.4 Model check
  ---------------
  
 -The record protocol is model-checked with Rumur (``make model``) in two
-+The record protocol is model-checked with Rumur (``make eco2-model``) in two
- models: ``model/nav_protocol.m`` of the messages between the update unit,
- the record store and the scan, in which a message that a state does not
- expect is an error, and ``model/nav_pipeline.m`` of the update pipeline and
-@@ -467,9 +477,9 @@
- Both models hold one class of one channel, with every time kept as an
+-models: ``model/nav_protocol.m`` of the messages between the update unit,
+-the record store and the scan, in which a message that a state does not
+-expect is an error, and ``model/nav_pipeline.m`` of the update pipeline and
+-scan cycle by cycle, with the stage timing above. Both check that no record
+-moves to an earlier expiry, that no accepted update is lost unless the
+-queue overflowed, that the busy flag is set whenever a record is active or
+-an update is pending, that invalid records are never compared, and that
+-nothing deadlocks. The pipeline model also checks that the active expiries
+-equal those of the updates applied one at a time in acceptance order.
++The record protocol is model-checked with Rumur (``make eco2-model``) in
++three models: ``model/nav_protocol.m`` of the messages between the update
++unit, the record store and the scan, in which a message that a state does
++not expect is an error, ``model/nav_pipeline.m`` of the update pipeline and
++scan cycle by cycle, with the stage timing above, and
++``model/nav_restart.m``, the pipeline model with ticks that restart the
++scan. All three check that no record moves to an earlier expiry, that no
++accepted update is lost unless the queue overflowed, that the busy flag is
++set whenever a record is active or an update is pending, that invalid
++records are never compared, and that no state deadlocks. The two pipeline
++models also check that the active expiries equal those of the updates
++applied one at a time in acceptance order. The protocol and pipeline
++models also check that the updates and the scan can drain from every state.
+ 
+-Both models hold one class of one channel, with every time kept as an
++The models hold one class of one channel, with every time kept as an
  offset from ``now`` modulo 8, and fold all other traffic into one kind of
- competing read. They leave out the 16-entry queue (the pipeline model holds
+-competing read. They leave out the 16-entry queue (the pipeline model holds
 -one queued update), the rate of one update per three cycles, the length of
 -the scan, a tick that restarts a scan, dropped updates, STATUS, reset and
 -the clear sequence, and the path from the busy flag to the grant.
-+one queued update), the length of the scan, a tick that restarts a scan,
-+dropped updates, STATUS, reset and the clear sequence, and the path from
-+the busy flag to the grant.
++competing read. They leave out the 16-entry queue (the pipeline models hold
++one queued update), the length of the scan, dropped updates, STATUS, reset
++and the clear sequence, and the path from the busy flag to the grant. The
++protocol and pipeline models take a tick only between scans.
++
++The restart model takes a tick at any edge of a scan, which then restarts
++as section 5.3 states, with the clears of the reads at T and T + 1 dropped
++and the flags left as they are. A tick is not sampled on the edge after a
++tick, because the port takes one-cycle pulses. It is also held off while a
++class update accepted before the previous tick is undecided, or while a
++valid record is already a tick behind ``now``, because the 3-bit time cannot
++keep an expiry two ticks back inside the compare range. Eight restart paths
++must each be reached, or the check fails: a class record read at T + 1 and
++one read at T dropped, an expired record read at T - 1 cleared at T + 2, a
++record written since its read at T - 1 kept, the last read of a scan
++dropped, a restart on the edge at which the flags load, edge T + 2 taken by
++a queued update, and a class update decided while a dropped read is in
++flight. The restart model does not check that the updates and the scan can
++drain, because that search runs on one thread and takes the model past the
++five minutes allowed for one. Liveness is therefore checked only without
++restarts.
  
  6 Backoff engines
  =================
