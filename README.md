@@ -214,16 +214,25 @@ Open and known weaknesses:
   states that rule, the patched model follows it and clears each record
   three edges after its read, and the case passes. A copy of the patched
   RTL that also drops the clear at T + 2 fails `nav_rescan` with three
-  errors and passes every other run. Not covered: an update that writes a
-  record between a read before the restart and its clear, and a restart
-  in the Murphi pipeline model, which takes a tick only between scans
-  (specification 5.4). A copy of ECO 2's pipeline model extended to take a
-  tick at any edge of a scan found no error (6,068,688 states, its five
-  covers of the restart paths reached), and a copy of it whose restart
-  keeps the reads in flight failed its busy invariant. It ran for 10 to
-  11 minutes at two threads, most of it in the liveness search on one
-  thread, which is past the five minutes allowed for a model, and no cut
-  that brought it under was found, so it is not kept. The
+  errors and passes every other run. No case has an update that writes a
+  record between a read before the restart and its clear. ECO 2's third
+  Murphi model, `nav_restart.m`, takes a tick at any edge of a scan and
+  must reach eight restart paths, that one among them (specification
+  5.4). `make eco2-model MURPHI_THREADS=3` at 69ad13c found no error in
+  the three models: `nav_protocol` 2,226,790 states in 30 s,
+  `nav_pipeline` 2,581,064 in 177 s and `nav_restart` 6,068,688 in 159 s,
+  every restart path reached (6 min 19 s for the target). The restart
+  model checks the invariants and deadlock but not liveness, which
+  `make` checks only without restarts: with the liveness property kept,
+  the restart model found no error in 533 s at three threads, most of it
+  on one thread, once and outside `make`. The restart model takes no tick
+  while an update accepted before the previous tick is undecided or a
+  valid record is already a tick behind `now`. Faulted copies of it fail:
+  a restart that keeps the reads in flight, or the read at T alone, fails
+  the busy invariant, and one fault for each other check fails that check
+  (the covers with the pipeline model's tick guard). A copy whose restart
+  leaves the write at T + 2 out of the scan's written flags passes,
+  because the restarted scan reads that record after the write. The
   mutants check's sample (30 mutants) drew one mutant of ECO 2's AXI logic
   and none of its NAV arbitration. On the bench with `nav_rescan`, `signoff
   run --only lock,design,bench,mutants,coverage` of ECO 2's configuration
@@ -325,7 +334,7 @@ model` also needs Debian's `rumur`, which it installs.
 | `make arrivals` | port-register clock arrivals at SS and FF, by default on the ECO's database and extraction (`ARRIVAL_ODB`, `ARRIVAL_SPEF`) |
 | `make power CHECK_ODB=...` | standard-cell power at TT in the three load cases, from a database's netlist |
 | `make signoff` | `make final`, the whole sign-off run on the base layout and every project check on it, then `make signoff-eco1` and `make signoff-eco2`: each ECO, its own sign-off run (`signoff/bromyard_lbt_eco1.toml`, `signoff/bromyard_lbt_eco2.toml`) and every project check on its database; one command from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all three) |
-| `make model` | model-checks the NAV record protocol with the Murphi models of `model/` (outside CI); `make eco2-model` checks ECO 2's patched models the same way. `MURPHI_THREADS` sets Rumur's threads (4) |
+| `make model` | model-checks the NAV record protocol with the Murphi models of `model/` (outside CI); `make eco2-model` checks ECO 2's patched models the same way, with its third model of a tick that restarts the scan. `MURPHI_THREADS` sets Rumur's threads (4) |
 
 `signoff run signoff/bromyard_lbt.toml -j 8 --record` renews
 `runs/signoff.csv` after a change that moves the main figures; CI cannot
