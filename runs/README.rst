@@ -289,7 +289,7 @@ last column give the cause and the fix.
      - layout-run18
    * - 19
      - 482a9d0 RTL, frozen outline
-     - base layout with spare cells, final after the timing ECO (two nets routed again with the tiled check), extracted; one make signoff from a clean clone of 67e4c35 with an empty build folder, base signed off, ECO 1 and ECO 2 not finished when recorded
+     - base layout with spare cells, final after the timing ECO (two nets routed again with the tiled check), extracted; one make signoff from a clean clone of 67e4c35 with an empty build folder, base signed off; ECO 1's checks and ECO 2 lost with the machine
      - 68,654 with fillers left out
      - +3.5
      - 0.000
@@ -311,6 +311,18 @@ last column give the cause and the fix.
      - 10,034.1
      - as the base
      - layout-run19
+   * - 20
+     - 482a9d0 RTL, frozen outline
+     - base layout with spare cells, final after the timing ECO, extracted; the steps of make signoff from a clean clone of 1f3d6ba with an empty build folder on a replacement machine; every stage's report equal to run 19's; base signed off (28 checks); base checks, ECO 1 and ECO 2 not finished when recorded
+     - 68,654 with fillers left out
+     - +3.5
+     - 0.000
+     - +8.5 SS, +3.1 FF
+     - none
+     - 0
+     - 10,034.1
+     - 54.41% at the floorplan
+     - layout-run20
 
 Run 4 connected each scan output straight to the last flop of its chain,
 which cost the -51.7 ps; from run 5 on the chains end in a buffer beside
@@ -371,4 +383,5 @@ layout-run16      ECO 1 routed in rounds and signed off, release runs of release
 layout-run17      release 1.1 rebuilt by one make signoff, base failed slew at FF
 layout-run18      timing ECO with load split, base, ECO 1 and ECO 2 signed off
 layout-run19      base rebuilt from an empty build folder and signed off
+layout-run20      every level rebuilt on a replacement machine, same route as run 19
 ================  ============================================================

@@ -42,13 +42,22 @@ it. The release and the table below therefore stay on run 18.
 `runs/signoff.csv` holds run 19's base and ECO 1 figures and run 18's
 ECO 2 figures.
 
-**Run 20 is rebuilding every level from an empty build folder** on the
-replacement machine, from a clean clone of commit 1f3d6ba (`make final`,
-then the base sign-off and checks beside ECO 1's and ECO 2's layouts, each
-sign-off run in turn). Commit 1f3d6ba differs from 67e4c35 in documents,
-in ECO 2's model, design and document patches (the `nav_rescan` case), and
-in the make rules of the ECO synthesis stamps and model checks, not in the
-RTL, the constraints or the layout scripts. No figure of it is in this README yet.
+**Run 20 rebuilds every level from an empty build folder** on the
+replacement machine, from a clean clone of commit 1f3d6ba
+(`runs/layout-run20.rst`). Commit 1f3d6ba differs from 67e4c35 in
+documents, in ECO 2's model, design and document patches (the `nav_rescan`
+case), and in the make rules of the ECO synthesis stamps and model checks,
+not in the RTL, the constraints or the layout scripts. It runs the steps of
+`make signoff JOBS=8 SIGNOFF_FLAGS=--record`, with the ECO layouts built
+beside the base sign-off. Its detailed route gave run 19's violation
+counts after every iteration (20,428 to 0) and run 19's extracted
+figures, and its timing ECO gave run 19's report line for line (setup
++3.5 ps at SS, hold +3.1 ps at FF). Its base sign-off run gave SIGNOFF PASS with 28 checks
+passed at 18:28 UTC (`runs/signoff-run20.txt`), 5 h 45 min after the
+start, with the 14 recorded figures of run 19 (setup +3.52 ps at SS, hold
++3.20 ps at FF). Its base project checks and ECO 1's route were running
+when this was written, and ECO 1's sign-off and ECO 2 had not started, so
+the release and the table below stay on run 18.
 
 **Run 18 signs off the base layout, ECO 1 and ECO 2**
 (`runs/layout-run18.rst`, `runs/signoff-run18.txt`), each with SIGNOFF
@@ -160,7 +169,9 @@ Open and known weaknesses:
   every level. Run 19 (a clean clone of 67e4c35) passed the base from an
   empty folder in 4 h 37 min (detailed routing 3 h 15 min) and signed off
   its ECO 1, but ECO 1's project checks and ECO 2 were lost with the
-  machine before they finished, and run 20 is repeating the whole build.
+  machine before they finished. Run 20 repeated run 19's base on the
+  replacement machine and signed it off, and its ECO 1 and ECO 2 were
+  still being built when this was written.
   Run 17 failed the
   base on slew, and run 18 started from run 17's routed database.
 - One rule check serves the route rounds of the timing ECO, ECO 1 and
