@@ -313,7 +313,7 @@ last column give the cause and the fix.
      - layout-run19
    * - 20
      - 482a9d0 RTL, frozen outline
-     - base layout with spare cells, final after the timing ECO, extracted; the steps of make signoff from a clean clone of 1f3d6ba with an empty build folder on a replacement machine; every stage's report equal to run 19's; base signed off (28 checks); base checks, ECO 1 and ECO 2 not finished when recorded
+     - base layout with spare cells, final after the timing ECO, extracted; the steps of make signoff from a clean clone of 1f3d6ba with an empty build folder on a replacement machine; detailed-route counts, extracted figures and the quoted timing ECO lines equal to run 19's; base signed off (28 checks); base checks, ECO 1 and ECO 2 not finished when recorded
      - 68,654 with fillers left out
      - +3.5
      - 0.000

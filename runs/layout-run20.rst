@@ -23,7 +23,8 @@ three sign-off runs take a lock in turn, so that each renews
 ``runs/signoff.csv`` alone. ``make eco1-synth eco2-synth`` ran early,
 during detailed routing, since the patched synthesis reads no layout.
 Detailed routing ran on 12 threads and every other stage on 8. Beside it
-ran two CI runs on three threads and one Murphi model check on three.
+ran ECO 2's bench and two CI runs on three threads and one Murphi model
+check on three.
 
 2 Stages to detailed routing
 ============================
@@ -55,7 +56,8 @@ here, so that a later rebuild can be compared byte for byte::
 3 Timing ECO
 ============
 
-The timing ECO's report equals run 19's line for line: the same four Vt
+The timing ECO's report matches every line that run 19's record quotes
+(run 19's full report went with its build folder): the same four Vt
 swaps (one for setup, one for hold, two for slew), one buffer from
 ``repair_design`` at SS, two nets routed again in one round with no
 marker, and setup +3.5 ps at SS and hold +3.1 ps at FF after extraction::
@@ -69,6 +71,8 @@ marker, and setup +3.5 ps at SS and hold +3.1 ps at FF after extraction::
      ff  hold   worst      3.1 ps   total        0.0 ps
 
 The final base GDS was written at 18:03 UTC, 5 h 20 min after the start.
+The finishing stage's picture of it is committed as
+``doc/images/bromyard_lbt_run20_base.png``.
 
 4 Base sign-off
 ===============

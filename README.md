@@ -51,11 +51,12 @@ not in the RTL, the constraints or the layout scripts. It runs the steps of
 `make signoff JOBS=8 SIGNOFF_FLAGS=--record`, with the ECO layouts built
 beside the base sign-off. Its detailed route gave run 19's violation
 counts after every iteration (20,428 to 0) and run 19's extracted
-figures, and its timing ECO gave run 19's report line for line (setup
-+3.5 ps at SS, hold +3.1 ps at FF). Its base sign-off run gave SIGNOFF PASS with 28 checks
+figures, and its timing ECO report matched the lines that run 19's record
+quotes (setup +3.5 ps at SS, hold +3.1 ps at FF). Its base sign-off run gave SIGNOFF PASS with 28 checks
 passed at 18:28 UTC (`runs/signoff-run20.txt`), 5 h 45 min after the
 start, with the 14 recorded figures of run 19 (setup +3.52 ps at SS, hold
-+3.20 ps at FF). Its base project checks and ECO 1's route were running
++3.20 ps at FF). The finishing stage's picture of its base layout is
+`doc/images/bromyard_lbt_run20_base.png`. Its base project checks and ECO 1's route were running
 when this was written, and ECO 1's sign-off and ECO 2 had not started, so
 the release and the table below stay on run 18.
 
